@@ -43,7 +43,7 @@ $(CLUSTER_DIR)/1_synth.odb: $(CLUSTER_RTL) flow/cluster/config.mk scripts/count_
 $(CLUSTER_DIR)/2_1_floorplan.odb: flow/cluster/floorplan.tcl $(CLUSTER_DIR)/1_synth.odb $(CLUSTER_INPUTS)
 	$(call cluster_stage,$<,2_1_floorplan)
 
-$(CLUSTER_DIR)/2_2_scan.odb: flow/cluster/scan.tcl $(CLUSTER_DIR)/2_1_floorplan.odb $(CLUSTER_INPUTS)
+$(CLUSTER_DIR)/2_2_scan.odb: flow/common/scan.tcl $(CLUSTER_DIR)/2_1_floorplan.odb $(CLUSTER_INPUTS)
 	$(call cluster_stage,$<,2_2_scan)
 
 $(CLUSTER_DIR)/2_3_pdn.odb: flow/cluster/pdn.tcl $(CLUSTER_DIR)/2_2_scan.odb $(CLUSTER_INPUTS)
@@ -52,9 +52,40 @@ $(CLUSTER_DIR)/2_3_pdn.odb: flow/cluster/pdn.tcl $(CLUSTER_DIR)/2_2_scan.odb $(C
 $(CLUSTER_DIR)/3_place.odb: flow/cluster/place.tcl $(CLUSTER_DIR)/2_3_pdn.odb $(CLUSTER_INPUTS)
 	$(call cluster_stage,$<,3_place)
 
+# Clock tree, routing and the final views. Stages after placement are shared
+# with the top and take the level's settings from its configuration.
+STAGES := $(CURDIR)/flow/common
+CLUSTER_SHIFT_SDC := $(CURDIR)/constraints/trk_cluster_shift.sdc
+.PHONY: stitch-cluster cts-cluster route-cluster final-cluster
+stitch-cluster: $(CLUSTER_DIR)/3_4_stitch.odb
+cts-cluster: $(CLUSTER_DIR)/4_cts.odb
+route-cluster: $(CLUSTER_DIR)/5_2_route.odb
+final-cluster: $(CLUSTER_DIR)/6_final.gds
+
+$(CLUSTER_DIR)/3_4_stitch.odb: flow/common/stitch.tcl flow/common/scan_stitch.tcl $(CLUSTER_DIR)/3_place.odb $(CLUSTER_INPUTS)
+	$(call cluster_stage,$<,3_4_stitch)
+
+$(CLUSTER_DIR)/4_1_cts.odb: flow/common/cts.tcl flow/common/clock_gates.tcl $(CLUSTER_DIR)/3_4_stitch.odb $(CLUSTER_INPUTS)
+	$(call cluster_stage,$<,4_1_cts)
+
+$(CLUSTER_DIR)/4_cts.odb: flow/common/shift_hold.tcl $(CLUSTER_DIR)/4_1_cts.odb $(CLUSTER_SHIFT_SDC)
+	$(call orfs_level,cluster,$(CLUSTER_DIR)) SDC_FILE=$(CLUSTER_SHIFT_SDC) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=4_2_shift
+
+$(CLUSTER_DIR)/5_1_grt.odb: flow/common/route.tcl $(CLUSTER_DIR)/4_cts.odb $(CLUSTER_INPUTS)
+	$(call cluster_stage,$<,5_1_grt)
+
+$(CLUSTER_DIR)/5_2_route.odb: flow/common/detail.tcl $(CLUSTER_DIR)/5_1_grt.odb $(CLUSTER_INPUTS)
+	$(call cluster_stage,$<,5_2_route)
+
+# The flow's own final report extracts the parasitics and writes the netlist,
+# and its GDS step merges the SRAMs' layouts.
+$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_2_route.odb
+	$(CLUSTER_FLOW) do-6_report do-gds
+
 clean-cluster:
 	rm -rf $(CLUSTER_DIR)
 
 # TOP LEVEL
 -include flow/top.mk
 -include flow/ci.mk
+-include flow/scan.mk

@@ -66,6 +66,14 @@ set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk -max 2.92 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
+# Scan enable is held at 0 in this mode, so no flop takes its scan data input.
+# The chains cross clocks through lockup latches, which the shift mode times.
+# The pins exist once the flow has swapped in the scan flops.
+set scan_data [get_pins -quiet */SCD]
+if {[llength $scan_data] > 0} {
+  set_false_path -to $scan_data
+}
+
 # RESET INPUTS
 # The reset pins are asserted asynchronously and reach only reset synchronizers in functional mode,
 # so they are bounded like a crossing instead of timed against a clock.

@@ -47,9 +47,10 @@ set_output_delay {*}$core -min 0.0 $results
 
 # RESETS
 # The top releases both resets from a register on their own clocks, so they
-# are timed as inputs. Core reset leaves 3.08 ns for its tree over every core
-# register of the partition.
-set_input_delay {*}$core -max 4.0 [get_ports core_rst_n]
+# are timed as inputs. Core reset also opens the channels' clock gates, whose
+# clock arrives about 1 ns ahead of the registers, so it gets 2.5 ns outside
+# and leaves 4.58 ns for its tree and the gates' enables.
+set_input_delay {*}$core -max 2.5 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$ring -max 40.0 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
@@ -68,6 +69,14 @@ set_input_delay {*}$core -max 2.92 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 2.92 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# Scan enable is held at 0 in this mode, so no flop takes its scan data input.
+# The chains cross clocks through lockup latches, which the shift mode times.
+# The pins exist once the flow has swapped in the scan flops.
+set scan_data [get_pins -quiet */SCD]
+if {[llength $scan_data] > 0} {
+  set_false_path -to $scan_data
+}
 
 # RING ACCESS CROSSINGS
 # Each crossing is named by its synchronizer's first stage or its capture

@@ -11,10 +11,11 @@ TOP_FLOW = $(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SDC) CLUSTER_VIEWS=$
 TOP_INPUTS := flow/top/config.mk flow/common/stage.tcl $(TOP_SDC) $(CLUSTER_VIEW_FILES)
 top_stage = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth-top floorplan-top pdn-top place-top clean-top
+.PHONY: synth-top floorplan-top scan-top pdn-top place-top clean-top
 synth-top: $(TOP_DIR)/1_synth.odb
 floorplan-top: $(TOP_DIR)/2_1_floorplan.odb
-pdn-top: $(TOP_DIR)/2_2_pdn.odb
+scan-top: $(TOP_DIR)/2_2_scan.odb
+pdn-top: $(TOP_DIR)/2_3_pdn.odb
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place.png
 
 $(TOP_DIR)/1_synth.odb: $(TOP_RTL) flow/top/config.mk flow/top/synth_canonicalize.tcl $(CLUSTER_VIEW_FILES)
@@ -25,10 +26,14 @@ $(TOP_DIR)/1_synth.odb: $(TOP_RTL) flow/top/config.mk flow/top/synth_canonicaliz
 $(TOP_DIR)/2_1_floorplan.odb: flow/top/floorplan.tcl $(TOP_DIR)/1_synth.odb $(TOP_INPUTS)
 	$(call top_stage,$<,2_1_floorplan)
 
-$(TOP_DIR)/2_2_pdn.odb: flow/top/pdn.tcl $(TOP_DIR)/2_1_floorplan.odb $(TOP_INPUTS)
-	$(call top_stage,$<,2_2_pdn)
+# Scan flops come in before the grid, as in the partition.
+$(TOP_DIR)/2_2_scan.odb: flow/common/scan.tcl $(TOP_DIR)/2_1_floorplan.odb $(TOP_INPUTS)
+	$(call top_stage,$<,2_2_scan)
 
-$(TOP_DIR)/3_place.odb: flow/top/place.tcl $(TOP_DIR)/2_2_pdn.odb $(TOP_INPUTS)
+$(TOP_DIR)/2_3_pdn.odb: flow/top/pdn.tcl $(TOP_DIR)/2_2_scan.odb $(TOP_INPUTS)
+	$(call top_stage,$<,2_3_pdn)
+
+$(TOP_DIR)/3_place.odb: flow/top/place.tcl $(TOP_DIR)/2_3_pdn.odb $(TOP_INPUTS)
 	$(call top_stage,$<,3_place)
 
 # The picture needs the GUI, which runs here without a display.
@@ -38,3 +43,32 @@ $(TOP_DIR)/reports/3_place.png: flow/top/image.tcl $(TOP_DIR)/3_place.odb
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# Stages after placement are shared with the partition. The top's scan chains
+# run through the partitions, so stitching reads the partition's chain file.
+TOP_SHIFT_SDC := $(CURDIR)/constraints/roseslug_trk_shift.sdc
+CLUSTER_CHAIN_FILE ?= $(CLUSTER_DIR)/3_4_scan_chains.txt
+.PHONY: stitch-top cts-top route-top final-top
+stitch-top: $(TOP_DIR)/3_4_stitch.odb
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/5_2_route.odb
+final-top: $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/3_4_stitch.odb: flow/common/stitch.tcl flow/common/scan_stitch.tcl $(TOP_DIR)/3_place.odb $(CLUSTER_CHAIN_FILE) $(TOP_INPUTS)
+	CLUSTER_CHAIN_FILE=$(CLUSTER_CHAIN_FILE) $(call top_stage,$<,3_4_stitch)
+
+$(TOP_DIR)/4_1_cts.odb: flow/common/cts.tcl flow/common/clock_gates.tcl $(TOP_DIR)/3_4_stitch.odb $(TOP_INPUTS)
+	$(call top_stage,$<,4_1_cts)
+
+$(TOP_DIR)/4_cts.odb: flow/common/shift_hold.tcl $(TOP_DIR)/4_1_cts.odb $(TOP_SHIFT_SDC)
+	$(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SHIFT_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	  run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=4_2_shift
+
+$(TOP_DIR)/5_1_grt.odb: flow/common/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_INPUTS)
+	$(call top_stage,$<,5_1_grt)
+
+$(TOP_DIR)/5_2_route.odb: flow/common/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_INPUTS)
+	$(call top_stage,$<,5_2_route)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_2_route.odb $(CLUSTER_DIR)/6_final.gds
+	$(TOP_FLOW) do-6_report do-gds

@@ -29,44 +29,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup
 
-# REBUFFER CHAINS
-# repair_timing strings dozens of rebuffer cells in series on some two-pin
-# nets (45 buf_1 cells, 5 ns, on one accumulator input). Those chains are taken
-# out cell by cell, since remove_buffers with a list strips every buffer, and
-# the paths are repaired again by sizing alone.
-proc is_rebuffer {inst} {
-  expr {[string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
-}
-set chain {}
-foreach inst [$block getInsts] {
-  if {![is_rebuffer $inst]} {
-    continue
-  }
-  set input [$inst findITerm A]
-  set output [$inst findITerm X]
-  if {[llength [[$output getNet] getBTerms]] > 0} {
-    continue
-  }
-  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
-  set drivers [lsearch -all -inline -not -exact [[$input getNet] getITerms] $input]
-  set feeds_rebuffer [expr {[llength $loads] == 1 && [is_rebuffer [[lindex $loads 0] getInst]]}]
-  set fed_by_rebuffer [expr {[llength $drivers] == 1 && [is_rebuffer [[lindex $drivers 0] getInst]]}]
-  if {$feeds_rebuffer || $fed_by_rebuffer} {
-    lappend chain $inst
-  }
-}
-foreach inst $chain {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  set loads [lsearch -all -inline -not -exact [$output_net getITerms] [$inst findITerm X]]
-  odb::dbInst_destroy $inst
-  foreach load $loads {
-    $load disconnect
-    $load connect $input_net
-  }
-  odb::dbNet_destroy $output_net
-}
-puts "removed [llength $chain] rebuffer cells in chains"
+remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -skip_buffering
 

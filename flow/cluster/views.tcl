@@ -16,7 +16,28 @@ read_sdc $::env(SDC_FILE)
 # The SDC gives the clock ports a driving cell; the view must not count it into every arc.
 set_drive 0 [get_ports {core_clk ring_clk}]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# From a database with its clock tree, the view carries the tree's latency
+# and the port budgets count from its mean arrival. A routed database is
+# extracted; earlier ones get placement estimates.
+set block [ord::get_db_block]
+set has_tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+if {$has_tree} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_drive 0 [get_ports {core_clk ring_clk}]
+  set_propagated_clock [all_clocks]
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+puts "view $corner: clock tree [expr {$has_tree ? "propagated" : "ideal"}], parasitics [expr {$routed ? "extracted" : "estimated"}]"
 
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name trk_cluster_$corner $::env(VIEW_DIR)/trk_cluster_$corner.lib

@@ -54,3 +54,79 @@ proc check_supplies {stage} {
 proc write_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
 }
+
+# Stages after the clock tree read the SDC again, so that port budgets count
+# from the built tree's mean arrival at the registers.
+proc reread_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+proc report_stage {stage} {
+  set reports $::env(REPORTS_DIR)
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.rpt
+  set summary [open $reports/$stage.rpt w]
+  puts $summary [format "setup WNS (slow, 5%% OCV)  %.3f ns" [sta::worst_slack -max -corner slow]]
+  puts $summary [format "setup TNS (slow, 5%% OCV)  %.3f ns" [sta::total_negative_slack -max -corner slow]]
+  puts $summary [format "hold WNS (fast, 5%% OCV)   %.3f ns" [sta::worst_slack -min -corner fast]]
+  puts $summary [format "hold TNS (fast, 5%% OCV)   %.3f ns" [sta::total_negative_slack -min -corner fast]]
+  set cells 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master getType] eq "CORE_SPACER"} continue
+    incr cells
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  puts $summary [format "standard cells            %d" $cells]
+  puts $summary [format "standard cell area        %.0f um2" $area]
+  close $summary
+  puts [exec cat $reports/$stage.rpt]
+}
+
+# REBUFFER CHAINS
+# repair_timing strings dozens of rebuffer cells in series on some two-pin
+# nets (45 buf_1 cells, 5 ns, on one accumulator input). Those chains are taken
+# out cell by cell, since remove_buffers with a list strips every buffer, and
+# the paths are repaired again by sizing alone.
+proc is_rebuffer {inst} {
+  expr {[string match *rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+
+proc remove_rebuffer_chains {} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_rebuffer $inst]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {[llength [[$output getNet] getBTerms]] > 0} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+    set drivers [lsearch -all -inline -not -exact [[$input getNet] getITerms] $input]
+    set feeds_rebuffer [expr {[llength $loads] == 1 && [is_rebuffer [[lindex $loads 0] getInst]]}]
+    set fed_by_rebuffer [expr {[llength $drivers] == 1 && [is_rebuffer [[lindex $drivers 0] getInst]]}]
+    if {$feeds_rebuffer || $fed_by_rebuffer} {
+      lappend chain $inst
+    }
+  }
+  foreach inst $chain {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    set loads [lsearch -all -inline -not -exact [$output_net getITerms] [$inst findITerm X]]
+    odb::dbInst_destroy $inst
+    foreach load $loads {
+      $load disconnect
+      $load connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+  }
+  puts "removed [llength $chain] rebuffer cells in chains"
+}

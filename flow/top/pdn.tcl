@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-open_stage $::env(RESULTS_DIR)/2_1_floorplan.odb
+open_stage $::env(RESULTS_DIR)/2_2_scan.odb
 check_top_constraints
 
 set block [ord::get_db_block]
@@ -98,4 +98,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-write_stage 2_2_pdn
+write_stage 2_3_pdn

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-open_stage $::env(RESULTS_DIR)/2_2_pdn.odb
+open_stage $::env(RESULTS_DIR)/2_3_pdn.odb
 check_top_constraints
 
 set block [ord::get_db_block]

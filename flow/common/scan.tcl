@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] stage.tcl]
 
 open_stage $::env(RESULTS_DIR)/2_1_floorplan.odb
 
@@ -14,13 +14,25 @@ scan_replace
 # net's load. Until the chains are stitched after global placement, each scan
 # input takes its own flop's output, which loads every output as a chain will
 # and leaves no scan input unconstrained.
-set scan_enable [$block findNet scan_en]
+# At the top the enable enters through its pad, and the flops take the pad's
+# core-side net.
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_enable getITerms] {
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    set scan_enable [[[$iterm getInst] findITerm p2c] getNet]
+  }
+}
 set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match sg13g2_df* $master_name]} {
-    lappend plain_flops [$inst getName]
+    set output [[$inst findITerm Q] getNet]
+    if {$output ne "NULL" && [$output isDoNotTouch]} {
+      puts "[$inst getName] drives a kept net and stays a plain flop"
+    } else {
+      lappend plain_flops [$inst getName]
+    }
   }
   if {![string match sg13g2_sdf* $master_name]} {
     continue

@@ -1,0 +1,78 @@
+# CLOCK GATE CLONES
+# A clock gate that drives hundreds of registers sits near the root of the
+# tree, about 1.7 ns ahead of its registers, and its enable loses that time in
+# the gating check. Each gate is therefore split by location into copies that
+# drive at most max_sinks registers each, placed among their registers, so
+# that the tree reaches the copies late and each copy's own subtree is short.
+# The copies share the gate's enable, test enable and clock nets.
+
+proc split_by_location {sinks max_sinks} {
+  if {[llength $sinks] <= $max_sinks} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$x_spread >= $y_spread ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+    [split_by_location [lrange $sorted $half end] $max_sinks]
+}
+
+proc clone_clock_gates {master_name max_sinks} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend gates $inst }
+  }
+  set clones 0
+  foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set gated_net [$output getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {$iterm eq $output} continue
+      set location [[$iterm getInst] getLocation]
+      lappend sinks [list $iterm [lindex $location 0] [lindex $location 1]]
+    }
+    set groups [split_by_location $sinks $max_sinks]
+    if {[llength $groups] == 1} continue
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set name "[$gate getName]_clone_$index"
+      set clone [odb::dbInst_create $block $master $name]
+      foreach pin {GATE SCE CLK} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+      [$clone findITerm GCLK] connect $net
+      set x_sum 0
+      set y_sum 0
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr x_sum [lindex $sink 1]
+        incr y_sum [lindex $sink 2]
+      }
+      $clone setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    # The original gate moves among the registers it keeps.
+    set x_sum 0
+    set y_sum 0
+    foreach sink [lindex $groups 0] {
+      incr x_sum [lindex $sink 1]
+      incr y_sum [lindex $sink 2]
+    }
+    set kept [llength [lindex $groups 0]]
+    $gate setLocation [expr {$x_sum / $kept}] [expr {$y_sum / $kept}]
+  }
+  puts "clock gates: [llength $gates], clones added: $clones, at most $max_sinks registers each"
+  return $clones
+}

@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] stage.tcl]
+
+open_stage $::env(RESULTS_DIR)/5_1_grt.odb
+reread_constraints_after_tree
+
+# FILL
+# Fill cells alone: the kit's decap cells break rule M1.b here.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -save_guide_updates -drc_report_iter_step 5 -verbose 1
+
+# ANTENNAS
+# Each repair needs another detailed route over the changed nets.
+set rounds 0
+while {[check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt] > 0 && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  incr rounds
+}
+
+global_connect
+check_supplies 5_2_route
+estimate_parasitics -placement
+report_stage 5_2_route
+write_stage 5_2_route
+file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

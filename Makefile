@@ -89,3 +89,4 @@ clean-cluster:
 -include flow/top.mk
 -include flow/ci.mk
 -include flow/scan.mk
+-include flow/xsim.mk

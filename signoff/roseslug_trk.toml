@@ -4,7 +4,7 @@ patience = 8
 
 [files]
 synth = "build/roseslug_trk/synth.v"
-odb = "build/roseslug_trk/final.odb"
+odb = "build/roseslug_trk/6_final.odb"
 gds = "build/roseslug_trk/final.gds"
 
 [[mode]]
@@ -24,7 +24,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "trk_cluster"
 lef = "build/trk_cluster/views/trk_cluster.lef"
-gds = "build/trk_cluster/final.gds"
+gds = "build/trk_cluster/6_final.gds"
 lib = { slow = "build/trk_cluster/views/trk_cluster_slow.lib", typical = "build/trk_cluster/views/trk_cluster_typ.lib", fast = "build/trk_cluster/views/trk_cluster_fast.lib" }
 
 [[inserted]]
@@ -32,6 +32,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to another; transparent only in shift"
 
 [[corner]]
 name = "slow_1p08V_125C"

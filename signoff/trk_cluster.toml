@@ -3,9 +3,9 @@ design = "designs/trk_cluster.json"
 patience = 4
 
 [files]
-synth = "build/trk_cluster/synth.v"
-odb = "build/trk_cluster/final.odb"
-gds = "build/trk_cluster/final.gds"
+synth = "build/trk_cluster/1_2_yosys.v"
+odb = "build/trk_cluster/6_final.odb"
+gds = "build/trk_cluster/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +26,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to another; transparent only in shift"
 
 # The top's bench includes the pad ring.
 [[corner]]

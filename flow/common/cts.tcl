@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
 
 open_stage $::env(RESULTS_DIR)/3_4_stitch.odb
-check_constraints
+check_level_constraints
 
 # CLOCK GATES
 clone_clock_gates sg13g2_slgcp_1 32

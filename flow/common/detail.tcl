@@ -10,16 +10,17 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -save_guide_updates -drc_report_iter_step 5 -verbose 1
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -save_guide_updates \
+  -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS
 # Each repair needs another detailed route over the changed nets.
 set rounds 0
 while {[check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt] > 0 && $rounds < 3} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -verbose 1
   incr rounds
 }
 

@@ -51,6 +51,6 @@ if {[llength $plain_flops] > 0} {
   error "[llength $plain_flops] flops have no scan twin, for example [lindex $plain_flops 0]"
 }
 puts "scan flops: $scan_flops, enable on [$scan_enable getName]"
-check_constraints
+check_level_constraints
 
 write_stage 2_2_scan

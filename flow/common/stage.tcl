@@ -25,6 +25,18 @@ proc read_constraints {sdc} {
   }
 }
 
+set ::flow_dir [file dirname [file dirname [file normalize [info script]]]]
+
+# The top exempts its reset pins and forwarded clock (see its checks.tcl).
+proc check_level_constraints {} {
+  if {$::env(DESIGN_NAME) eq "trk_cluster"} {
+    check_constraints
+  } else {
+    source [file join $::flow_dir top checks.tcl]
+    check_top_constraints
+  }
+}
+
 proc check_constraints {} {
   if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops \
           -generated_clocks -no_input_delay -no_output_delay]} {

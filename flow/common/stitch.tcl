@@ -15,6 +15,6 @@ if {$::env(DESIGN_NAME) eq "trk_cluster"} {
 }
 detailed_placement
 check_placement -verbose
-check_constraints
+check_level_constraints
 
 write_stage 3_4_stitch

@@ -79,12 +79,20 @@ global_placement -density 0.80 -pad_left 1 -pad_right 1 -timing_driven -routabil
 
 # ELECTRICAL REPAIR
 # Long nets such as the sample bus across the spine get their buffers here.
+# Scan enable and test mode are released for it, as in the partition, since
+# repair skips nets that case analysis holds constant.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR
-# Sizing only: repair buffering on this kit strings long buf_1 chains (see the
-# partition's placement stage).
+# Sizing alone left single gates driving 0.16 pF wires with 2 ns slews across
+# the spine, so repair buffers first, and the chains of rebuffer cells that
+# it strings on some nets are taken out and sized instead.
+repair_timing -setup
+remove_rebuffer_chains
+estimate_parasitics -placement
 repair_timing -setup -skip_buffering
 
 # DETAILED PLACEMENT

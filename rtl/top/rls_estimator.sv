@@ -80,6 +80,7 @@ module rls_estimator (
   logic signed [31:0] drift;
   logic signed [31:0] bias_even;
   logic signed [31:0] q00;
+  logic        [31:0] q00_positive;  // max(q00, 0) for the divisor
   logic signed [31:0] q01;
   logic signed [31:0] q11;
   logic        [32:0] divisor;
@@ -117,6 +118,34 @@ module rls_estimator (
   assign written = next_part[1] ? written_high : written_low;
   assign available = next_estimate != ESTIMATES && written > next_word;
 
+  // Next state of the round, so that the step decodes below can be registered a cycle ahead.
+  logic [5:0] step_next;
+  logic       copy_next;
+  logic       front_valid_next;
+  logic       back_valid_next;
+  logic [5:0] back_estimate_next;
+
+  always_comb begin
+    step_next = step;
+    copy_next = copy;
+    front_valid_next = front_valid;
+    back_valid_next = back_valid;
+    back_estimate_next = back_estimate;
+    if (job_start) begin
+      step_next = LAST_STEP;
+      copy_next = job_copy;
+      front_valid_next = 1'b0;
+      back_valid_next = 1'b0;
+    end else if (active) begin
+      step_next = round_end ? 6'd0 : step + 6'd1;
+      if (round_end) begin
+        front_valid_next = available;
+        back_valid_next = front_valid;
+        back_estimate_next = front_estimate;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -137,43 +166,37 @@ module rls_estimator (
       finished <= 1'b0;
     end else begin
       finished <= 1'b0;
+      step <= step_next;
+      copy <= copy_next;
+      front_valid <= front_valid_next;
+      back_valid <= back_valid_next;
+      back_estimate <= back_estimate_next;
 
       if (job_start) begin
         active <= 1'b1;
-        copy <= job_copy;
         buffer <= job_buffer;
-        step <= LAST_STEP;
         next_estimate <= '0;
         next_kind <= 1'b0;
         next_channel <= '0;
         next_part <= '0;
         next_word <= 6'd2;
-        front_valid <= 1'b0;
-        back_valid <= 1'b0;
       end else if (active) begin
-        step <= round_end ? 6'd0 : step + 6'd1;
-
         // round change
-        if (round_end) begin
-          back_valid <= front_valid;
-          back_estimate <= front_estimate;
-          front_valid <= available;
-          if (available) begin
-            front_estimate <= next_estimate;
-            front_measurement_addr <= (next_part[1] ? 7'd37 : 7'd2) + {1'b0, next_word};
-            front_half <= next_part[0];
-            next_estimate <= next_estimate + 6'd1;
-            next_kind <= !next_kind;
-            if (!next_kind) begin
-              next_word <= next_word + 6'd1;
-            end else if (next_channel == 3'd6) begin
-              next_channel <= '0;
-              next_part <= next_part + 2'd1;
-              next_word <= 6'd2;
-            end else begin
-              next_channel <= next_channel + 3'd1;
-              next_word <= next_word + 6'd4;
-            end
+        if (round_end && available) begin
+          front_estimate <= next_estimate;
+          front_measurement_addr <= (next_part[1] ? 7'd37 : 7'd2) + {1'b0, next_word};
+          front_half <= next_part[0];
+          next_estimate <= next_estimate + 6'd1;
+          next_kind <= !next_kind;
+          if (!next_kind) begin
+            next_word <= next_word + 6'd1;
+          end else if (next_channel == 3'd6) begin
+            next_channel <= '0;
+            next_part <= next_part + 2'd1;
+            next_word <= 6'd2;
+          end else begin
+            next_channel <= next_channel + 3'd1;
+            next_word <= next_word + 6'd4;
           end
         end
 
@@ -187,6 +210,168 @@ module rls_estimator (
   end
 
   assign busy = active;
+
+  // STEP DECODES
+  // The selects and load enables of the datapath are decoded from the next state and registered, so
+  // that the wide operand and load multiplexers are driven straight from flops.
+  localparam int A_LAMBDA_LOW = 0;
+  localparam int A_LAMBDA_HIGH = 1;
+  localparam int A_INVERSE = 2;
+  localparam int A_GAIN0 = 3;
+  localparam int A_GAIN1 = 4;
+  localparam int A_GAIN0_NEGATIVE = 5;
+  localparam int A_GAIN1_NEGATIVE = 6;
+  localparam int B_X00 = 0;
+  localparam int B_X01 = 1;
+  localparam int B_P11 = 2;
+  localparam int B_Q00 = 3;
+  localparam int B_Q01 = 4;
+  localparam int B_MEASUREMENT = 5;
+  localparam int ADDEND_LOW_PART = 0;
+  localparam int ADDEND_BIAS = 1;
+  localparam int ADDEND_DRIFT = 2;
+  localparam int ADDEND_Q00 = 3;
+  localparam int ADDEND_Q01 = 4;
+  localparam int ADDEND_Q11 = 5;
+
+  logic       load_pair;            // front step 2
+  logic       load_sum;             // front step 3
+  logic       load_bias;            // front step 4
+  logic       load_error;           // front step 5
+  logic       load_divisor;         // front step 13
+  logic       keep_even;            // back step 3, even estimate
+  logic [6:0] select_a;
+  logic [5:0] select_b;
+  logic [5:0] select_addend;
+  logic [3:0] issue_tag;
+
+  logic [6:0] select_a_next;
+  logic [5:0] select_b_next;
+  logic [5:0] select_addend_next;
+  logic [3:0] issue_tag_next;
+
+  function automatic logic at_next(input logic valid, input int number);
+    return valid && step_next == 6'(number);
+  endfunction
+
+  // The P updates add q * 2**16 + 65535 to -k * q, which gives q - ((k * q) >>> 16) above bit 16.
+  always_comb begin
+    select_a_next = '0;
+    select_b_next = '0;
+    select_addend_next = '0;
+    issue_tag_next = TAG_NONE;
+    if (front_valid_next) begin
+      case (step_next)
+        6'd4: begin
+          select_a_next[A_LAMBDA_LOW] = 1'b1;
+          select_b_next[B_X00] = 1'b1;
+          issue_tag_next = TAG_LOW;
+        end
+        6'd5: begin
+          select_a_next[A_LAMBDA_LOW] = 1'b1;
+          select_b_next[B_X01] = 1'b1;
+          issue_tag_next = TAG_LOW;
+        end
+        6'd6: begin
+          select_a_next[A_LAMBDA_LOW] = 1'b1;
+          select_b_next[B_P11] = 1'b1;
+          issue_tag_next = TAG_LOW;
+        end
+        6'd8: begin
+          select_a_next[A_LAMBDA_HIGH] = 1'b1;
+          select_b_next[B_X00] = 1'b1;
+          select_addend_next[ADDEND_LOW_PART] = 1'b1;
+          issue_tag_next = TAG_Q00;
+        end
+        6'd9: begin
+          select_a_next[A_LAMBDA_HIGH] = 1'b1;
+          select_b_next[B_X01] = 1'b1;
+          select_addend_next[ADDEND_LOW_PART] = 1'b1;
+          issue_tag_next = TAG_Q01;
+        end
+        6'd10: begin
+          select_a_next[A_LAMBDA_HIGH] = 1'b1;
+          select_b_next[B_P11] = 1'b1;
+          select_addend_next[ADDEND_LOW_PART] = 1'b1;
+          issue_tag_next = TAG_Q11;
+        end
+        6'd31: begin
+          select_a_next[A_INVERSE] = 1'b1;
+          select_b_next[B_Q00] = 1'b1;
+          issue_tag_next = TAG_K0;
+        end
+        6'd32: begin
+          select_a_next[A_INVERSE] = 1'b1;
+          select_b_next[B_Q01] = 1'b1;
+          issue_tag_next = TAG_K1;
+        end
+        6'd36: begin
+          select_a_next[A_GAIN0] = 1'b1;
+          select_b_next[B_MEASUREMENT] = 1'b1;
+          select_addend_next[ADDEND_BIAS] = 1'b1;
+          issue_tag_next = copy_next ? TAG_NONE : TAG_BIAS;
+        end
+        6'd37: begin
+          select_a_next[A_GAIN1] = 1'b1;
+          select_b_next[B_MEASUREMENT] = 1'b1;
+          select_addend_next[ADDEND_DRIFT] = 1'b1;
+          issue_tag_next = copy_next ? TAG_NONE : TAG_DRIFT;
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (back_valid_next) begin
+      case (step_next)
+        6'd0: begin
+          select_a_next[A_GAIN0_NEGATIVE] = 1'b1;
+          select_b_next[B_Q00] = 1'b1;
+          select_addend_next[ADDEND_Q00] = 1'b1;
+          issue_tag_next = TAG_P00;
+        end
+        6'd1: begin
+          select_a_next[A_GAIN0_NEGATIVE] = 1'b1;
+          select_b_next[B_Q01] = 1'b1;
+          select_addend_next[ADDEND_Q01] = 1'b1;
+          issue_tag_next = TAG_P01;
+        end
+        6'd2: begin
+          select_a_next[A_GAIN1_NEGATIVE] = 1'b1;
+          select_b_next[B_Q01] = 1'b1;
+          select_addend_next[ADDEND_Q11] = 1'b1;
+          issue_tag_next = TAG_P11;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pair <= 1'b0;
+      load_sum <= 1'b0;
+      load_bias <= 1'b0;
+      load_error <= 1'b0;
+      load_divisor <= 1'b0;
+      keep_even <= 1'b0;
+      select_a <= '0;
+      select_b <= '0;
+      select_addend <= '0;
+      issue_tag <= TAG_NONE;
+    end else begin
+      load_pair <= at_next(front_valid_next, 2);
+      load_sum <= at_next(front_valid_next, 3);
+      load_bias <= at_next(front_valid_next, 4);
+      load_error <= at_next(front_valid_next, 5);
+      load_divisor <= at_next(front_valid_next, 13);
+      keep_even <= at_next(back_valid_next, 3) && !back_estimate_next[0];
+      select_a <= select_a_next;
+      select_b <= select_b_next;
+      select_addend <= select_addend_next;
+      issue_tag <= issue_tag_next;
+    end
+  end
 
   // MEMORY REQUESTS
   logic back_update;
@@ -297,7 +482,7 @@ module rls_estimator (
     add_left[ADD_ERROR] = {2'b00, measurement};
     add_right[ADD_ERROR] = {2'b00, ~bias};
     add_carry[ADD_ERROR] = 1'b1;
-    add_left[ADD_DIVISOR] = {2'b00, (q00[31] ? 32'd0 : q00)};
+    add_left[ADD_DIVISOR] = {2'b00, q00_positive};
     add_right[ADD_DIVISOR] = {2'b00, noise};
     add_carry[ADD_DIVISOR] = 1'b0;
     for (int adder = 0; adder < ADDERS; adder++) begin
@@ -309,20 +494,20 @@ module rls_estimator (
   end
 
   always_ff @(posedge clk) begin
-    if (at_step(front_valid, step, 2)) begin
+    if (load_pair) begin
       x00 <= add_sum[ADD_X00_FIRST];
       x01 <= {read_high[31], read_high};
       measurement <= front_half ? frame_read_q[63:32] : frame_read_q[31:0];
     end
-    if (at_step(front_valid, step, 3)) begin
+    if (load_sum) begin
       x00 <= add_sum[ADD_X00];
       x01 <= add_sum[ADD_X01][32:0];
       p11 <= read_low;
     end
-    if (at_step(front_valid, step, 5)) begin
+    if (load_error) begin
       measurement <= add_sum[ADD_ERROR][31:0];
     end
-    if (at_step(back_valid, step, 3) && !back_estimate[0]) begin
+    if (keep_even) begin
       bias_even <= bias;
     end
   end
@@ -333,7 +518,7 @@ module rls_estimator (
   end
 
   always_ff @(posedge clk) begin
-    if (at_step(front_valid, step, 13)) begin
+    if (load_divisor) begin
       divisor <= add_sum[ADD_DIVISOR][32:0];
     end
   end
@@ -371,7 +556,6 @@ module rls_estimator (
   logic signed [17:0] mul_a;
   logic signed [33:0] mul_b;
   logic signed [51:0] mul_addend;
-  logic        [3:0]  mul_tag;
   logic signed [51:0] product;
   logic        [3:0]  product_tag;
   logic signed [51:0] low_part;
@@ -381,93 +565,27 @@ module rls_estimator (
   assign lambda_high = {2'b00, lambda_inv[31:16]};
   assign low_part = {{16{product[51]}}, product[51:16]};
 
-  // The P updates add q * 2**16 + 65535 to -k * q, which gives q - ((k * q) >>> 16) above bit 16.
-  always_comb begin
-    mul_a = lambda_low;
-    mul_b = x00;
-    mul_addend = '0;
-    mul_tag = TAG_NONE;
-    if (front_valid) begin
-      case (step)
-        6'd4: begin
-          mul_tag = TAG_LOW;
-        end
-        6'd5: begin
-          mul_b = {x01[32], x01};
-          mul_tag = TAG_LOW;
-        end
-        6'd6: begin
-          mul_b = {{2{p11[31]}}, p11};
-          mul_tag = TAG_LOW;
-        end
-        6'd8: begin
-          mul_a = lambda_high;
-          mul_addend = low_part;
-          mul_tag = TAG_Q00;
-        end
-        6'd9: begin
-          mul_a = lambda_high;
-          mul_b = {x01[32], x01};
-          mul_addend = low_part;
-          mul_tag = TAG_Q01;
-        end
-        6'd10: begin
-          mul_a = lambda_high;
-          mul_b = {{2{p11[31]}}, p11};
-          mul_addend = low_part;
-          mul_tag = TAG_Q11;
-        end
-        6'd31: begin
-          mul_a = {1'b0, inverse};
-          mul_b = {{2{q00[31]}}, q00};
-          mul_tag = TAG_K0;
-        end
-        6'd32: begin
-          mul_a = {1'b0, inverse};
-          mul_b = {{2{q01[31]}}, q01};
-          mul_tag = TAG_K1;
-        end
-        6'd36: begin
-          mul_a = gain0;
-          mul_b = {{2{measurement[31]}}, measurement};
-          mul_addend = {{4{bias[31]}}, bias, 16'd0};
-          mul_tag = copy ? TAG_NONE : TAG_BIAS;
-        end
-        6'd37: begin
-          mul_a = gain1;
-          mul_b = {{2{measurement[31]}}, measurement};
-          mul_addend = {{4{drift[31]}}, drift, 16'd0};
-          mul_tag = copy ? TAG_NONE : TAG_DRIFT;
-        end
-        default: begin
-        end
-      endcase
-    end
-    if (back_valid) begin
-      case (step)
-        6'd0: begin
-          mul_a = gain0_negative;
-          mul_b = {{2{q00[31]}}, q00};
-          mul_addend = {{4{q00[31]}}, q00, 16'hFFFF};
-          mul_tag = TAG_P00;
-        end
-        6'd1: begin
-          mul_a = gain0_negative;
-          mul_b = {{2{q01[31]}}, q01};
-          mul_addend = {{4{q01[31]}}, q01, 16'hFFFF};
-          mul_tag = TAG_P01;
-        end
-        6'd2: begin
-          mul_a = gain1_negative;
-          mul_b = {{2{q01[31]}}, q01};
-          mul_addend = {{4{q11[31]}}, q11, 16'hFFFF};
-          mul_tag = TAG_P11;
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
+  assign mul_a = ({18{select_a[A_LAMBDA_LOW]}} & lambda_low)
+               | ({18{select_a[A_LAMBDA_HIGH]}} & lambda_high)
+               | ({18{select_a[A_INVERSE]}} & {1'b0, inverse})
+               | ({18{select_a[A_GAIN0]}} & gain0)
+               | ({18{select_a[A_GAIN1]}} & gain1)
+               | ({18{select_a[A_GAIN0_NEGATIVE]}} & gain0_negative)
+               | ({18{select_a[A_GAIN1_NEGATIVE]}} & gain1_negative);
+
+  assign mul_b = ({34{select_b[B_X00]}} & x00)
+               | ({34{select_b[B_X01]}} & {x01[32], x01})
+               | ({34{select_b[B_P11]}} & {{2{p11[31]}}, p11})
+               | ({34{select_b[B_Q00]}} & {{2{q00[31]}}, q00})
+               | ({34{select_b[B_Q01]}} & {{2{q01[31]}}, q01})
+               | ({34{select_b[B_MEASUREMENT]}} & {{2{measurement[31]}}, measurement});
+
+  assign mul_addend = ({52{select_addend[ADDEND_LOW_PART]}} & low_part)
+                    | ({52{select_addend[ADDEND_BIAS]}} & {{4{bias[31]}}, bias, 16'd0})
+                    | ({52{select_addend[ADDEND_DRIFT]}} & {{4{drift[31]}}, drift, 16'd0})
+                    | ({52{select_addend[ADDEND_Q00]}} & {{4{q00[31]}}, q00, 16'hFFFF})
+                    | ({52{select_addend[ADDEND_Q01]}} & {{4{q01[31]}}, q01, 16'hFFFF})
+                    | ({52{select_addend[ADDEND_Q11]}} & {{4{q11[31]}}, q11, 16'hFFFF});
 
   rls_multiplier u_multiplier (
     .clk         (clk),
@@ -475,7 +593,7 @@ module rls_estimator (
     .a           (mul_a),
     .b           (mul_b),
     .addend      (mul_addend),
-    .tag         (mul_tag),
+    .tag         (issue_tag),
     .product     (product),
     .product_tag (product_tag)
   );
@@ -513,12 +631,15 @@ module rls_estimator (
   end
 
   always_ff @(posedge clk) begin
-    if (at_step(front_valid, step, 4)) begin
+    if (load_bias) begin
       bias <= copy ? read_low : add_sum[ADD_BIAS][31:0];
       drift <= read_high;
     end
     case (product_tag)
-      TAG_Q00: q00 <= saturated_full;
+      TAG_Q00: begin
+        q00 <= saturated_full;
+        q00_positive <= product[51] ? 32'd0 : saturated_full;
+      end
       TAG_Q01: q01 <= saturated_full;
       TAG_Q11: q11 <= saturated_full;
       TAG_K0: begin

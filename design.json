@@ -98,7 +98,6 @@
       "+test=workload",
       "+test=latency +seed=1",
       "+test=resets +seed=4 +verilator+rand+reset+2",
-      "+test=ring_sweep +seed=5",
       "+test=core_sweep +seed=6",
       "+test=slot_table +seed=7"
     ]

@@ -482,7 +482,11 @@ A packet is 52 bits, most significant first:
 Each node collects the whole packet. With a hop count other than 0 it decrements it and sends the packet on. With hop 0
 it performs the access, sets the status, puts the read data in the data field (writes return their data unchanged), sets
 the hop count to 7, and sends the packet on. The status is error when the resource is in reset or initializing, or the
-address is not mapped. A write that returns error is not performed.
+address is not mapped. A write that returns error is not performed, with one exception. A core reset that begins
+after the core side has taken a write but before its acknowledge has reached the ring side returns the error status,
+although the core side performed the write. Every core register but ``P_INIT`` is then initialized again, so the write
+is void. ``P_INIT`` is kept through a core reset and may hold the new value. Software that sees the error on a
+``P_INIT`` write writes it again.
 
 A node holds one packet that it is receiving and one that it is sending, so packets follow each other through the ring.
 An access completes within 12 ring cycles, or within 42 when it reaches a slot table during a loop pass (about 400

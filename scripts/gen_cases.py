@@ -142,6 +142,12 @@ def latency(args):
     for g in range(SLOTS, 2 * SLOTS):
         partition, c = divmod(g, CHANNELS)
         ring_writes.append((1 + partition, 32 * c + 9, 1))
+
+    # Channel c of partitions 0 and 1 gets the same carriers, for the testbench's twin epochs
+    for partition in range(2):
+        for c in range(CHANNELS):
+            ring_writes.append((1 + partition, 32 * c + 0, (0xA53C5A96 ^ (c * 0x013579BD)) & 0xFFFFFFFF))
+            ring_writes.append((1 + partition, 32 * c + 2, 0x01000000 * (c + 1) + 0x00012345 * c))
     setup = ChipSetup(core, lanes, release, data, ring_writes, frames)
     run = run_chip(setup)
     write_case(ROOT / "tests" / "cases" / "latency", setup, run, ring_writes, epoch_len)

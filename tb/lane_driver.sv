@@ -11,6 +11,7 @@ module lane_driver (
   realtime first_rise_ps = 1000.25;
   bit      running = 1'b0;
   bit      from_table = 1'b0;
+  logic [7:0] count_base = 8'h00;     // first byte of the counting pattern
   int      table_length = 0;
   logic [7:0] table_data [0:TABLE_SIZE-1];
 
@@ -21,7 +22,7 @@ module lane_driver (
 
   function automatic logic [7:0] value(longint index);
     if (!from_table)
-      return index[7:0];
+      return index[7:0] + count_base;
     if (index < longint'(table_length))
       return table_data[int'(index)];
     return 8'h00;

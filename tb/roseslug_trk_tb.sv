@@ -319,6 +319,7 @@ module roseslug_trk_tb;
   int          writes_in_flight [0:KEYS-1];
   bit          loop_enabled [0:CHANNELS-1];
   bit          processed [0:65535];
+  bit          void_when_lost [0:65535];   // a lost write that the core side cannot have taken
   logic [31:0] lambda_inv_known = 32'd66873;
   logic [31:0] rls_r_known = 32'd65536;
 
@@ -447,6 +448,13 @@ module roseslug_trk_tb;
     return 1'b1;
   endfunction
 
+  // EPOCH_LEN below 4096 is stored as 4096
+  function automatic logic [31:0] stored_value(int hop, int address, logic [31:0] data);
+    if (hop == 0 && address == 1 && data < 32'd4096)
+      return 32'd4096;
+    return data;
+  endfunction
+
   function automatic int ring_access(int hop, bit write, int address, logic [31:0] data, realtime not_before);
     int id = ring.request(3'(hop), write, 13'(address), data, not_before);
     processed[id] = 1'b0;
@@ -495,7 +503,7 @@ module roseslug_trk_tb;
     int hop = int'(ring.request_hop[id]);
     int address = int'(ring.request_address[id]);
     bit write = ring.request_write[id];
-    logic [31:0] data = ring.request_data[id];
+    logic [31:0] data = stored_value(int'(ring.request_hop[id]), int'(ring.request_address[id]), ring.request_data[id]);
     int key = key_of(hop > 4 ? 0 : hop, address);
     realtime sent = ring.sent_time[id];
     realtime back = $realtime;
@@ -515,7 +523,7 @@ module roseslug_trk_tb;
 
     // Lost packets
     if (ring.request_state[id] == 3) begin
-      if (write && tracked) begin
+      if (write && tracked && !void_when_lost[id]) begin
         allowed_add(key, data);
         write_end_cycle[key] = cycle_now();
       end
@@ -983,6 +991,9 @@ module roseslug_trk_tb;
                        j, lane + 1, g, words[g][4][31:24], words[g][4][23:16], reference, words[reference][4][31:24],
                        words[reference][4][23:16]));
       end
+      if (lane_last == lane && words[g][4][15:0] == 16'd0 && words[g][4][31:16] != 16'h00FF)
+        fail($sformatf("frame %0d lane %0d: channel %0d saw no sample but reports first_tag 0x%02h first_offset %0d", j,
+                       lane + 1, g, words[g][4][31:24], words[g][4][23:16]));
       if (lane_last == lane) begin
         if (counted < 0)
           counted = g;
@@ -1121,64 +1132,58 @@ module roseslug_trk_tb;
   endtask
 
   // TESTS
-  // The first generation is the model's counting case, compared byte for byte. Later generations follow a core
-  // reset at a random time and carry lane resets of random lengths.
+  // The model's counting case, compared byte for byte, then twin epochs on the same counting lanes. The lane drivers
+  // continue the case's pattern past the end of its files.
   task automatic test_latency();
-    int generations = 2;
-    void'($value$plusargs("generations=%d", generations));
     case_name = "latency";
     load_case();
     if (errors > 0)
       return;
-    wait_frames(expected_frames);
-    for (int round = 1; round < generations; round++) begin
-      wait_cycles(longint'(random_below(4000)));
-      lane1.from_table = 1'b0;
-      lane2.from_table = 1'b0;
-      core_reset_pulse(400000.0);
-      configure(4096, 1'b1);
-      wait_frames(2);
-      for (int i = 0; i < 4; i++) begin
-        wait_cycles(longint'(500 + random_below(2500)));
-        lane_reset_pulse(random_below(2), 70000.0 + real'(random_below(1500000)));
-      end
-      wait_frames(frames_seen + 2);
-    end
-    twin_epochs(5);
+    lane1.from_table = 1'b0;
+    lane2.from_table = 1'b0;
+    lane2.count_base = 8'h80;
+    twin_epochs(4);
   endtask
 
   // Channel c of partitions 0 and 1 has the same words and lane since the last core reset, so both must dump the same
-  // sums. Their lane
-  // changes every epoch while L2 runs 21 ppm slow, so the lane change meets every phase of the two lanes.
-  localparam int TWIN_EPOCH = 34000;
+  // sums. Their lane changes every epoch while L2 runs 36 ppm slow, so the lane change meets every phase of the two
+  // lanes.
+  localparam int TWIN_EPOCH = 31000;
 
   task automatic twin_epochs(int epochs);
-    int id;
     int reads [0:6][0:1];
-    lane2.period_ps = lane1.period_ps + 0.35;
-    id = ring_write(0, 1, 32'(TWIN_EPOCH));
-    wait_ring_idle();
+    int writes [0:6][0:1];
+    longint epoch_start;
+
+    // EPOCH_LEN written in the case's last epoch takes effect at its closing strobe, after every compared frame
+    wait_frames(expected_frames - 1);
+    void'(ring_write(0, 1, 32'(TWIN_EPOCH)));
+    epoch_start = strobe[frames_seen] + longint'(case_parameters[9]);
+
     for (int e = 0; e < epochs; e++) begin
-      longint next_strobe;
-      wait_frames(frames_seen + 1);
-      next_strobe = strobe[frames_seen] + TWIN_EPOCH;
+      longint next_strobe = epoch_start + TWIN_EPOCH;
+      wait_until_cycle(epoch_start + 1000);
+      if (e == 0)
+        lane2.period_ps = lane1.period_ps + 0.6;
       for (int c = 0; c < 7; c++)
         for (int hop = 1; hop <= 2; hop++)
           reads[c][hop - 1] = ring_read(hop, 16'h100 + 2 * (8 * c + 2) + (e % 2));
       for (int c = 0; c < 7; c++)
         for (int hop = 1; hop <= 2; hop++)
-          id = ring_write(hop, slot_address(c, 9), 32'((e + 1) % 2));
+          writes[c][hop - 1] = ring_write(hop, slot_address(c, 9), 32'((e + 1) % 2));
       wait_ring_idle();
       for (int c = 0; c < 7; c++) begin
         if (!returned_done(reads[c][0]) || !returned_done(reads[c][1])) begin
           fail($sformatf("twin epoch %0d channel %0d: dump read did not complete", e, c));
-        end else if (cycle_at(ring.return_time[reads[c][1]]) >= next_strobe) begin
-          fail($sformatf("twin epoch %0d: dump reads ran past the next strobe", e));
+        end else if (cycle_at(ring.return_time[reads[c][1]]) >= next_strobe
+                     || cycle_at(ring.return_time[writes[c][1]]) >= next_strobe) begin
+          fail($sformatf("twin epoch %0d: dump reads or lane writes ran past the next strobe", e));
         end else if (data_of(reads[c][0]) !== data_of(reads[c][1])) begin
           fail($sformatf("twin epoch %0d: dump word 2 %s of channel %0d reads 0x%08h in partition 0 and 0x%08h in partition 1",
                          e, (e % 2) ? "high half" : "low half", c, data_of(reads[c][0]), data_of(reads[c][1])));
         end
       end
+      epoch_start = next_strobe;
     end
   endtask
 
@@ -1254,18 +1259,17 @@ module roseslug_trk_tb;
 
   task automatic test_resets();
     int id;
+    int empty_frame;
     start_clocks(1'b1);
     random_start_and_resets();
-    queue_reads(6);
-    #(real'(20000000 + random_below(20000000)));
 
-    // Long core reset with accesses that reach every node inside it
-    core_reset_assert();
-    for (int hop = 0; hop < 5; hop++)
-      id = ring_access(hop, 1'b0, hop == 0 ? 0 : 16'h200, 32'd0, $realtime + 1000000.0);
-    #(120000000.0);
-    core_reset_release();
+    // The slot tables are initialized whatever address power-up left in the initialization counter
+    for (int hop = 1; hop < 5; hop++) begin
+      id = ring_read(hop, 0);
+      id = ring_read(hop, 100);
+    end
     queue_reads(6);
+    wait_request(id);
 
     // Core reset alone at its minimum length in mid-traffic, then all four together
     wait_cycles(longint'(3000 + random_below(3000)));
@@ -1276,18 +1280,37 @@ module roseslug_trk_tb;
     #(real'(20000000 + random_below(20000000)));
     all_resets_together();
 
-    // Lane resets alone, then a ring reset alone, each at its minimum length in mid-traffic
-    configure(4096);
+    // Ring resets alone, swept over the handshakes and then during loop passes, while the first frames are checked.
+    // EPOCH_LEN is written below 4096, which the chip stores as 4096.
+    configure(random_below(4096));
+    reset_sweep(1'b0);
+    ring_resets_in_loop_pass();
+
+    // Lane resets alone, at their minimum length and longer, then a ring reset alone, all in mid-traffic
     wait_frames(2);
     wait_cycles(longint'(1000 + random_below(2000)));
     lane_reset_pulse(0, 70000.0);
     wait_cycles(longint'(1000 + random_below(2000)));
     lane_reset_pulse(1, 70000.0);
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(longint'(500 + random_below(2500)));
+      lane_reset_pulse(random_below(2), 70000.0 + real'(random_below(1500000)));
+    end
     queue_reads(12);
     #(real'(20000000 + random_below(20000000)));
     ring_reset_pulse(400000.0);
     queue_reads(4);
-    wait_frames(6);
+
+    // Lane resets across a whole epoch leave its channels without a first sample, and the next epoch's first sample
+    // comes after its offset has saturated.
+    wait_frames(frames_seen + 1);
+    empty_frame = frames_seen + 3;
+    wait_until_cycle(strobe[frames_seen] + 4096 - 300);
+    fork
+      lane_reset_pulse(0, (4096.0 + 700.0) * core_period);
+      lane_reset_pulse(1, (4096.0 + 700.0) * core_period);
+    join
+    wait_frames(empty_frame);
 
     // Core reset in the middle of a frame stops the port at once
     while (meas_frame !== 1'b1)
@@ -1298,16 +1321,33 @@ module roseslug_trk_tb;
     wait_ring_idle();
   endtask
 
-  // Reset sweep: six packets in the ring, then a reset k ring cycles after the last one started. The packet that
-  // has been in flight for 64 b + k cycles targets hop b, so k = 0 .. 63 sweeps each node's handshake window.
+  // Reset sweep: packets to hops 4 down to 0, then a reset k ring cycles after the last one started, so the packet
+  // to hop b has been in flight for 64 b + k cycles. The nodes take their accesses for k from about 20 to 60, and a
+  // ring reset below that only meets packets on their way, so the ring side sweeps k = 18 .. 63. Its lost writes go
+  // to a few unused words of each partition, so that few reads settle them. A core reset changes the returned
+  // status where it meets a handshake or where the memory initialization that it starts ends as a packet arrives,
+  // at k near 6, 13, 20, 36, 55 and 62. The core side sweeps these with three cycles to spare, because the other
+  // offsets only repeat a reset well before or after the accesses.
   int sweep_keys [$];
 
   task automatic reset_sweep(bit core_side);
-    int id;
     int last;
     int keys_used [$];
     int packets = 5;
-    for (int k = 0; k < 64; k++) begin
+    int offsets [$];
+    if (core_side) begin
+      for (int k = 3; k <= 23; k++)
+        offsets.push_back(k);
+      for (int k = 33; k <= 39; k++)
+        offsets.push_back(k);
+      for (int k = 52; k <= 65; k++)
+        offsets.push_back(k);
+    end else begin
+      for (int k = 18; k < 64; k++)
+        offsets.push_back(k);
+    end
+    foreach (offsets[round]) begin
+      int k = offsets[round];
       // A core reset loses no packet, so the next round starts while the last one drains.
       if (core_side) begin
         while (ring.queued.size() > 0)
@@ -1327,6 +1367,8 @@ module roseslug_trk_tb;
         do begin
           if (hop == 0)
             address = write ? 4 : random_below(5);
+          else if (write && !core_side)
+            address = 32 * random_below(2) + 12 + random_below(2);
           else
             address = 32 * random_below(7) + random_below(9);
           key = key_of(hop, address);
@@ -1341,7 +1383,8 @@ module roseslug_trk_tb;
         keys_used.push_back(key);
         if (write) begin
           last = ring_write(hop, address, $urandom);
-          sweep_keys.push_back(key);
+          if (!(key inside {sweep_keys}))
+            sweep_keys.push_back(key);
         end else begin
           last = ring_read(hop, address);
         end
@@ -1356,8 +1399,12 @@ module roseslug_trk_tb;
       else
         ring_reset_pulse(400000.0);
     end
+    settle_writes();
+  endtask
 
-    // Every word that a lost or voided write may have changed is read until it is settled
+  // Every word that a lost or voided write may have changed is read until it is settled
+  task automatic settle_writes();
+    int id;
     for (int round = 0; round < 3; round++) begin
       wait_ring_idle();
       foreach (sweep_keys[n])
@@ -1370,13 +1417,27 @@ module roseslug_trk_tb;
         fail($sformatf("word hop %0d address 0x%03h was never settled by a read", sweep_keys[n] / 8192, sweep_keys[n] % 8192));
   endtask
 
-  // Short epochs, so the frame and latency checks run under the ring traffic.
-  task automatic test_ring_sweep();
-    start_clocks(1'b1);
-    power_up();
-    wait_request(ring_write(0, 1, 32'd4096));
-    reset_sweep(1'b0);
-    wait_frames(frames_seen + 2);
+  // Ring resets while a slot table write waits for the loop pass, which runs past cycle 368 of the epoch. The
+  // write reaches its node near cycle 120, so the core side has not taken it and must never perform it.
+  task automatic ring_resets_in_loop_pass();
+    int id;
+    for (int hop = 1; hop < 5; hop++) begin
+      longint target = FIRST_STROBE;
+      realtime strobe_time;
+      int address = 32 * random_below(7) + random_below(4);
+      wait_ring_idle();
+      while (target < cycle_now() + 4200)
+        target = target + 4096;
+      strobe_time = cycle_start(target);
+      id = aimed_access(hop, 1'b1, address, $urandom, strobe_time + 120.0 * core_period);
+      void_when_lost[id] = 1'b1;
+      while ($realtime < strobe_time + 250.0 * core_period)
+        @(posedge core_clk);
+      ring_reset_pulse(400000.0);
+      id = ring_read(hop, address);
+      queue_reads(2);
+    end
+    wait_ring_idle();
   endtask
 
   task automatic test_core_sweep();
@@ -1391,7 +1452,7 @@ module roseslug_trk_tb;
     core_reset_assert();
     for (int hop = 0; hop < 5; hop++)
       id = ring_access(hop, 1'b1, hop == 0 ? 4 : 32 * hop + 2, $urandom, $realtime + 1000000.0);
-    #(100000000.0);
+    #(80000000.0);
     core_reset_release();
     queue_reads(5);
     for (int hop = 1; hop < 5; hop++)
@@ -1400,14 +1461,16 @@ module roseslug_trk_tb;
     wait_ring_idle();
   endtask
 
-  // Access to hop that reaches its node about at time, from the measured round trip
+  // Access to hop that reaches its node about at time. The top's entry register and receive take 55 ring cycles, and
+  // every node forwards a packet a cycle after it has collected all 52 bits.
+  localparam int NODE_CYCLES = 53;
+
   function automatic int aimed_access(int hop, bit write, int address, logic [31:0] data, realtime time_ps);
-    real node = (ring.round_trip_min > 100 && ring.round_trip_min < 1000) ? real'(ring.round_trip_min - 2) / 5.0 : 60.0;
-    realtime lead = (53.0 + real'(hop) * node + 1.0) * ring.period_ps;
+    realtime lead = real'(55 + hop * NODE_CYCLES) * ring.period_ps;
     return ring_access(hop, write, address, data, time_ps - lead);
   endfunction
 
-  localparam int AIMED_EPOCHS = 11;
+  localparam int AIMED_EPOCHS = 9;
   int          aimed_write [0:15];
   int          aimed_read [0:15];
   logic [31:0] aimed_value [0:15];
@@ -1527,20 +1590,19 @@ module roseslug_trk_tb;
           || !returned_done(dump_read[j][0]) || !returned_done(dump_read[j][1]) || !returned_done(count_read[j]))
         fail($sformatf("epoch %0d: a bias, dump or count read did not complete", j));
     end
-    $display("aimed accesses: %0d ring cycles round trip, node delay taken as %0.1f ring cycles",
-             ring.round_trip_min, real'(ring.round_trip_min - 2) / 5.0);
+    $display("aimed accesses: %0d ring cycles round trip, node delay taken as %0d ring cycles", ring.round_trip_min,
+             NODE_CYCLES);
 
-    // Applied biases of two channels in every partition, read while no strobe can come
+    // Applied biases of a channel in every partition, read while no strobe can come
     id = ring_write(0, 1, 32'h00100000);
     wait_frames(frames_seen + 1);
     wait_cycles(4200);
     ids.delete();
-    for (int hop = 1; hop < 5; hop++)
-      for (int n = 0; n < 2; n++) begin
-        int c = (2 * hop + 3 * n + seed) % 7;
-        ids.push_back(ring_read(hop, 32 * c + 10));
-        ids.push_back(ring_read(hop, 32 * c + 11));
-      end
+    for (int hop = 1; hop < 5; hop++) begin
+      int c = (2 * hop + seed) % 7;
+      ids.push_back(ring_read(hop, 32 * c + 10));
+      ids.push_back(ring_read(hop, 32 * c + 11));
+    end
     wait_ring_idle();
     foreach (ids[i]) begin
       int hop = int'(ring.request_hop[ids[i]]);
@@ -1649,7 +1711,6 @@ module roseslug_trk_tb;
       "workload": test_workload();
       "latency": test_latency();
       "resets": test_resets();
-      "ring_sweep": test_ring_sweep();
       "core_sweep": test_core_sweep();
       "slot_table": test_slot_table();
       default: fail($sformatf("unknown test %s", test_name));

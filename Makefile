@@ -90,3 +90,6 @@ clean-cluster:
 -include flow/ci.mk
 -include flow/scan.mk
 -include flow/xsim.mk
+-include flow/checks.mk
+-include flow/finish.mk
+-include flow/signoff.mk

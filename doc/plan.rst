@@ -339,7 +339,18 @@ Clock trees
      - budgets of 45 ns in and 40 ns out
      - rising-edge registers at the ring pads
 
-The IHP fanout limit of 8 binds the trees too.
+The IHP fanout limit of 8 binds the trees too, so leaf clusters hold at most 8 sinks and trunk buffers stand at most
+100 um apart.
+
+Each channel has three clock gates and the epoch capture a fourth, each driving a few hundred registers. Built as they
+are, a gate sits near the root, about 1.7 ns ahead of its registers, and the enable's gating check loses that time. The
+enables come from the sample and reset ports, so we split every gate by location into copies of at most 32 registers
+before the tree is built. The copies share the enable, test enable and clock nets, and the tree reaches them about
+0.8 ns before the registers' mean. In the partition's first clock tree run this took the gating misses from -2.7 ns to
+-1.5 ns, and a core reset budget of 2.5 ns outside the partition closed the rest (``constraints/budgets.rst``).
+
+The SDC is read again once the tree is built, so that port budgets count from its mean arrival, and timing is repaired
+after that. Shift-mode hold is repaired in a session of its own with the shift constraints.
 
 Scan
 ----
@@ -348,7 +359,11 @@ Eight chains at the top, ``scan_in[k]`` to ``scan_out[k]``. Chains ``2p`` and ``
 which has two chains of its own, and the top's registers are shared out over all eight. A chain changes clock domain only
 through a lockup latch and never ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with the test
 enable on ``test_mode``. Scan flops are swapped in before the power grid and the chains are stitched by location after
-global placement.
+placement, ordered by clock domain (falling-edge domains first) and then in a serpentine over the rows. A lockup latch
+(``sg13g2_dllrq_1``, or a ``dllrq``/``dlhrq`` pair where a rising-edge flop feeds a falling-edge one) is placed wherever
+a chain changes clock. The register that makes the forwarded measurement clock drives a kept net and stays out of the
+chains. In functional mode no flop selects its scan data, so those pins are false paths there, and the shift mode times
+them.
 
 Verification plan
 -----------------

@@ -70,5 +70,5 @@ $(TOP_DIR)/5_1_grt.odb: flow/common/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_INPUTS)
 $(TOP_DIR)/5_2_route.odb: flow/common/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_INPUTS)
 	$(call top_stage,$<,5_2_route)
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_2_route.odb $(CLUSTER_DIR)/6_final.gds
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_2_route.odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds

@@ -24,7 +24,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "trk_cluster"
 lef = "build/trk_cluster/views/trk_cluster.lef"
-gds = "build/trk_cluster/6_final.gds"
+gds = "build/trk_cluster/final.gds"
 lib = { slow = "build/trk_cluster/views/trk_cluster_slow.lib", typical = "build/trk_cluster/views/trk_cluster_typ.lib", fast = "build/trk_cluster/views/trk_cluster_fast.lib" }
 
 [[inserted]]

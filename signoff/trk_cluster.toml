@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/trk_cluster/1_2_yosys.v"
 odb = "build/trk_cluster/6_final.odb"
-gds = "build/trk_cluster/6_final.gds"
+gds = "build/trk_cluster/final.gds"
 
 [[mode]]
 name = "func"

@@ -17,7 +17,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {500 100}
 
 # TIMING REPAIR
 reread_constraints_after_tree

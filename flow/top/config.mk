@@ -54,7 +54,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # The partition flow writes its abstract and timing views here.
 CLUSTER_VIEWS ?= $(PROJECT_ROOT)/build/trk_cluster/views
 export ADDITIONAL_LEFS += $(CLUSTER_VIEWS)/trk_cluster.lef
-export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/trk_cluster/6_final.gds
+export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/trk_cluster/final.gds
 export ADDITIONAL_SLOW_LIBS += $(CLUSTER_VIEWS)/trk_cluster_slow.lib
 export ADDITIONAL_TYP_LIBS += $(CLUSTER_VIEWS)/trk_cluster_typ.lib
 export ADDITIONAL_FAST_LIBS += $(CLUSTER_VIEWS)/trk_cluster_fast.lib

@@ -96,7 +96,9 @@ estimate_parasitics -placement
 repair_timing -setup -skip_buffering
 
 # DETAILED PLACEMENT
-detailed_placement
+# Repair buffers on nets that cross a partition are legalized into the
+# nearest channel or the spine, which can be far.
+detailed_placement -max_displacement {500 100}
 optimize_mirroring
 check_placement -verbose
 

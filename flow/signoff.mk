@@ -1,0 +1,56 @@
+# SIGN-OFF
+# Rebuilds both levels to GDS, the top on views written from the routed
+# partition, runs the sign-off command on each level, writes the hand-off
+# views, and then runs the project's own checks and simulations. Every step
+# runs even after one has failed, so the list of misses is whole.
+SIGNOFF_OUT := $(BUILD)/signoff
+FINAL_VIEW_SOURCE := CLUSTER_VIEW_SOURCE=$(CLUSTER_DIR)/6_final.odb
+OWN_CHECKS := checks scan-sim-cluster scan-sim-top xsim-cluster xsim-top
+OWN_BAD_CHECKS := checks-bad scan-sim-cluster-broken scan-sim-top-broken xsim-cluster-bad xsim-top-bad
+
+.PHONY: signoff layouts signoff-runs handoff own-checks
+signoff:
+	@status=0; \
+	for step in layouts signoff-runs handoff own-checks; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+layouts:
+	$(MAKE) --no-print-directory finish-cluster
+	$(MAKE) --no-print-directory $(FINAL_VIEW_SOURCE) finish-top
+
+signoff-runs:
+	@status=0; \
+	for level in trk_cluster roseslug_trk; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, netlist, constraints of both modes, the partition's LEF and Liberty,
+# and the parasitics that sign-off extracted at each corner.
+HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+define handoff_level
+mkdir -p $(BUILD)/$(1)/handoff
+cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/handoff/$(1).gds
+cp $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/handoff/$(1).v
+cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(BUILD)/$(1)/handoff/
+for pair in $(HANDOFF_CORNERS); do \
+  short=$${pair%%:*}; corner=$${pair#*:}; \
+  cp $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef $(BUILD)/$(1)/handoff/$(1)_$$short.spef || exit 1; \
+done
+endef
+
+handoff:
+	$(call handoff_level,trk_cluster)
+	cp $(CLUSTER_DIR)/views/trk_cluster.lef $(CLUSTER_DIR)/views/trk_cluster_*.lib $(CLUSTER_DIR)/handoff/
+	$(call handoff_level,roseslug_trk)

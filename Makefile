@@ -77,9 +77,19 @@ $(CLUSTER_DIR)/5_1_grt.odb: flow/common/route.tcl $(CLUSTER_DIR)/4_cts.odb $(CLU
 $(CLUSTER_DIR)/5_2_route.odb: flow/common/detail.tcl $(CLUSTER_DIR)/5_1_grt.odb $(CLUSTER_INPUTS)
 	$(call cluster_stage,$<,5_2_route)
 
+# The ECO reads the parasitics of sign-off's first run on the routed
+# database, which make signoff writes when it is missing.
+CLUSTER_ECO_SPEF := $(BUILD)/signoff/trk_cluster_routed/parasitics
+$(CLUSTER_ECO_SPEF)/slow_1p08V_125C.spef: $(CLUSTER_DIR)/5_2_route.odb
+	$(CLUSTER_FLOW) do-6_report
+	signoff run signoff/trk_cluster.toml --only slack --out $(BUILD)/signoff/trk_cluster_routed
+
+$(CLUSTER_DIR)/5_3_eco.odb: flow/common/eco.tcl $(CLUSTER_ECO_SPEF)/slow_1p08V_125C.spef
+	ECO_SPEF_DIR=$(CLUSTER_ECO_SPEF) $(call cluster_stage,$<,5_3_eco)
+
 # The flow's own final report extracts the parasitics and writes the netlist,
 # and its GDS step merges the SRAMs' layouts.
-$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_2_route.odb
+$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_3_eco.odb
 	$(CLUSTER_FLOW) do-6_report do-gds
 
 clean-cluster:

@@ -66,12 +66,22 @@ set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk -max 2.92 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
-# Scan enable is held at 0 in this mode, so no flop takes its scan data input.
-# The chains cross clocks through lockup latches, which the shift mode times.
-# The pins exist once the flow has swapped in the scan flops.
-set scan_data [get_pins -quiet */SCD]
-if {[llength $scan_data] > 0} {
-  set_false_path -to $scan_data
+# SCAN DATA CROSSINGS
+# Scan enable is held at 0 here, so no flop takes its scan data, but a chain
+# passes from one clock to the next through a lockup latch. Each such link is
+# bounded as a crossing, and hold on it is checked in shift mode. The scan data
+# pins exist once the flow has swapped in the scan flops.
+foreach capture {core_clk ring_clk l1_rxclk l2_rxclk} {
+  set scan_data {}
+  foreach pin [all_registers -clock $capture -data_pins] {
+    if {[string match */SCD [get_full_name $pin]]} { lappend scan_data $pin }
+  }
+  if {[llength $scan_data] == 0} continue
+  foreach launch {core_clk ring_clk l1_rxclk l2_rxclk} {
+    if {$launch eq $capture} continue
+    set_max_delay 7.299 -ignore_clock_latency -from [get_clocks $launch] -to $scan_data
+    set_false_path -hold -from [get_clocks $launch] -to $scan_data
+  }
 }
 
 # RESET INPUTS

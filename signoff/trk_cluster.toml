@@ -27,6 +27,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# RING ACCESS CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_alive"]
+reason = "request, acknowledge and the core side's running flag are levels, each through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_addr", "u_ring_node.access_data", "u_ring_node.access_write"]
+reason = "held from before the request rises until the acknowledge returns to idle; the core side takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.response_data", "u_ring_node.response_status"]
+reason = "loaded with the acknowledge and held until the ring side has sent them; the ring side takes them on the synchronized acknowledge"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
@@ -48,7 +64,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 2.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

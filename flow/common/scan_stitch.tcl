@@ -331,6 +331,40 @@ proc scan_stitch::drive_scan_output {name source} {
   [$buffer findITerm A] connect $source
 }
 
+# SCAN OUTPUT GATE
+# The interface holds scan_out low in functional mode, so each chain's end
+# passes an AND gate with the scan enable before it reaches the port.
+proc scan_stitch::gate_with_enable {net chain} {
+  set enable NULL
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pin [$inst findITerm SCE]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      set enable [$pin getNet]
+      break
+    }
+  }
+  if {$enable eq "NULL"} {
+    error "no scan enable net found for the gate of chain $chain"
+  }
+  set source [driver $net]
+  set anchor [$source getInst]
+  if {[[$anchor getMaster] isBlock]} {
+    # A partition's scan output: the gate stands at its pin.
+    set gate [new_inst sg13g2_and2_1 "scan_output_gate_$chain" ""]
+    set box [$source getBBox]
+    $gate setOrient R0
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+  } else {
+    set gate [new_inst sg13g2_and2_1 "scan_output_gate_$chain" $anchor]
+  }
+  set gated [new_net "scan_output_gated_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable
+  [$gate findITerm X] connect $gated
+  return $gated
+}
+
 # CHAIN FILE
 proc scan_stitch::read_chain_file {path} {
   if {![file readable $path]} {
@@ -572,7 +606,7 @@ proc stitch_scan_chains {args} {
     if {$length == 0} {
       error "chain $k has no flop"
     }
-    scan_stitch::drive_scan_output $output $net
+    scan_stitch::drive_scan_output $output [scan_stitch::gate_with_enable $net $k]
     dict set chains $k input $input
     dict set chains $k output $output
     dict set chains $k length $length

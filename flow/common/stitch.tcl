@@ -13,7 +13,7 @@ if {$::env(DESIGN_NAME) eq "trk_cluster"} {
   stitch_scan_chains -chains 8 -chain_file $chain_file \
     -partition_master trk_cluster -partition_chain_file $::env(CLUSTER_CHAIN_FILE)
 }
-detailed_placement
+detailed_placement -max_displacement {500 100}
 check_placement -verbose
 check_level_constraints
 

@@ -187,7 +187,7 @@ module frame_serializer (
 
   // The prefetch runs about eight cycles ahead, so the next word is always there when a word ends.
   always_ff @(posedge clk) begin
-    if (word_end && byte_count < FRAME_BYTES - 10'd1) begin
+    if (rst_n && word_end && byte_count < FRAME_BYTES - 10'd1) begin
       assert (next_valid)
         else $error("frame serializer: next word missing at a word boundary");
     end

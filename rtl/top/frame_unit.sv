@@ -332,12 +332,15 @@ module frame_unit (
   end
 
   // CHECKS
+  // Registers hold arbitrary values until the reset has acted, so the checks start after it.
   always_ff @(posedge core_clk) begin
-    assert (!(rls_est_request && writer_est_request))
-      else $error("frame unit: estimator and bias writer share the estimator memory");
-    if (reading_bias && rls_busy && send_buffer == job_buffer) begin
-      assert (bias_pair < pairs_written)
-        else $error("frame unit: serializer reads an estimate pair before the estimator wrote it");
+    if (core_rst_n) begin
+      assert (!(rls_est_request && writer_est_request))
+        else $error("frame unit: estimator and bias writer share the estimator memory");
+      if (reading_bias && rls_busy && send_buffer == job_buffer) begin
+        assert (bias_pair < pairs_written)
+          else $error("frame unit: serializer reads an estimate pair before the estimator wrote it");
+      end
     end
   end
 

@@ -1,0 +1,187 @@
+import time
+
+import klayout.db as db
+
+# SETTINGS
+# Given with -rd: input and output, and optionally seal, report and layers.
+seal = globals().get("seal", "")
+report = globals().get("report", "")
+all_layers = ["activ", "metal1", "metal2", "metal3", "metal4", "metal5", "topmetal1", "topmetal2"]
+layers = globals().get("layers", ",".join(all_layers)).split(",")
+unknown = set(layers) - set(all_layers)
+if unknown:
+    raise RuntimeError(f"unknown fill layers {sorted(unknown)}")
+started = time.time()
+
+
+def log(text):
+    with open("/proc/self/status") as status:
+        memory = next(int(line.split()[1]) for line in status if line.startswith("VmRSS")) / 2**20
+    print(f"[fill {time.time() - started:6.1f} s {memory:5.1f} GB] {text}", flush=True)
+
+
+layout = db.Layout()
+layout.read(input)
+top = layout.top_cell()
+log(f"read {input}, top cell {top.name}")
+
+
+def um(value):
+    return int(round(value / layout.dbu))
+
+
+def layer(number, datatype=0):
+    return layout.layer(number, datatype)
+
+
+# SEAL RING
+# The ring goes flat into the design's own top cell, so the GDS keeps its one
+# top cell and gains no cell that the database does not have.
+if seal:
+    ring = db.Layout()
+    ring.read(seal)
+    ring_top = ring.top_cell()
+    ring_top.flatten(-1, True)
+    for index in ring.layer_indexes():
+        top.shapes(layout.layer(ring.get_info(index))).insert(ring_top.shapes(index))
+    log(f"merged the seal ring of {seal}")
+
+# CELLS
+# A cell with a boundary (189/4) of at most two rows is a standard cell, one
+# with a taller boundary (pads, SRAMs, partitions) is a macro and brings its
+# own fill on Metal1 to Metal5. Cells without a boundary are the vias that
+# the DEF reader makes, and bond pads: they count as wiring.
+boundary_layer = layer(189, 4)
+row_height = um(3.78)
+cell_boxes = db.Region()
+macro_boxes = db.Region()
+standard_names = set()
+macro_names = set()
+for inst in top.each_inst():
+    outline = inst.cell.bbox(boundary_layer)
+    if outline.empty():
+        continue
+    cell_boxes.insert(inst.bbox())
+    if outline.height() <= 2 * row_height:
+        standard_names.add(inst.cell.name)
+    else:
+        macro_boxes.insert(inst.bbox())
+        macro_names.add(inst.cell.name)
+log(f"{cell_boxes.count()} cells of {len(standard_names)} standard masters, "
+    f"{macro_boxes.count()} macros of {len(macro_names)} masters")
+
+
+def drawn(number, datatype=0, skip=()):
+    shapes = top.begin_shapes_rec(layer(number, datatype))
+    for names in skip:
+        for name in names:
+            shapes.unselect_cells(name)
+    return db.Region(shapes)
+
+
+# FILL FRAME
+# Fill stays inside the seal ring, 5 um clear of it (Seal.b asks 4.9 um for
+# Activ). A block without a ring is filled to 5 um inside its boundary.
+edge_seal = db.Region(top.shapes(layer(39))).merged()
+if edge_seal.is_empty():
+    boundary = db.Region(top.shapes(boundary_layer))
+    frame = db.Region(boundary.bbox() if not boundary.is_empty() else top.bbox())
+else:
+    frame = edge_seal.holes()
+frame = frame.sized(-um(5.0))
+if seal and edge_seal.is_empty() or frame.is_empty():
+    raise RuntimeError("no seal ring or no room inside it")
+log(f"fill frame {frame.bbox().to_dtype(layout.dbu)}")
+
+
+def keep_out(*parts):
+    region = db.Region()
+    for shapes, margin in parts:
+        region += shapes.sized(um(margin)) if margin else shapes
+    return region.merged()
+
+
+def pattern(name, shapes):
+    cell = layout.create_cell(name)
+    for (number, datatype), box in shapes:
+        cell.shapes(layer(number, datatype)).insert(db.DBox(*box).to_itype(layout.dbu))
+    return cell
+
+
+figures = []
+
+
+def place(name, shapes, pitch, exclude):
+    """Fills the frame outside exclude with the pattern on a grid anchored at
+    the origin, and copies the tiles flat into the top cell."""
+    cell = pattern(name, shapes)
+    holder = layout.create_cell(name + "_array")
+    holder.fill_region(frame, cell.cell_index(), cell.bbox(),
+                       db.Vector(um(pitch[0]), 0), db.Vector(0, um(pitch[1])), db.Point(0, 0),
+                       exclude_area=exclude)
+    holder.flatten(-1, False)
+    for number, datatype in {layer_pair for layer_pair, _ in shapes}:
+        index = layer(number, datatype)
+        top.shapes(index).insert(holder.shapes(index))
+    tiles = holder.shapes(layer(*shapes[0][0])).size()
+    layout.delete_cell(holder.cell_index())
+    layout.delete_cell(cell.cell_index())
+    log(f"{name}: {tiles} tiles")
+    figures.append((name, tiles))
+
+
+# ACTIV AND GATPOLY
+# No device layer may lie over a cell, so each instance's outline is a
+# keep-out. Each tile holds an Activ square and a separate GatPoly L, 0.6 um
+# apart. GatPoly fill never crosses Activ fill, so GFil.j has nothing to judge.
+cells = (standard_names, macro_names)
+if "activ" in layers:
+    front_end_out = keep_out(
+        (cell_boxes, 1.5), (drawn(41), 11.2),
+        (drawn(1, skip=cells), 0.5), (drawn(1, 22, skip=cells), 0.5), (drawn(1, 23, skip=cells), 0),
+        (drawn(5, skip=cells), 1.1), (drawn(5, 22, skip=cells), 1.0), (drawn(5, 23, skip=cells), 0),
+        (drawn(6, skip=cells), 1.1),
+        (drawn(7, 21, skip=cells), 1.1), (drawn(14, skip=cells), 1.1), (drawn(28, skip=cells), 1.1),
+        (drawn(31, skip=cells), 1.1), (drawn(32, skip=cells), 1.1), (drawn(46, 21, skip=cells), 1.5),
+        (drawn(26, skip=cells), 1.1))
+    place("fill_activ", [
+        ((1, 22), (0.0, 0.0, 3.2, 3.2)),
+        ((5, 22), (3.8, 0.0, 4.6, 4.6)),
+        ((5, 22), (0.0, 3.8, 3.8, 4.6)),
+    ], (5.6, 5.6), front_end_out)
+
+# METAL1 TO METAL5
+# Fill keeps 1 um from drawn metal, twice the fill rule, to keep coupling on
+# signal wires small.
+for number, name in ((8, "metal1"), (10, "metal2"), (30, "metal3"), (50, "metal4"), (67, "metal5")):
+    if name not in layers:
+        continue
+    metal_out = keep_out(
+        (macro_boxes, 1.0),
+        (drawn(number, skip=(macro_names,)), 1.0), (drawn(number, 22, skip=(macro_names,)), 1.0),
+        (drawn(number, 23, skip=(macro_names,)), 0),
+        (drawn(160, skip=(macro_names,)), 0), (drawn(26, skip=cells), 1.0))
+    place(f"fill_{name}", [((number, 22), (0.0, 0.0, 3.0, 3.0))], (4.2, 4.2), metal_out)
+
+# TOPMETAL1 AND TOPMETAL2
+# These go over the macros too, clear of their drawn metal and of every pad
+# opening.
+for number, name in ((126, "topmetal1"), (134, "topmetal2")):
+    if name not in layers:
+        continue
+    top_metal_out = keep_out(
+        (drawn(number), 3.5), (drawn(number, 22), 3.5), (drawn(number, 23), 0), (drawn(160), 0),
+        (drawn(26, skip=(standard_names,)), 4.9), (drawn(41), 5.0), (drawn(9), 5.0))
+    place(f"fill_{name}", [((number, 22), (0.0, 0.0, 6.0, 6.0))], (9.0, 9.0), top_metal_out)
+
+# OUTPUT
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(output, options)
+log(f"wrote {output}")
+
+if report:
+    with open(report, "w") as summary:
+        for name, tiles in figures:
+            summary.write(f"{name:12s} {tiles:9d} tiles\n")
+        summary.write(f"{'time':12s} {time.time() - started:9.0f} s\n")

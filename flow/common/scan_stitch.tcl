@@ -606,7 +606,13 @@ proc stitch_scan_chains {args} {
     if {$length == 0} {
       error "chain $k has no flop"
     }
-    scan_stitch::drive_scan_output $output [scan_stitch::gate_with_enable $net $k]
+    # A chain that ends in a partition leaves through the partition's own gate.
+    set last_driver [scan_stitch::driver $net]
+    if {$last_driver ne "NULL" && [[[$last_driver getInst] getMaster] isBlock]} {
+      scan_stitch::drive_scan_output $output $net
+    } else {
+      scan_stitch::drive_scan_output $output [scan_stitch::gate_with_enable $net $k]
+    }
     dict set chains $k input $input
     dict set chains $k output $output
     dict set chains $k length $length

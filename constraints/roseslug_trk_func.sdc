@@ -66,6 +66,11 @@ set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk -max 2.92 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
+# Scan enable gates every chain's end in functional mode, so the scan outputs
+# hold low there (the bench checks it in every functional run), and no path to
+# them is timed in this mode.
+set_false_path -to [get_ports {scan_out[*]}]
+
 # SCAN DATA CROSSINGS
 # Scan enable is held at 0 here, so no flop takes its scan data, but a chain
 # passes from one clock to the next through a lockup latch. Each such link is

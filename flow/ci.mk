@@ -6,8 +6,8 @@ CI_DIR := $(BUILD)/ci
 ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function:
-	signoff run signoff/roseslug_trk.toml --only lock,design,bench,mutants --out $(CI_DIR)/roseslug_trk_function
-	signoff run signoff/trk_cluster.toml --only lock,design,bench --out $(CI_DIR)/trk_cluster_function
+	signoff run signoff/roseslug_trk.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/roseslug_trk_function
+	signoff run signoff/trk_cluster.toml --only lock,design,bench,coverage --out $(CI_DIR)/trk_cluster_function
 
 ci-flow: place-cluster
 

@@ -16,16 +16,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -save_guide_upd
   -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS
-# Each repair needs another detailed route over the changed nets.
-set rounds 0
-while {[check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt] > 0 && $rounds < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-  global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -verbose 1
-  incr rounds
-}
+repair_routed_antennas 5_2
 
 global_connect
 check_supplies 5_2_route

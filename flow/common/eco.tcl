@@ -56,7 +56,7 @@ global_connect
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas.rpt
+repair_routed_antennas 5_3
 
 global_connect
 check_supplies 5_3_eco

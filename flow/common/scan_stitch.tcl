@@ -242,6 +242,14 @@ proc scan_stitch::scan_input_net {name} {
     set net [new_net $name]
     $bterm connect $net
   }
+  # The pad's pad pin is not an input, so the pad is found first.
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_IOPadIn* [[$inst getMaster] getName]] && [[$inst findITerm p2c] getNet] ne "NULL"} {
+      set net [[$inst findITerm p2c] getNet]
+      break
+    }
+  }
   while {1} {
     set loads [signal_loads $net]
     if {[llength $loads] != 1} {

@@ -142,3 +142,18 @@ proc remove_rebuffer_chains {} {
   }
   puts "removed [llength $chain] rebuffer cells in chains"
 }
+
+# ANTENNAS AFTER DETAILED ROUTING
+# Each repair needs another detailed route over the changed nets, and the
+# diodes need room, so the fill comes out first and goes back after.
+proc repair_routed_antennas {stage} {
+  set rounds 0
+  while {[check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.rpt] > 0 && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    global_connect
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt -verbose 1
+    incr rounds
+  }
+}

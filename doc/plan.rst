@@ -64,7 +64,8 @@ Top level:
 * Sample distribution. One register stage drives both lanes, their valid strobes and the epoch strobe to all four
   partitions on the same nets. The cycle counter and the epoch timer sit beside it.
 * Estimator. 56 estimates, each a bias and a drift with a 2 by 2 covariance and a forgetting factor, kept in one
-  256 x 64 SRAM. One datapath with a pipelined 18 x 34 multiplier and an iterative divider.
+  256 x 64 SRAM. One datapath with an 18 x 34 multiply-add of five register stages and an iterative divider updates an
+  estimate every 41 cycles, with the write-back of one estimate overlapping the start of the next.
 * Bias applier and frame builder. Result words of the four partitions are packed two a write into the frame SRAM
   (256 x 64). Records are corrected by the estimates applied during the epoch and sent with the new estimates.
 * Measurement port. A 2-bit divider and the data registers on ``core_clk``, all ten outputs from one leaf clock buffer
@@ -197,10 +198,27 @@ The frame must leave the east pads within 4,000 core cycles of the epoch strobe 
      - 130 to 500
    * - header and records out, 576 bytes at two cycles a byte
      - 500 to 1,700
-   * - estimator, 56 updates of about 40 cycles, after the applier has read each applied estimate
+   * - estimator, 56 updates of 41 cycles, after the applier has read each applied estimate
      - 500 to 2,800
    * - estimates out, 224 bytes
      - 2,800 to 3,300
+
+The frame starts once the records are complete and the first 10 of the 28 estimate pairs are in the frame SRAM. The
+serializer reaches the first pair 1,152 cycles after the start and then takes 16 cycles a pair, and the estimator writes a
+pair every 82 cycles. The last of the remaining 18 pairs is therefore written about 1,476 cycles after the start, about
+108 cycles before the serializer reads it.
+
+The multiply-add is split so that no stage needs more than about 4 ns of logic at the slow corner, because the estimator's
+cells are spread along the core spine and long wires add about 1 ns to a path:
+
+* operands, selected from the datapath registers
+* partial products and three carry-save levels, 20 rows to 7
+* four carry-save levels, 7 rows to 2
+* six 9-bit block sums, each for both carries in
+* block carry select into the product register
+
+A product is ready five cycles after its issue, and the upper half of each ``LAMBDA_INV`` product takes the lower half
+straight from the product register as its addend.
 
 Resets
 ------
@@ -364,6 +382,13 @@ placement, ordered by clock domain (falling-edge domains first) and then in a se
 a chain changes clock. The register that makes the forwarded measurement clock drives a kept net and stays out of the
 chains. In functional mode no flop selects its scan data, so those pins are false paths there, and the shift mode times
 them.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that pipelined the estimator's multiplier, the last change that the first routing
+pass called for (the top's placement missed by 3.7 to 6.1 ns from the multiplier's operands into its array). After the
+freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Verification plan
 -----------------

@@ -6,7 +6,7 @@ check_level_constraints
 
 # CLOCK GATES
 clone_clock_gates sg13g2_slgcp_1 32
-detailed_placement
+detailed_placement -max_displacement {500 100}
 
 # CLOCK TREES
 # The kit's Liberty limits every net to a fanout of 8, the clock nets too, so
@@ -35,7 +35,7 @@ remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -skip_buffering
 repair_timing -hold -hold_margin 0.05
-detailed_placement
+detailed_placement -max_displacement {500 100}
 optimize_mirroring
 check_placement -verbose
 

@@ -26,7 +26,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_buffering
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
-detailed_placement
+detailed_placement -max_displacement {500 100}
 check_placement -verbose
 
 # REROUTE

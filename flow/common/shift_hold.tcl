@@ -10,7 +10,7 @@ estimate_parasitics -placement
 report_stage 4_2_shift_before_repair
 
 repair_timing -hold -hold_margin 0.05
-detailed_placement
+detailed_placement -max_displacement {500 100}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -41,9 +41,10 @@ module frame_unit (
   output logic        frame_busy
 );
 
-  // The frame may start once this many pairs of new estimates are in the frame memory. From there the
-  // estimator stays ahead of the serializer, at 38 cycles an estimate against 8 cycles a 4-byte word.
-  localparam logic [4:0] SEND_AFTER_PAIRS = 5'd9;
+  // The frame may start once this many pairs of new estimates are in the frame memory. The serializer
+  // reaches the first pair 1,152 cycles after the start and then takes 16 cycles a pair, while the
+  // estimator writes a pair every 82 cycles, so the last pair is written about 108 cycles before it is read.
+  localparam logic [4:0] SEND_AFTER_PAIRS = 5'd10;
 
   // MEMORY READ REGISTERS
   logic [63:0] est_read_data;

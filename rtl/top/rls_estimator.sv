@@ -26,7 +26,7 @@ module rls_estimator (
   output logic [4:0]  pairs_written
 );
 
-  localparam logic [5:0] LAST_STEP = 6'd37;
+  localparam logic [5:0] LAST_STEP = 6'd40;
   localparam logic [5:0] ESTIMATES = 6'd56;
 
   localparam logic [3:0] TAG_NONE  = 4'd0;
@@ -90,8 +90,8 @@ module rls_estimator (
   logic signed [17:0] gain1_negative;
 
   // SEQUENCER
-  // Two estimates overlap: the front one runs steps 0 to 37 while the back one finishes its last
-  // updates and write-backs in steps 0 to 7 of the next round.
+  // Two estimates overlap: the front one runs steps 0 to 40 while the back one finishes its last
+  // updates and write-backs in steps 0 to 8 of the next round.
   logic       active;
   logic       copy;
   logic       buffer;
@@ -201,7 +201,7 @@ module rls_estimator (
         end
 
         // end of the pass once the last back estimate is written
-        if (step == 6'd8 && !front_valid && next_estimate == ESTIMATES) begin
+        if (step == 6'd9 && !front_valid && next_estimate == ESTIMATES) begin
           active <= 1'b0;
           finished <= 1'b1;
         end
@@ -236,10 +236,10 @@ module rls_estimator (
 
   logic       load_pair;            // front step 2
   logic       load_sum;             // front step 3
-  logic       load_bias;            // front step 4
-  logic       load_error;           // front step 5
-  logic       load_divisor;         // front step 13
-  logic       keep_even;            // back step 3, even estimate
+  logic       load_bias;            // front step 5
+  logic       load_error;           // front step 6
+  logic       load_divisor;         // front step 15
+  logic       keep_even;            // back step 4, even estimate
   logic [6:0] select_a;
   logic [5:0] select_b;
   logic [5:0] select_addend;
@@ -277,41 +277,41 @@ module rls_estimator (
           select_b_next[B_P11] = 1'b1;
           issue_tag_next = TAG_LOW;
         end
-        6'd8: begin
+        6'd9: begin
           select_a_next[A_LAMBDA_HIGH] = 1'b1;
           select_b_next[B_X00] = 1'b1;
           select_addend_next[ADDEND_LOW_PART] = 1'b1;
           issue_tag_next = TAG_Q00;
         end
-        6'd9: begin
+        6'd10: begin
           select_a_next[A_LAMBDA_HIGH] = 1'b1;
           select_b_next[B_X01] = 1'b1;
           select_addend_next[ADDEND_LOW_PART] = 1'b1;
           issue_tag_next = TAG_Q01;
         end
-        6'd10: begin
+        6'd11: begin
           select_a_next[A_LAMBDA_HIGH] = 1'b1;
           select_b_next[B_P11] = 1'b1;
           select_addend_next[ADDEND_LOW_PART] = 1'b1;
           issue_tag_next = TAG_Q11;
         end
-        6'd31: begin
+        6'd33: begin
           select_a_next[A_INVERSE] = 1'b1;
           select_b_next[B_Q00] = 1'b1;
           issue_tag_next = TAG_K0;
         end
-        6'd32: begin
+        6'd34: begin
           select_a_next[A_INVERSE] = 1'b1;
           select_b_next[B_Q01] = 1'b1;
           issue_tag_next = TAG_K1;
         end
-        6'd36: begin
+        6'd39: begin
           select_a_next[A_GAIN0] = 1'b1;
           select_b_next[B_MEASUREMENT] = 1'b1;
           select_addend_next[ADDEND_BIAS] = 1'b1;
           issue_tag_next = copy_next ? TAG_NONE : TAG_BIAS;
         end
-        6'd37: begin
+        6'd40: begin
           select_a_next[A_GAIN1] = 1'b1;
           select_b_next[B_MEASUREMENT] = 1'b1;
           select_addend_next[ADDEND_DRIFT] = 1'b1;
@@ -362,10 +362,10 @@ module rls_estimator (
     end else begin
       load_pair <= at_next(front_valid_next, 2);
       load_sum <= at_next(front_valid_next, 3);
-      load_bias <= at_next(front_valid_next, 4);
-      load_error <= at_next(front_valid_next, 5);
-      load_divisor <= at_next(front_valid_next, 13);
-      keep_even <= at_next(back_valid_next, 3) && !back_estimate_next[0];
+      load_bias <= at_next(front_valid_next, 5);
+      load_error <= at_next(front_valid_next, 6);
+      load_divisor <= at_next(front_valid_next, 15);
+      keep_even <= at_next(back_valid_next, 4) && !back_estimate_next[0];
       select_a <= select_a_next;
       select_b <= select_b_next;
       select_addend <= select_addend_next;
@@ -393,20 +393,20 @@ module rls_estimator (
     end else if (at_step(front_valid, step, 1)) begin
       est_request = 1'b1;
       est_addr = {front_estimate, 2'd2};
-    end else if (at_step(front_valid, step, 2)) begin
+    end else if (at_step(front_valid, step, 3)) begin
       est_request = 1'b1;
       est_addr = {front_estimate, 2'd0};
-    end else if (at_step(back_update, step, 4)) begin
+    end else if (at_step(back_update, step, 5)) begin
       est_request = 1'b1;
       est_write = 1'b1;
       est_addr = {back_estimate, 2'd0};
       est_write_data = {drift, bias};
-    end else if (at_step(back_update, step, 6)) begin
+    end else if (at_step(back_update, step, 7)) begin
       est_request = 1'b1;
       est_write = 1'b1;
       est_addr = {back_estimate, 2'd1};
       est_write_data = {q01, q00};
-    end else if (at_step(back_update, step, 7)) begin
+    end else if (at_step(back_update, step, 8)) begin
       est_request = 1'b1;
       est_write = 1'b1;
       est_addr = {back_estimate, 2'd2};
@@ -423,7 +423,7 @@ module rls_estimator (
     if (at_step(front_valid, step, 0)) begin
       frame_request = 1'b1;
       frame_addr = {buffer, front_measurement_addr};
-    end else if (at_step(back_valid, step, 3) && back_estimate[0]) begin
+    end else if (at_step(back_valid, step, 4) && back_estimate[0]) begin
       frame_request = 1'b1;
       frame_write = 1'b1;
       frame_addr = {buffer, 7'd72 + {2'd0, back_estimate[5:1]}};
@@ -435,7 +435,7 @@ module rls_estimator (
       pairs_written <= '0;
     end else if (job_start) begin
       pairs_written <= '0;
-    end else if (at_step(back_valid, step, 3) && back_estimate[0]) begin
+    end else if (at_step(back_valid, step, 4) && back_estimate[0]) begin
       pairs_written <= pairs_written + 5'd1;
     end
   end
@@ -447,8 +447,8 @@ module rls_estimator (
   assign read_high = est_read_q[63:32];
 
   // STATE ADDERS
-  // The wide sums of the state are carry-select adders split at bit 17. Their halves are kept apart in
-  // synthesis, or mapping joins them into one ripple chain that misses the period at the slow corner.
+  // The wide sums of the state are carry-select adders of a 4-bit block and five 6-bit blocks. The blocks
+  // are kept apart in synthesis, or mapping joins them into one ripple chain that misses the period.
   localparam int ADD_X00_FIRST = 0;
   localparam int ADD_X00 = 1;
   localparam int ADD_X01 = 2;
@@ -456,15 +456,21 @@ module rls_estimator (
   localparam int ADD_ERROR = 4;
   localparam int ADD_DIVISOR = 5;
   localparam int ADDERS = 6;
+  localparam int ADD_BLOCKS = 6;
+  localparam int ADD_BLOCK_WIDTH = 6;
+  localparam int ADD_FIRST_WIDTH = 34 - (ADD_BLOCKS - 1) * ADD_BLOCK_WIDTH;
 
   logic [31:0] noise;
   logic [33:0] add_left [ADDERS];
   logic [33:0] add_right [ADDERS];
   logic        add_carry [ADDERS];
   logic [33:0] add_sum [ADDERS];
-  (* keep *) logic [17:0] add_low [ADDERS];
-  (* keep *) logic [16:0] add_high_zero [ADDERS];
-  (* keep *) logic [16:0] add_high_one [ADDERS];
+  logic        add_block_carry;
+  logic [ADD_BLOCK_WIDTH - 1:0] add_left_block;
+  logic [ADD_BLOCK_WIDTH - 1:0] add_right_block;
+  (* keep *) logic [ADD_FIRST_WIDTH:0] add_first [ADDERS];
+  (* keep *) logic [ADD_BLOCK_WIDTH:0] add_block_zero [ADDERS][1:ADD_BLOCKS - 1];
+  (* keep *) logic [ADD_BLOCK_WIDTH:0] add_block_one [ADDERS][1:ADD_BLOCKS - 1];
 
   always_comb begin
     add_left[ADD_X00_FIRST] = {{2{read_low[31]}}, read_low};
@@ -486,10 +492,24 @@ module rls_estimator (
     add_right[ADD_DIVISOR] = {2'b00, noise};
     add_carry[ADD_DIVISOR] = 1'b0;
     for (int adder = 0; adder < ADDERS; adder++) begin
-      add_low[adder] = {1'b0, add_left[adder][16:0]} + {1'b0, add_right[adder][16:0]} + {17'd0, add_carry[adder]};
-      add_high_zero[adder] = add_left[adder][33:17] + add_right[adder][33:17];
-      add_high_one[adder] = 17'(({add_left[adder][33:17], 1'b1} + {add_right[adder][33:17], 1'b1}) >> 1);
-      add_sum[adder] = {add_low[adder][17] ? add_high_one[adder] : add_high_zero[adder], add_low[adder][16:0]};
+      add_first[adder] = {1'b0, add_left[adder][ADD_FIRST_WIDTH - 1:0]}
+                         + {1'b0, add_right[adder][ADD_FIRST_WIDTH - 1:0]}
+                         + (ADD_FIRST_WIDTH + 1)'(add_carry[adder]);
+      add_sum[adder][ADD_FIRST_WIDTH - 1:0] = add_first[adder][ADD_FIRST_WIDTH - 1:0];
+      add_block_carry = add_first[adder][ADD_FIRST_WIDTH];
+      for (int block = 1; block < ADD_BLOCKS; block++) begin
+        int low;
+        low = ADD_FIRST_WIDTH + (block - 1) * ADD_BLOCK_WIDTH;
+        add_left_block = add_left[adder][low +: ADD_BLOCK_WIDTH];
+        add_right_block = add_right[adder][low +: ADD_BLOCK_WIDTH];
+        add_block_zero[adder][block] = {1'b0, add_left_block} + {1'b0, add_right_block};
+        add_block_one[adder][block] = (ADD_BLOCK_WIDTH + 1)'(({1'b0, add_left_block, 1'b1}
+                                                             + {1'b0, add_right_block, 1'b1}) >> 1);
+        add_sum[adder][low +: ADD_BLOCK_WIDTH] = add_block_carry ? add_block_one[adder][block][ADD_BLOCK_WIDTH - 1:0]
+                                                                 : add_block_zero[adder][block][ADD_BLOCK_WIDTH - 1:0];
+        add_block_carry = add_block_carry ? add_block_one[adder][block][ADD_BLOCK_WIDTH]
+                                          : add_block_zero[adder][block][ADD_BLOCK_WIDTH];
+      end
     end
   end
 
@@ -534,8 +554,8 @@ module rls_estimator (
       divide_start <= 1'b0;
       divide_step <= 1'b0;
     end else begin
-      divide_start <= at_step(front_valid, step, 12);
-      divide_step <= front_valid && step >= 6'd13 && step <= 6'd29;
+      divide_start <= at_step(front_valid, step, 14);
+      divide_step <= front_valid && step >= 6'd15 && step <= 6'd31;
     end
   end
 
@@ -548,7 +568,7 @@ module rls_estimator (
   );
 
   // MULTIPLIER ISSUE
-  // A product is ready four cycles after its issue. The upper lambda products take the lower ones
+  // A product is ready five cycles after its issue. The upper lambda products take the lower ones
   // straight from the product register as their addend, and the updates of b, d and P fold their
   // addition into the multiplier the same way.
   logic signed [17:0] lambda_low;
@@ -603,7 +623,6 @@ module rls_estimator (
   logic signed [31:0] saturated_full;
   logic signed [31:0] saturated_shifted;
   logic signed [17:0] clamped;
-  logic signed [17:0] clamped_negative;
 
   assign shifted = product[51:16];
 
@@ -620,13 +639,10 @@ module rls_estimator (
     end
     if (shifted > 36'sd65536) begin
       clamped = 18'sd65536;
-      clamped_negative = -18'sd65536;
     end else if (shifted < -36'sd65536) begin
       clamped = -18'sd65536;
-      clamped_negative = 18'sd65536;
     end else begin
       clamped = shifted[17:0];
-      clamped_negative = -shifted[17:0];
     end
   end
 
@@ -642,14 +658,8 @@ module rls_estimator (
       end
       TAG_Q01: q01 <= saturated_full;
       TAG_Q11: q11 <= saturated_full;
-      TAG_K0: begin
-        gain0 <= clamped;
-        gain0_negative <= clamped_negative;
-      end
-      TAG_K1: begin
-        gain1 <= clamped;
-        gain1_negative <= clamped_negative;
-      end
+      TAG_K0: gain0 <= clamped;
+      TAG_K1: gain1 <= clamped;
       TAG_BIAS: bias <= product[47:16];
       TAG_DRIFT: drift <= product[47:16];
       TAG_P00: q00 <= saturated_shifted;
@@ -658,6 +668,13 @@ module rls_estimator (
       default: begin
       end
     endcase
+  end
+
+  // The negated gains follow a cycle behind, which is in time because the P updates issue from the
+  // next round on.
+  always_ff @(posedge clk) begin
+    gain0_negative <= -gain0;
+    gain1_negative <= -gain1;
   end
 
 endmodule

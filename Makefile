@@ -80,9 +80,13 @@ $(CLUSTER_DIR)/5_2_route.odb: flow/common/detail.tcl $(CLUSTER_DIR)/5_1_grt.odb 
 # The ECO reads the parasitics of sign-off's first run on the routed
 # database, which make signoff writes when it is missing.
 CLUSTER_ECO_SPEF := $(BUILD)/signoff/trk_cluster_routed/parasitics
+# The slack check fails on the misses that the ECO is for, so only the
+# parasitics it wrote are judged here.
 $(CLUSTER_ECO_SPEF)/slow_1p08V_125C.spef: $(CLUSTER_DIR)/5_2_route.odb
 	$(CLUSTER_FLOW) do-6_report
-	signoff run signoff/trk_cluster.toml --only slack --out $(BUILD)/signoff/trk_cluster_routed
+	-signoff run signoff/trk_cluster.toml --only slack --out $(BUILD)/signoff/trk_cluster_routed
+	test -s $(CLUSTER_ECO_SPEF)/slow_1p08V_125C.spef
+	test -s $(CLUSTER_ECO_SPEF)/fast_1p32V_m40C.spef
 
 $(CLUSTER_DIR)/5_3_eco.odb: flow/common/eco.tcl $(CLUSTER_ECO_SPEF)/slow_1p08V_125C.spef
 	ECO_SPEF_DIR=$(CLUSTER_ECO_SPEF) $(call cluster_stage,$<,5_3_eco)

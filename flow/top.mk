@@ -38,7 +38,7 @@ $(TOP_DIR)/3_place.odb: flow/top/place.tcl $(TOP_DIR)/2_3_pdn.odb $(TOP_INPUTS)
 
 # The picture needs the GUI, which runs here without a display.
 $(TOP_DIR)/reports/3_place.png: flow/top/image.tcl $(TOP_DIR)/3_place.odb
-	RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports QT_QPA_PLATFORM=offscreen \
+	IMAGE_STAGE=3_place RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash $< > $(TOP_DIR)/logs/3_place_image.log 2>&1
 
 clean-top:
@@ -72,3 +72,7 @@ $(TOP_DIR)/5_2_route.odb: flow/common/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_IN
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_2_route.odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds
+
+$(TOP_DIR)/reports/6_final.png: flow/top/image.tcl $(TOP_DIR)/6_final.gds
+	IMAGE_STAGE=6_final RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash $< > $(TOP_DIR)/logs/6_final_image.log 2>&1

@@ -34,3 +34,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 7299
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Crowded Metal2 slows detailed routing most, so global routing leaves more of
+# it free than of the layers above.
+export ROUTING_ADJUSTMENTS = Metal2-Metal5 0.15 Metal2 0.65 Metal3 0.50
+export MACRO_EXTENSION = 2
+export CONGESTION_ITERATIONS = 100
+export CONGESTION_POLICY =
+
+export DETAILED_ROUTE_ITERATIONS = 64

@@ -13,7 +13,7 @@ global_connect
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -save_guide_updates \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 
 # ANTENNAS
 repair_routed_antennas 5_2

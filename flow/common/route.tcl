@@ -4,18 +4,19 @@ open_stage $::env(RESULTS_DIR)/4_cts.odb
 reread_constraints_after_tree
 
 # ROUTING RESOURCES
-# Crowded Metal2 slows detailed routing most, so global routing leaves more of
-# it free. The level's configuration gives the top signal layer.
+# The level's configuration gives the signal layers and how much of each layer
+# global routing leaves free (ROUTING_ADJUSTMENTS, a layer and a fraction each).
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
-set_global_routing_layer_adjustment $layers 0.15
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_macro_extension 2
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_macro_extension $::env(MACRO_EXTENSION)
 
 # GLOBAL ROUTE
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) {*}$::env(CONGESTION_POLICY) \
+  -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 

@@ -50,6 +50,22 @@ export ABC_CLOCK_PERIOD_IN_PS = 7299
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# The spine is the top's only horizontal path between the partitions, so
+# global routing keeps more of each layer than in the partition: after three
+# iterations, 801 congested tiles were left against 6,264 with the partition's
+# settings (runs/clock_tree_and_routing.rst).
+export ROUTING_ADJUSTMENTS = Metal2-TopMetal1 0.05 Metal2 0.30 Metal3 0.20
+
+# Blocking two more routing tiles round every macro took a sixth of the
+# spine's height and most of the channels, so the top blocks none.
+export MACRO_EXTENSION = 0
+
+# In this first pass, a global route that keeps some overflow goes on to
+# detailed routing, so that the layout reaches GDS and sign-off. The overflow
+# is recorded as an open item.
+export CONGESTION_ITERATIONS = 30
+export CONGESTION_POLICY = -allow_congestion
+
 # PARTITION VIEWS
 # The partition flow writes its abstract and timing views here.
 CLUSTER_VIEWS ?= $(PROJECT_ROOT)/build/trk_cluster/views
@@ -61,3 +77,6 @@ export ADDITIONAL_FAST_LIBS += $(CLUSTER_VIEWS)/trk_cluster_fast.lib
 
 # SYNTHESIS HOOKS
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/top/synth_canonicalize.tcl
+
+# A first pass with global overflow stops detailed routing after 20 rounds.
+export DETAILED_ROUTE_ITERATIONS = 20

@@ -98,6 +98,17 @@ set minimum_west_width 60.0
 set sram_gap 10.0
 set sram_keep_out 20.0
 set minimum_spine_height [expr {[master_height [lindex $srams 0]] + $sram_gap + $sram_keep_out + 40.0}]
+
+# The spine also carries every signal between the west and east partitions and
+# the top's own logic. About 620 nets crossed each cut through its middle at
+# placement (run top-place-5), and a spine of 193 um overflowed in global
+# routing. Metal3 and Metal5 give 2.4 horizontal tracks per um each, of which
+# global routing leaves 0.50 and 0.85, and the crossing nets may take 75% of
+# what is left.
+set crossing_nets 620
+set horizontal_tracks_per_um [expr {(0.50 + 0.85) / 0.42}]
+set routing_spine_height [expr {$crossing_nets / 0.75 / $horizontal_tracks_per_um}]
+set minimum_spine_height [expr {max($minimum_spine_height, $routing_spine_height)}]
 set derived_spine_height $spine_height
 set derived_west_width $west_width
 if {$spine_height < $minimum_spine_height} {
@@ -223,16 +234,24 @@ foreach {slot pad} $south {
   place_pad -row IO_SOUTH -location [expr {$middle + $slot * $pad_pitch}] $pad
 }
 
-# North: the chains of the west partitions to the west, those of the east
-# partitions to the east, and resets and mode pins between them.
-set chain_pads {}
-foreach chain {0 1 6 7} { lappend chain_pads [pad_of scan_in\[$chain\]] [pad_of scan_out\[$chain\]] }
-set north $chain_pads
-lappend north {*}[pads_of {core_rst_n l1_rst_n l2_rst_n ring_rst_n}]
-lappend north {*}[supply_pads north]
-lappend north {*}[pads_of {test_mode scan_en}]
+# North: the partitions cover the core's whole north edge, so every north
+# signal reaches the spine down the channel between them. Spread over the
+# edge, the pads' wires ran along the core's edge and overflowed global
+# routing, so they stand one pad pitch apart over the channel: the chains of
+# the west partitions to the west, those of the east partitions to the east,
+# and resets, mode pins and supplies between them.
+set north {}
+foreach chain {0 1 6 7} { lappend north [pad_of scan_in\[$chain\]] [pad_of scan_out\[$chain\]] }
+lappend north {*}[lrange [supply_pads north] 0 1]
+lappend north {*}[pads_of {core_rst_n l1_rst_n l2_rst_n ring_rst_n test_mode scan_en}]
+lappend north {*}[lrange [supply_pads north] 2 3]
 foreach chain {2 3 4 5} { lappend north [pad_of scan_in\[$chain\]] [pad_of scan_out\[$chain\]] }
-place_pads -row IO_NORTH $north
+set channel_middle [expr {$core_lx + $west_width + $partition_span + $channel_sites / 2.0}]
+set x [expr {round($channel_middle - $pad_pitch * ([llength $north] - 1) / 2.0)}]
+foreach pad $north {
+  place_pad -row IO_NORTH -location $x $pad
+  set x [expr {$x + $pad_pitch}]
+}
 
 place_corners sg13g2_Corner
 set io_fill {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
@@ -269,12 +288,19 @@ foreach {name x y orientation} $slots {
 }
 
 # SRAMS
-# The two memories are staggered along the spine and never overlap in x. The
-# frame memory lies at the east end by the measurement pads, under the north
-# east partition's pinless half. The estimator memory lies against the south
-# west partition's pinless half, mirrored so that its pins on the LEF's bottom
-# edge face the spine as the frame memory's do.
-set pin_span 600.0
+# Both memories lie in one row at the east end, under the north east
+# partition's pinless half, so that the spine's middle, which the partitions'
+# buses cross, keeps its full height for routing. The frame memory is the
+# easternmost, by the measurement pads, and the estimator memory abuts it.
+# The partition's bus pins lie on its spine edge near its west end; the span
+# is read from the view, with the SRAM keep-out added.
+set partition_master [[lindex $partitions 0] getMaster]
+set pin_end 0
+foreach mterm [$partition_master getMTerms] {
+  set x [[$mterm getBBox] xMax]
+  if {$x < [$partition_master getWidth] / 2} { set pin_end [expr {max($pin_end, $x)}] }
+}
+set pin_span [expr {[microns $pin_end] + $sram_keep_out}]
 foreach inst $srams {
   if {[string match *frame_memory* [$inst getName]]} { set frame_sram $inst }
   if {[string match *estimator_memory* [$inst getName]]} { set estimator_sram $inst }
@@ -291,12 +317,12 @@ set frame_x [on_sites [expr {$core_ux - $align_margin - [master_width $frame_sra
 set frame_y [expr {$north_y - $sram_gap - [master_height $frame_sram]}]
 place_macro -macro_name [$frame_sram getName] -location [list $frame_x $frame_y] -orientation R0
 
-set estimator_x [on_sites [expr {$west_x + $partition_span - $align_margin - [master_width $estimator_sram]}] $core_lx]
-set estimator_y [expr {$south_y + $partition_rows + $sram_gap}]
-place_macro -macro_name [$estimator_sram getName] -location [list $estimator_x $estimator_y] -orientation MX
+set estimator_x [on_sites [expr {$frame_x - $align_margin - [master_width $estimator_sram]}] $core_lx]
+set estimator_y $frame_y
+place_macro -macro_name [$estimator_sram getName] -location [list $estimator_x $estimator_y] -orientation R0
 
 foreach inst $srams { $inst setPlacementStatus FIRM }
-if {$frame_x < $east_x + $pin_span || $estimator_x < $west_x + $pin_span} {
+if {$estimator_x < $east_x + $pin_span} {
   error "an SRAM reaches into a partition's pin span"
 }
 if {$estimator_x + [master_width $estimator_sram] > $frame_x} {

@@ -76,6 +76,16 @@ set_false_path -to [get_ports {scan_out[*]}]
 # passes from one clock to the next through a lockup latch. Each such link is
 # bounded as a crossing, and hold on it is checked in shift mode. The scan data
 # pins exist once the flow has swapped in the scan flops.
+# A chain enters each partition through its scan_in pin, behind which the
+# partition's own chain starts on another clock, so those pins are bounded
+# from every clock as well.
+set partition_scan_inputs [get_pins -quiet u_core.u_cluster*/scan_in*]
+if {[llength $partition_scan_inputs] > 0} {
+  foreach launch {core_clk ring_clk l1_rxclk l2_rxclk} {
+    set_max_delay 7.299 -ignore_clock_latency -from [get_clocks $launch] -to $partition_scan_inputs
+    set_false_path -hold -from [get_clocks $launch] -to $partition_scan_inputs
+  }
+}
 foreach capture {core_clk ring_clk l1_rxclk l2_rxclk} {
   set scan_data {}
   foreach pin [all_registers -clock $capture -data_pins] {

@@ -113,5 +113,45 @@ the partition's clock tree database with a 8.49 pF clock pin and 9.2 to 14.5 ns 
 on the wire into each partition's clock pin. Views written from the routed partition with extracted wires give 0.03 pF
 and 1.89 to 2.36 ns, and the top was run again on them.
 
+The same figures came out of a second partition run from the stitch (``cluster-route-2``), made after each chain got
+its output gate: setup -0.150 ns after the tree, -0.093 ns at global route, no overflow, no routing or antenna
+violation, and -1.226 ns at the SRAM's data inputs in sign-off's extraction (57 endpoints, -13.46 ns in all). The ECO
+stage (``flow/common/eco.tcl``) read sign-off's parasitics of the first run and reached +0.004 ns setup and +0.05 ns
+hold inside its own session by sizing and 329 hold buffers, and rerouted the 1,919 nets that it touched.
+
+Top routing
+-----------
+
+With the frozen RTL (estimator multiplier in two array stages), run ``top-place-5`` placed the top at -2.802 ns with ideal
+clocks. Global routing of the old floorplan (spine 193 um, estimator memory in the spine's middle) did not converge: after
+three iterations 20,000 tiles were congested, all in the spine's middle and on the partitions' edges beside it. We
+counted about 620 nets crossing every cut through the spine's middle::
+
+    cut x=1200 nets crossing 615
+    cut x=2000 nets crossing 606
+    cut x=2800 nets crossing 618
+    cut x=3400 nets crossing 281
+
+The spine is now sized for them (260.8 um, die 5,250 x 3,761 um), both memories stand in one row at the east end, and
+global routing at the top keeps more of each layer free (0.30 on Metal2, 0.20 on Metal3, 0.05 above) and blocks no
+tiles round its macros. That left 599 congested tiles after three iterations, in a vertical line through the north east
+partition: the north pads stood spread over the whole edge, and their wires had no path to the spine but the core's
+edge. With the north pads one pitch apart over the channel between the north partitions (run ``top-grt-3``), global
+routing ended with no overflow on any layer::
+
+    Metal2          780166         61333            7.86%             0 /  0 /  0
+    Metal3         1067827        120716           11.30%             0 /  0 /  0
+    Metal5         1315078         97946            7.45%             0 /  0 /  0
+    Total          4434577        297749            6.71%             0 /  0 /  0
+
+The flow's own stage reports at the top load both corners in one session, which puts the slow corner's latency on the
+divided clock at the fast corner too, so their -5.4 ns setup and -5.1 ns hold at the measurement outputs are not real.
+One corner at a time, on ``top-grt-3`` with placement estimates, the worst paths were -0.36 ns at ``meas_frame`` (slow),
+-0.27 ns on a scan data pin in the estimator (slow) and -0.05 ns hold at a partition's sample input (fast), and the
+scan links into the partitions' ``scan_in`` pins missed as unbounded crossings (now bounded in the SDC).
+
+Detailed routing at the top took 5 minutes a round with about 5,300 violations left after three rounds. In this pass it
+stops after 6 rounds, so the top's GDS is not clean.
+
 Not run in this pass: hold at the fast corner with extracted parasitics on the top, the partition's shift-mode timing
 after routing, and the flat timing across both levels.

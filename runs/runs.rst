@@ -97,3 +97,113 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      -
      - 17,745 cells after buffer removal
      - placement.rst
+   * - cluster-cts-1
+     - partition
+     - clock tree, sizing repair
+     - -2.628
+     - -59.08
+     - 0.045
+     -
+     -
+     -
+     - clock_tree_and_routing.rst
+   * - cluster-cts-2
+     - partition
+     - clock tree, gates split
+     - -1.500
+     - -225.5
+     - 0.033
+     -
+     -
+     -
+     - clock_tree_and_routing.rst
+   * - cluster-cts-3
+     - partition
+     - clock tree, reset budget 2.5 ns
+     - -0.150
+     - -0.259
+     - 0.034
+     -
+     -
+     -
+     - clock_tree_and_routing.rst
+   * - cluster-grt-1
+     - partition
+     - global route
+     - -0.095
+     - -0.578
+     - 0.051
+     - 0
+     -
+     -
+     - clock_tree_and_routing.rst
+   * - cluster-route-1
+     - partition
+     - detailed route; sign-off extraction
+     - -1.238 (sign-off)
+     - -19.18 (sign-off)
+     - -0.036 (sign-off, slow)
+     - 0
+     - 0
+     - 1,468,303 (90,388 cells)
+     - clock_tree_and_routing.rst
+   * - cluster-route-2
+     - partition
+     - as cluster-route-1 with gated scan outputs
+     - -1.226 (sign-off)
+     - -13.46 (sign-off)
+     - 0.040
+     - 0
+     - 0
+     - 1,469,693
+     - clock_tree_and_routing.rst
+   * - top-place-4
+     - top
+     - placement, scan flops, buffering repair
+     - -4.95
+     -
+     - -1.87 (before repair)
+     -
+     -
+     -
+     - clock_tree_and_routing.rst
+   * - top-cts-1
+     - top
+     - clock tree; stopped in legalization
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree_and_routing.rst
+   * - top-place-5
+     - top
+     - placement, frozen RTL, spine 260.8 um
+     - -2.802
+     - -26.00
+     - -1.85 (before repair)
+     -
+     -
+     -
+     - clock_tree_and_routing.rst
+   * - top-grt-1
+     - top
+     - global route, spine 193 um; not converged
+     -
+     -
+     -
+     - over 20,000 congested tiles
+     -
+     -
+     - clock_tree_and_routing.rst
+   * - top-grt-3
+     - top
+     - global route, north pads over the channel
+     - -5.385 (two corners in one session)
+     - -43.93
+     - -5.063 (same)
+     - 0
+     -
+     - 720,138 (24,839 cells)
+     - clock_tree_and_routing.rst

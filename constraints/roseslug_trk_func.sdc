@@ -73,30 +73,13 @@ set_false_path -to [get_ports {scan_out[*]}]
 
 # SCAN DATA CROSSINGS
 # Scan enable is held at 0 here, so no flop takes its scan data, but a chain
-# passes from one clock to the next through a lockup latch. Each such link is
-# bounded as a crossing, and hold on it is checked in shift mode. The scan data
-# pins exist once the flow has swapped in the scan flops.
-# A chain enters each partition through its scan_in pin, behind which the
-# partition's own chain starts on another clock, so those pins are bounded
-# from every clock as well.
-set partition_scan_inputs [get_pins -quiet u_core.u_cluster*/scan_in*]
-if {[llength $partition_scan_inputs] > 0} {
-  foreach launch {core_clk ring_clk l1_rxclk l2_rxclk} {
-    set_max_delay 7.299 -ignore_clock_latency -from [get_clocks $launch] -to $partition_scan_inputs
-    set_false_path -hold -from [get_clocks $launch] -to $partition_scan_inputs
-  }
-}
-foreach capture {core_clk ring_clk l1_rxclk l2_rxclk} {
-  set scan_data {}
-  foreach pin [all_registers -clock $capture -data_pins] {
-    if {[string match */SCD [get_full_name $pin]]} { lappend scan_data $pin }
-  }
-  if {[llength $scan_data] == 0} continue
-  foreach launch {core_clk ring_clk l1_rxclk l2_rxclk} {
-    if {$launch eq $capture} continue
-    set_max_delay 7.299 -ignore_clock_latency -from [get_clocks $launch] -to $scan_data
-    set_false_path -hold -from [get_clocks $launch] -to $scan_data
-  }
+# passes from one clock to the next through a lockup latch, and each link
+# behind a latch is bounded as a crossing; hold on it is checked in shift
+# mode. The latches exist once the flow has stitched the chains.
+set lockups [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockups] > 0} {
+  set_max_delay 7.299 -ignore_clock_latency -through $lockups
+  set_false_path -hold -through $lockups
 }
 
 # RESET INPUTS

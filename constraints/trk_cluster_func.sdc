@@ -72,21 +72,19 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # SCAN DATA CROSSINGS
 # Scan enable is held at 0 here, so no flop takes its scan data, but a chain
-# passes from one clock to the next through a lockup latch. Each such link is
-# bounded as a crossing, and hold on it is checked in shift mode. The scan data
-# pins exist once the flow has swapped in the scan flops.
-foreach capture {core_clk ring_clk} {
-  set scan_data {}
-  foreach pin [all_registers -clock $capture -data_pins] {
-    if {[string match */SCD [get_full_name $pin]]} { lappend scan_data $pin }
-  }
-  if {[llength $scan_data] == 0} continue
-  foreach launch {core_clk ring_clk} {
-    if {$launch eq $capture} continue
-    set_max_delay 7.299 -ignore_clock_latency -from [get_clocks $launch] -to $scan_data
-    set_false_path -hold -from [get_clocks $launch] -to $scan_data
-  }
+# passes from one clock to the next through a lockup latch, and each link
+# behind a latch is bounded as a crossing; hold on it is checked in shift
+# mode. The latches exist once the flow has stitched the chains.
+set lockups [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockups] > 0} {
+  set_max_delay 7.299 -ignore_clock_latency -through $lockups
+  set_false_path -hold -through $lockups
 }
+
+# The partition's first chain starts on ring_clk, right behind scan_in[0],
+# whose delay counts from core_clk, so the scan inputs are bounded the same way.
+set_max_delay 7.299 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # RING ACCESS CROSSINGS
 # Each crossing is named by its synchronizer's first stage or its capture

@@ -9,10 +9,11 @@ ci-function:
 	signoff run signoff/roseslug_trk.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/roseslug_trk_function
 	signoff run signoff/trk_cluster.toml --only lock,design,bench,coverage --out $(CI_DIR)/trk_cluster_function
 
-ci-flow: place-cluster
+ci-flow: stitch-cluster
 
-ci-early: place-cluster synth-top
-	signoff run signoff/trk_cluster.toml --early $(CLUSTER_DIR)/3_place.odb --out $(CI_DIR)/trk_cluster_early
+ci-early: stitch-cluster synth-top
+	@# The stitched database, since the chains' clock crossings are bounded in the SDC.
+	signoff run signoff/trk_cluster.toml --early $(CLUSTER_DIR)/3_4_stitch.odb --out $(CI_DIR)/trk_cluster_early
 	signoff run signoff/roseslug_trk.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/roseslug_trk_early
 
 ci-floorplan: place-cluster

@@ -25,7 +25,7 @@ frozen (see `doc/plan.rst`).
 | partition setup, slow corner, extracted | not negative | -1.226 ns before the ECO, -2.030 ns after it (306 endpoints) | cluster-route-2 sign-off (7e9a9bf) |
 | partition hold, fast corner | not negative | func met; shift -0.063 ns (3 endpoints at the dump SRAM's address) | cluster-route-2 sign-off (7e9a9bf) |
 | partition LVS, IR drop, power grid, antennas, crossings, equivalence | pass | pass | cluster-route-2 sign-off (7e9a9bf) |
-| partition DRC | no violation | CLUSTER_DRC | cluster-route-2 sign-off (7e9a9bf) |
+| partition DRC | no violation | not finished when this landed (the kit's extra rules ran over 45 minutes) | cluster-route-2 sign-off (7e9a9bf) |
 | partition utilization | 53% | 55.9% (cells 1,473,258 um2 and SRAMs 189,447 um2 over the 2,975,268 um2 core; outline 2,158.08 x 1,406.16 um) | cluster-route-2 (7e9a9bf) |
 | partition clock tree | core_clk skew at most 0.7 ns chip-wide | register arrivals 2.84 to 3.43 ns (0.59 ns) inside the partition, slow corner | cluster-cts-3 (965e463) |
 | scan shift, partition | every chain flushes | 2 chains of 4,818 pass on the routed netlist; the broken twin fails | make scan-sim-cluster (7e9a9bf) |
@@ -36,7 +36,7 @@ frozen (see `doc/plan.rst`).
 | top utilization | 53% | 25.0% at placement; the spine is sized for routing | top-grt-3 (7e9a9bf) |
 | top global route | no overflow | no overflow on any layer | top-grt-3 (7e9a9bf) |
 | top setup and hold, one corner at a time | not negative | -0.36 ns at meas_frame (slow), -0.27 ns on a scan data pin, -0.05 ns hold at a partition input (fast), with placement estimates | top-grt-3 (7e9a9bf) |
-| top routing, GDS and sign-off | DRC and LVS clean, all checks | TOP_SIGNOFF | |
+| top routing, GDS and sign-off | DRC and LVS clean, all checks | detailed routing down to 39 violations after 5 of 6 rounds; GDS and sign-off not reached when this landed | top-route-1 (fe904a1) |
 | flat timing, core_clk and lane clock insertion and skew, lane pad-to-flop match, electromigration, IR share | see the plan | not run on final views yet: they need the routed top | |
 
 Figures from the flow's own stage reports use placement estimates of the wires; sign-off's figures use its own
@@ -49,8 +49,8 @@ and OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, K
 IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 The test command is `make ci` (run by `.ci/run`). It runs `signoff run --only lock,design,bench,mutants,coverage` on the
-top and `lock,design,bench,coverage` on the partition, the partition flow through placement, `signoff run --early` on the
-placed partition and on the top's synthesized netlist, and `scripts/check_floorplan.tcl` on the placed partition, which
+top and `lock,design,bench,coverage` on the partition, the partition flow through scan stitching, `signoff run --early` on the
+stitched partition and on the top's synthesized netlist, and `scripts/check_floorplan.tcl` on the placed partition, which
 must also fail on flow settings that route above Metal5.
 
 | command | does |

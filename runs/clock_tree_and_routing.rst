@@ -150,8 +150,23 @@ One corner at a time, on ``top-grt-3`` with placement estimates, the worst paths
 -0.27 ns on a scan data pin in the estimator (slow) and -0.05 ns hold at a partition's sample input (fast), and the
 scan links into the partitions' ``scan_in`` pins missed as unbounded crossings (now bounded in the SDC).
 
-Detailed routing at the top took 5 minutes a round with about 5,300 violations left after three rounds. In this pass it
-stops after 6 rounds, so the top's GDS is not clean.
+Detailed routing at the top (run ``top-route-1``) took 5 to 6 minutes a round on 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 15815.
+    [INFO DRT-0199]   Number of violations = 6275.
+    [INFO DRT-0199]   Number of violations = 5329.
+    [INFO DRT-0199]   Number of violations = 614.
+    [INFO DRT-0199]   Number of violations = 174.
+    [INFO DRT-0199]   Number of violations = 39.
+
+The sixth round then stood at 60% with 39 violations for 40 minutes, and the run was stopped. A second run limited to
+five rounds shared the machine with the partition's DRC and a CI run, reached only its second round in 40 minutes, and
+was stopped too, so the top has no routed database, GDS or sign-off run from this session. The next pass starts there,
+with the 39 violations of round five to read before the router's last rounds.
+
+The partition's DC electromigration check (``scripts/electromigration.py`` on sign-off's ``ir/*.current.csv`` of
+``cluster-route-2``) passed: the worst Metal1 rail segment carries 12.7% of its limit, each via 2.0%, and TopMetal1
+reads no current because sign-off feeds the grid there.
 
 Not run in this pass: hold at the fast corner with extracted parasitics on the top, the partition's shift-mode timing
 after routing, and the flat timing across both levels.

@@ -207,3 +207,13 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      -
      - 720,138 (24,839 cells)
      - clock_tree_and_routing.rst
+   * - top-route-1
+     - top
+     - detailed routing, stopped in its sixth round
+     -
+     -
+     -
+     - 0
+     - 39 after five rounds
+     -
+     - clock_tree_and_routing.rst

@@ -153,7 +153,8 @@ proc repair_routed_antennas {stage} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     filler_placement {sg13g2_fill_1 sg13g2_fill_2}
     global_connect
-    detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
     incr rounds
   }
 }

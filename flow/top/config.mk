@@ -78,5 +78,5 @@ export ADDITIONAL_FAST_LIBS += $(CLUSTER_VIEWS)/trk_cluster_fast.lib
 # SYNTHESIS HOOKS
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/top/synth_canonicalize.tcl
 
-# The first pass stops detailed routing after 6 rounds, to reach GDS and sign-off within the session.
-export DETAILED_ROUTE_ITERATIONS = 6
+# The first pass stops detailed routing after 5 rounds: a sixth stalled for 40 minutes at 39 violations.
+export DETAILED_ROUTE_ITERATIONS = 5

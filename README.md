@@ -36,8 +36,9 @@ frozen (see `doc/plan.rst`).
 | top utilization | 53% | 25.0% at placement; the spine is sized for routing | top-grt-3 (7e9a9bf) |
 | top global route | no overflow | no overflow on any layer | top-grt-3 (7e9a9bf) |
 | top setup and hold, one corner at a time | not negative | -0.36 ns at meas_frame (slow), -0.27 ns on a scan data pin, -0.05 ns hold at a partition input (fast), with placement estimates | top-grt-3 (7e9a9bf) |
-| top routing, GDS and sign-off | DRC and LVS clean, all checks | detailed routing down to 39 violations after 5 of 6 rounds; GDS and sign-off not reached when this landed | top-route-1 (fe904a1) |
-| flat timing, core_clk and lane clock insertion and skew, lane pad-to-flop match, electromigration, IR share | see the plan | not run on final views yet: they need the routed top | |
+| top routing, GDS and sign-off | DRC and LVS clean, all checks | detailed routing down to 39 violations after five rounds, then stopped; no top GDS or sign-off run yet | top-route-1 (404d51a) |
+| electromigration, partition | within the LEF's limits | pass: Metal1 rails at 12.7% of their limit at most | scripts/electromigration.py on cluster-route-2 (404d51a) |
+| flat timing, core_clk and lane clock insertion and skew, lane pad-to-flop match, IR share, top electromigration | see the plan | not run on final views: they need the routed top | |
 
 Figures from the flow's own stage reports use placement estimates of the wires; sign-off's figures use its own
 extraction.
@@ -88,8 +89,10 @@ must also fail on flow settings that route above Metal5.
 - Partition size is 72,188 cells by sign-off's count against at most 51,000 locked and 17,000 planned; the locked
   planned sizes (34,000 and 28,000) are twice the requirements' figures. `CHANNELS` stays at 7.
 - The top's utilization is 25% against 53%: the spine is sized for the 620 nets that cross it, not for the top's cells.
-- The top's detailed routing stops after 6 rounds in this pass; its measurement window missed by 0.36 ns and a few
-  scan and partition-input paths by up to 0.27 ns at global route, one corner at a time.
+- The top is routed globally with no overflow but not in detail: its router reached 39 violations in five rounds and
+  stalled in the sixth, so the top has no GDS and no sign-off run yet. At global route its measurement window missed by
+  0.36 ns and a few scan and partition-input paths by up to 0.27 ns, one corner at a time.
+- The partition's sign-off DRC (the kit's extra rules) had not finished after nearly two hours when this landed.
 - Mutants: 25 of 30 against 26 (`signoff/pending` gives the survivors and why). The bench's run time is at the 40 s
   limit when the machine is loaded.
 - A P_INIT write caught by a core reset before its acknowledge returns may be performed although it returns the error

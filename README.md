@@ -8,9 +8,10 @@ level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels an
 
 ![Routed partition trk_cluster with its power grid (run cluster-route-2)](runs/pictures/trk_cluster_route.png)
 
-The design is **not signed off**. Both levels have been taken through scan stitching, clock trees, routing and GDS in a
-first pass, and `signoff` has been run on both; its misses stand in `signoff/pending` and in the table below. The RTL is
-frozen (see `doc/plan.rst`).
+The design is **not signed off**. In a first pass the partition has been taken through scan stitching, clock trees,
+routing, an ECO and GDS, and `signoff` has been run on it; the top has been taken through scan stitching, clock trees and
+global routing, and its detailed routing, GDS and sign-off run are open. The misses stand in `signoff/pending` and in the
+table below. The RTL is frozen (see `doc/plan.rst`).
 
 ## Targets and measured results
 

@@ -119,6 +119,15 @@ violation, and -1.226 ns at the SRAM's data inputs in sign-off's extraction (57 
 stage (``flow/common/eco.tcl``) read sign-off's parasitics of the first run and reached +0.004 ns setup and +0.05 ns
 hold inside its own session by sizing and 329 hold buffers, and rerouted the 1,919 nets that it touched.
 
+The full sign-off run on the ECO'd partition (``signoff run signoff/trk_cluster.toml --record``) ended::
+
+    PASS  drc          3 of 3 items passed, 8164 s
+    SIGNOFF FAIL trk_cluster (not signed off): 24 passed; failed: gatesim, slack, electrical; open: size
+
+with no DRC violation, LVS, IR (0.08%, 1 mV, fed from every TopMetal1 strap), power (94.1 mW on the workload), grid,
+antenna, crossings, equivalence, bench, coverage and mutants passing. Setup misses by 2.03 ns at the slow corner in
+functional mode; the shift mode's hold misses by 0.063 ns at the fast corner. Its figures are in ``runs/signoff.csv``.
+
 Top routing
 -----------
 

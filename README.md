@@ -26,7 +26,10 @@ table below. The RTL is frozen (see `doc/plan.rst`).
 | partition setup, slow corner, extracted | not negative | -1.226 ns before the ECO, -2.030 ns after it (306 endpoints) | cluster-route-2 sign-off (7e9a9bf) |
 | partition hold, fast corner | not negative | func met; shift -0.063 ns (3 endpoints at the dump SRAM's address) | cluster-route-2 sign-off (7e9a9bf) |
 | partition LVS, IR drop, power grid, antennas, crossings, equivalence | pass | pass | cluster-route-2 sign-off (7e9a9bf) |
-| partition DRC | no violation | not finished when this landed (the kit's extra rules ran over 45 minutes) | cluster-route-2 sign-off (7e9a9bf) |
+| partition DRC | no violation | pass, no violation (the kit's deck with its extra rules, 2 h 16 min) | cluster-route-2 sign-off (7e9a9bf) |
+| partition static IR drop | 1.5% share of 3% | 0.08% (1 mV); sign-off fed the grid from every TopMetal1 strap, so the figure leaves out the top's share | cluster-route-2 sign-off (7e9a9bf) |
+| partition core_clk tree | skew at most 0.7 ns chip-wide | 0.487 ns skew and 2.79 ns mean latency over the partition's own registers, slow corner | cluster-route-2 sign-off (7e9a9bf) |
+| partition power, workload | | 94.1 mW (clock 49.2 mW) | cluster-route-2 sign-off (7e9a9bf) |
 | partition utilization | 53% | 55.9% (cells 1,473,258 um2 and SRAMs 189,447 um2 over the 2,975,268 um2 core; outline 2,158.08 x 1,406.16 um) | cluster-route-2 (7e9a9bf) |
 | partition clock tree | core_clk skew at most 0.7 ns chip-wide | register arrivals 2.84 to 3.43 ns (0.59 ns) inside the partition, slow corner | cluster-cts-3 (965e463) |
 | scan shift, partition | every chain flushes | 2 chains of 4,818 pass on the routed netlist; the broken twin fails | make scan-sim-cluster (7e9a9bf) |
@@ -86,14 +89,14 @@ must also fail on flow settings that route above Metal5.
   misses remain, among them the SRAM outputs at 89 fF against their 64 fF limit.
 - Gate-level simulation of the partition's synthesized netlist (the top in RTL) stops from two random starts on the frame
   unit's assertion that the estimator and the bias writer never share the estimator memory; from zero it passes. A
-  register without reset that starts one of them is suspected and is not found yet.
+  register without reset that starts one of them is suspected and is not found yet. The routed netlist stops the same
+  way from the same two starts.
 - Partition size is 72,188 cells by sign-off's count against at most 51,000 locked and 17,000 planned; the locked
   planned sizes (34,000 and 28,000) are twice the requirements' figures. `CHANNELS` stays at 7.
 - The top's utilization is 25% against 53%: the spine is sized for the 620 nets that cross it, not for the top's cells.
 - The top is routed globally with no overflow but not in detail: its router reached 39 violations in five rounds and
   stalled in the sixth, so the top has no GDS and no sign-off run yet. At global route its measurement window missed by
   0.36 ns and a few scan and partition-input paths by up to 0.27 ns, one corner at a time.
-- The partition's sign-off DRC (the kit's extra rules) had not finished after nearly two hours when this landed.
 - Mutants: 25 of 30 against 26 (`signoff/pending` gives the survivors and why). The bench's run time is at the 40 s
   limit when the machine is loaded.
 - A P_INIT write caught by a core reset before its acknowledge returns may be performed although it returns the error

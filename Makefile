@@ -81,7 +81,8 @@ $(CLUSTER_DIR)/5_2_route.odb: flow/common/detail.tcl $(CLUSTER_DIR)/5_1_grt.odb 
 # Each round reads sign-off's parasitics of its source database, which
 # make writes when they are missing. The slack check fails on the misses
 # that the round is for, so only the parasitics it wrote are judged here.
-# Arguments: the round's stage, its source stage and sign-off's out folder.
+# Arguments: the round's stage, its source stage, sign-off's out folder and
+# the round's own settings.
 define eco_round
 $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef: $(CLUSTER_DIR)/$(2).odb
 	$(CLUSTER_FLOW) do-6_report
@@ -90,16 +91,21 @@ $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef: $(CLUSTER_DIR)/$(2).odb
 	test -s $(BUILD)/signoff/$(3)/parasitics/fast_1p32V_m40C.spef
 
 $(CLUSTER_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
-	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics $$(call cluster_stage,$$<,$(1))
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics $(4) $$(call cluster_stage,$$<,$(1))
 endef
 
 # The first round works on the routed database, the second on the first's.
+# The third also buffers drivers that have no stronger size, delays the
+# endpoints of sign-off's shift-mode hold misses and sizes to 0.05 ns of
+# margin, since the rerouted nets had taken the second round's last 0.02 ns.
 $(eval $(call eco_round,5_3_eco,5_2_route,trk_cluster_routed))
 $(eval $(call eco_round,5_4_eco,5_3_eco,trk_cluster_eco))
+$(eval $(call eco_round,5_5_eco,5_4_eco,trk_cluster_eco2,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
+  ECO_SHIFT_HOLD=$(BUILD)/signoff/trk_cluster_eco2/timing/shift/fast_1p32V_m40C/hold.rpt))
 
 # The flow's own final report extracts the parasitics and writes the netlist,
 # and its GDS step merges the SRAMs' layouts.
-$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_4_eco.odb
+$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_5_eco.odb
 	$(CLUSTER_FLOW) do-6_report do-gds
 
 clean-cluster:

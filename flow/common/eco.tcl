@@ -68,8 +68,13 @@ foreach {kind name} $misses {
     }
   }
 }
-foreach port [get_ports scan_in*] {
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [get_name $port]] -buffer_name ${prefix}_buffer_$buffered \
+# A scan input that already feeds a buffer or a pad (at the top) is left.
+foreach port [get_ports -quiet scan_in*] {
+  set net [get_nets [get_name $port]]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set masters [lmap load $loads { get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] name }]
+  if {[llength [lsearch -all -regexp $masters {^sg13g2_(buf_|IOPad)}]] > 0} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ${prefix}_buffer_$buffered \
     -net_name ${prefix}_net_$buffered
   incr buffered
 }
@@ -79,23 +84,87 @@ puts "eco: $buffered buffers at SRAM outputs and scan inputs"
 # Any other driver of a net over its slew or capacitance limit takes the next
 # drive strength of its kind.
 set resized 0
+set weak {}
 dict for {name cell} $drivers {
   set master [get_property [get_lib_cells -of_objects $cell] name]
   if {![regexp {^(.*)_([0-9]+)$} $master -> family strength]} continue
+  set done 0
   foreach stronger [list [expr {$strength * 2}] [expr {$strength * 4}]] {
     if {[llength [get_lib_cells -quiet */${family}_$stronger]] > 0} {
       replace_cell $cell ${family}_$stronger
       incr resized
+      set done 1
       break
     }
+  }
+  if {!$done} {
+    lappend weak $cell
   }
 }
 puts "eco: $resized drivers resized for slew or load"
 
+# A driver with no stronger size (a CORDIC o21ai_1 on both carrier queues,
+# hold delay cells on SRAM data pins) gets a buffer beside it that takes
+# over the whole net. Earlier rounds left these misses standing.
+if {[info exists ::env(ECO_BUFFER_WEAK)]} {
+  foreach cell $weak {
+    set driver [get_pins -of_objects $cell -filter "direction == output"]
+    set net [get_nets -of_objects $driver]
+    set point [[sta::sta_to_db_pin $driver] getAvgXY]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ${prefix}_buffer_$buffered \
+      -net_name ${prefix}_net_$buffered \
+      -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+    incr buffered
+  }
+  puts "eco: [llength $weak] weak drivers buffered"
+}
+
+# SHIFT-MODE HOLD
+# This session holds the functional constraints only, so the shift-mode hold
+# misses come from sign-off's shift report. The report lists five paths a
+# clock group, and each endpoint named there with a negative slack gets a
+# delay cell at its pin. The longest delay cell is used: with the shortest,
+# the SRAM's hold time rose with the sharper slew and took most of its delay. A group whose five paths all miss may hold more, so
+# the round stops then.
+if {[info exists ::env(ECO_SHIFT_HOLD)]} {
+  set file [open $::env(ECO_SHIFT_HOLD)]
+  set text [read $file]
+  close $file
+  set delayed 0
+  set group_misses {}
+  set last_pin ""
+  set endpoint ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Path Group: (\S+)} $line -> group]} continue
+    if {[regexp {[v^] (\S+) \(\S+\)$} $line -> name]} {
+      set last_pin $name
+    } elseif {[regexp {data arrival time$} $line] && $endpoint eq ""} {
+      set endpoint $last_pin
+    } elseif {[regexp {^\s+(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $line -> slack state]} {
+      if {$state eq "VIOLATED"} {
+        dict incr group_misses $group
+        if {[dict get $group_misses $group] >= 5} {
+          error "shift-mode hold: five or more misses in group $group, the report may not hold them all"
+        }
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $endpoint] \
+          -buffer_name ${prefix}_hold_$delayed -net_name ${prefix}_hold_net_$delayed
+        puts "eco: delay cell at $endpoint (shift-mode hold slack $slack ns)"
+        incr delayed
+      }
+      set endpoint ""
+    }
+  }
+  puts "eco: $delayed shift-mode hold endpoints delayed"
+}
+
 # TIMING
-repair_timing -setup -sequence sizeup,swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 report_stage ${stage}_repaired
+
+move_into_core
 detailed_placement -max_displacement {500 100}
 check_placement -verbose
 

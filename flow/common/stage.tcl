@@ -158,3 +158,21 @@ proc repair_routed_antennas {stage} {
     incr rounds
   }
 }
+
+# Repair puts a new buffer beside its driver, which on a pad's net lies in the
+# pad ring, out of reach of legalization. Such cells start inside the core.
+proc move_into_core {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master isCover] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    if {$inside_x != $x || $inside_y != $y} {
+      puts "[$inst getName] moved into the core"
+      $inst setLocation $inside_x $inside_y
+    }
+  }
+}

@@ -151,17 +151,82 @@ if "activ" in layers:
     ], (5.6, 5.6), front_end_out)
 
 # METAL1 TO METAL5
-# Fill keeps 1 um from drawn metal, twice the fill rule, to keep coupling on
-# signal wires small.
+# Fill keeps 0.5 um from drawn metal (MFil.c asks 0.42 um) and 0.6 um between
+# tiles (MFil.b asks 0.42 um). Square tiles on one raster go into open ground
+# first. Bars then go into the channels between wires, each pass with an origin
+# of its own for every free polygon, down to the 1 um width of MFil.a1 and a
+# tile area of no less than 4 um2.
+metal_passes = [
+    ((3.0, 3.0), (3.6, 3.6), db.Point(0, 0)),
+    ((5.0, 3.0), (5.6, 3.6), None),
+    ((3.0, 5.0), (3.6, 5.6), None),
+    ((5.0, 2.0), (5.6, 2.6), None),
+    ((2.0, 5.0), (2.6, 5.6), None),
+    ((5.0, 1.5), (5.6, 2.1), None),
+    ((1.5, 5.0), (2.1, 5.6), None),
+    ((5.0, 1.0), (5.6, 1.6), None),
+    ((1.0, 5.0), (1.6, 5.6), None),
+    ((4.0, 1.0), (4.6, 1.6), None),
+    ((1.0, 4.0), (1.6, 4.6), None),
+]
+fill_space = 0.6
+rounds = 3
+
+# The free area is scaled down to the kit's 5 nm drawing grid before the fill,
+# because a per-polygon origin follows the polygon's vertices. The 3 nm shrink
+# keeps the rounded outline inside the free area.
+grid = 0.005
+to_grid = db.ICplxTrans(layout.dbu / grid, 0, False, 0, 0)
+from_grid = to_grid.inverted()
+
+
+def fill_free(name, number, free):
+    rest = free.sized(-um(0.003)).transformed(to_grid)
+    holder = layout.create_cell(name + "_array")
+    margin = db.Vector(int(round(fill_space / grid)), int(round(fill_space / grid)))
+    masters = []
+    for (width, height), (step_x, step_y), origin in metal_passes:
+        cell = layout.create_cell(f"{name}_{len(masters)}")
+        masters.append(cell)
+        tile = db.Box(0, 0, int(round(width / grid)), int(round(height / grid)))
+        cell.shapes(layer(number, 22)).insert(tile)
+        row_step = db.Vector(int(round(step_x / grid)), 0)
+        column_step = db.Vector(0, int(round(step_y / grid)))
+        unfilled = db.Region()
+        for _ in range(1 if origin else rounds):
+            parts = db.Region()
+            holder.fill_region(rest, cell.cell_index(), tile, row_step, column_step, origin,
+                               parts, margin, unfilled)
+            rest = parts
+            if rest.is_empty():
+                break
+        rest += unfilled
+    holder.flatten(-1, False)
+
+    # The fill splits a free polygon at its narrow necks and gives every piece
+    # an origin of its own, so tiles across a neck can end up closer than the
+    # tile space. One tile of each such pair is dropped.
+    tiles = db.Region(holder.shapes(layer(number, 22)))
+    close = tiles.space_check(margin.x)
+    tiles = tiles.not_interacting(close.first_edges())
+    top.shapes(layer(number, 22)).insert(tiles, from_grid)
+    count = tiles.count()
+    layout.delete_cell(holder.cell_index())
+    for cell in masters:
+        layout.delete_cell(cell.cell_index())
+    log(f"fill_{name}: {count} tiles")
+    figures.append((f"fill_{name}", count))
+
+
 for number, name in ((8, "metal1"), (10, "metal2"), (30, "metal3"), (50, "metal4"), (67, "metal5")):
     if name not in layers:
         continue
     metal_out = keep_out(
         (macro_boxes, 1.0),
-        (drawn(number, skip=(macro_names,)), 1.0), (drawn(number, 22, skip=(macro_names,)), 1.0),
+        (drawn(number, skip=(macro_names,)), 0.5), (drawn(number, 22, skip=(macro_names,)), fill_space),
         (drawn(number, 23, skip=(macro_names,)), 0),
         (drawn(160, skip=(macro_names,)), 0), (drawn(26, skip=cells), 1.0))
-    place(f"fill_{name}", [((number, 22), (0.0, 0.0, 3.0, 3.0))], (4.2, 4.2), metal_out)
+    fill_free(name, number, frame - metal_out)
 
 # TOPMETAL1 AND TOPMETAL2
 # These go over the macros too, clear of their drawn metal and of every pad

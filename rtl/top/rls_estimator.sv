@@ -227,12 +227,8 @@ module rls_estimator (
   localparam int B_Q00 = 3;
   localparam int B_Q01 = 4;
   localparam int B_MEASUREMENT = 5;
-  localparam int ADDEND_LOW_PART = 0;
-  localparam int ADDEND_BIAS = 1;
-  localparam int ADDEND_DRIFT = 2;
-  localparam int ADDEND_Q00 = 3;
-  localparam int ADDEND_Q01 = 4;
-  localparam int ADDEND_Q11 = 5;
+  localparam int ADDEND_Q00 = 0;
+  localparam int ADDEND_Q01 = 1;
 
   logic       load_pair;            // front step 2
   logic       load_sum;             // front step 3
@@ -242,12 +238,12 @@ module rls_estimator (
   logic       keep_even;            // back step 4, even estimate
   logic [6:0] select_a;
   logic [5:0] select_b;
-  logic [5:0] select_addend;
+  logic [1:0] select_addend;
   logic [3:0] issue_tag;
 
   logic [6:0] select_a_next;
   logic [5:0] select_b_next;
-  logic [5:0] select_addend_next;
+  logic [1:0] select_addend_next;
   logic [3:0] issue_tag_next;
 
   function automatic logic at_next(input logic valid, input int number);
@@ -280,19 +276,16 @@ module rls_estimator (
         6'd9: begin
           select_a_next[A_LAMBDA_HIGH] = 1'b1;
           select_b_next[B_X00] = 1'b1;
-          select_addend_next[ADDEND_LOW_PART] = 1'b1;
           issue_tag_next = TAG_Q00;
         end
         6'd10: begin
           select_a_next[A_LAMBDA_HIGH] = 1'b1;
           select_b_next[B_X01] = 1'b1;
-          select_addend_next[ADDEND_LOW_PART] = 1'b1;
           issue_tag_next = TAG_Q01;
         end
         6'd11: begin
           select_a_next[A_LAMBDA_HIGH] = 1'b1;
           select_b_next[B_P11] = 1'b1;
-          select_addend_next[ADDEND_LOW_PART] = 1'b1;
           issue_tag_next = TAG_Q11;
         end
         6'd33: begin
@@ -308,13 +301,11 @@ module rls_estimator (
         6'd39: begin
           select_a_next[A_GAIN0] = 1'b1;
           select_b_next[B_MEASUREMENT] = 1'b1;
-          select_addend_next[ADDEND_BIAS] = 1'b1;
           issue_tag_next = copy_next ? TAG_NONE : TAG_BIAS;
         end
         6'd40: begin
           select_a_next[A_GAIN1] = 1'b1;
           select_b_next[B_MEASUREMENT] = 1'b1;
-          select_addend_next[ADDEND_DRIFT] = 1'b1;
           issue_tag_next = copy_next ? TAG_NONE : TAG_DRIFT;
         end
         default: begin
@@ -338,7 +329,6 @@ module rls_estimator (
         6'd2: begin
           select_a_next[A_GAIN1_NEGATIVE] = 1'b1;
           select_b_next[B_Q01] = 1'b1;
-          select_addend_next[ADDEND_Q11] = 1'b1;
           issue_tag_next = TAG_P11;
         end
         default: begin
@@ -575,15 +565,15 @@ module rls_estimator (
   logic signed [17:0] lambda_high;
   logic signed [17:0] mul_a;
   logic signed [33:0] mul_b;
-  logic signed [51:0] mul_addend;
+  logic signed [47:0] mul_addend;
   logic signed [51:0] product;
   logic        [3:0]  product_tag;
-  logic signed [51:0] low_part;
+  logic signed [47:0] low_part;
 
   // LAMBDA_INV is split in two 16-bit halves, so every register value is multiplied exactly.
   assign lambda_low = {2'b00, lambda_inv[15:0]};
   assign lambda_high = {2'b00, lambda_inv[31:16]};
-  assign low_part = {{16{product[51]}}, product[51:16]};
+  assign low_part = {{12{product[51]}}, product[51:16]};
 
   assign mul_a = ({18{select_a[A_LAMBDA_LOW]}} & lambda_low)
                | ({18{select_a[A_LAMBDA_HIGH]}} & lambda_high)
@@ -600,12 +590,14 @@ module rls_estimator (
                | ({34{select_b[B_Q01]}} & {{2{q01[31]}}, q01})
                | ({34{select_b[B_MEASUREMENT]}} & {{2{measurement[31]}}, measurement});
 
-  assign mul_addend = ({52{select_addend[ADDEND_LOW_PART]}} & low_part)
-                    | ({52{select_addend[ADDEND_BIAS]}} & {{4{bias[31]}}, bias, 16'd0})
-                    | ({52{select_addend[ADDEND_DRIFT]}} & {{4{drift[31]}}, drift, 16'd0})
-                    | ({52{select_addend[ADDEND_Q00]}} & {{4{q00[31]}}, q00, 16'hFFFF})
-                    | ({52{select_addend[ADDEND_Q01]}} & {{4{q01[31]}}, q01, 16'hFFFF})
-                    | ({52{select_addend[ADDEND_Q11]}} & {{4{q11[31]}}, q11, 16'hFFFF});
+  // The low part, bias, drift and q11 addends are selected by the select_a bit that always comes with
+  // them. Own select flops would equal those bits, and synthesis would merge them away.
+  assign mul_addend = ({48{select_a[A_LAMBDA_HIGH]}} & low_part)
+                    | ({48{select_a[A_GAIN0]}} & {bias, 16'd0})
+                    | ({48{select_a[A_GAIN1]}} & {drift, 16'd0})
+                    | ({48{select_addend[ADDEND_Q00]}} & {q00, 16'hFFFF})
+                    | ({48{select_addend[ADDEND_Q01]}} & {q01, 16'hFFFF})
+                    | ({48{select_a[A_GAIN1_NEGATIVE]}} & {q11, 16'hFFFF});
 
   rls_multiplier u_multiplier (
     .clk         (clk),

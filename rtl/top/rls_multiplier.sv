@@ -4,7 +4,7 @@ module rls_multiplier (
   input  logic               rst_n,
   input  logic signed [17:0] a,
   input  logic signed [33:0] b,
-  input  logic signed [51:0] addend,
+  input  logic signed [47:0] addend,
   input  logic [3:0]         tag,
   output logic signed [51:0] product,
   output logic [3:0]         product_tag
@@ -17,13 +17,15 @@ module rls_multiplier (
   localparam int BLOCKS = 6;
   localparam int BLOCK_WIDTH = 9;
   localparam int ADD_WIDTH = BLOCKS * BLOCK_WIDTH;
+  localparam logic [51:0] SIGN_ROW = {1'b1, 17'd0, 1'b1, 33'd0};
 
   typedef logic [51:0] row_set_t [ROWS];
 
   logic signed [17:0] a_q;
   logic signed [33:0] b_q;
-  logic        [51:0] addend_q;
-  logic        [51:0] partial_rows [PARTIAL_ROWS];
+  logic        [47:0] addend_q;
+  logic        [51:0] partial_rows [PARTIAL_ROWS - 1];
+  logic               partial_sign;
   logic        [51:0] sum_row;
   logic        [51:0] carry_row;
   logic [3:0]         tag_operand;
@@ -71,8 +73,8 @@ module rls_multiplier (
       rows[row] = (a_q[row] ? {18'd0, !b_q[33], b_q[32:0]} : {18'd0, 1'b1, 33'd0}) << row;
     end
     rows[17] = (a_q[17] ? {18'd0, b_q[33], ~b_q[32:0]} : {18'd0, 1'b1, 33'd0}) << 17;
-    rows[18] = addend_q;
-    rows[19] = {1'b1, 17'd0, 1'b1, 15'd0, a_q[17], 17'd0};
+    rows[18] = {{4{addend_q[47]}}, addend_q};
+    rows[19] = SIGN_ROW | (52'(a_q[17]) << 17);
   end
 
   // CARRY-SAVE TREE
@@ -118,20 +120,24 @@ module rls_multiplier (
     end
   end
 
+  // The last row of the first tree is the constant row, passed down unchanged, so only its a_q[17] bit
+  // is registered. Synthesis would remove the constant flops, which then have no partner in equivalence.
   always_ff @(posedge clk) begin
     if (tag_operand != '0) begin
-      for (int row = 0; row < PARTIAL_ROWS; row++) begin
+      for (int row = 0; row < PARTIAL_ROWS - 1; row++) begin
         partial_rows[row] <= first_tree[FIRST_LEVELS][row];
       end
+      partial_sign <= a_q[17];
     end
   end
 
   always_comb begin
     int count;
     second_tree[0] = '{default: '0};
-    for (int row = 0; row < PARTIAL_ROWS; row++) begin
+    for (int row = 0; row < PARTIAL_ROWS - 1; row++) begin
       second_tree[0][row] = partial_rows[row];
     end
+    second_tree[0][PARTIAL_ROWS - 1] = SIGN_ROW | (52'(partial_sign) << 17);
     count = PARTIAL_ROWS;
     for (int level = 0; level < SECOND_LEVELS; level++) begin
       second_tree[level + 1] = compress(second_tree[level], count);

@@ -56,7 +56,8 @@ Units
 Top level:
 
 * Pad ring. Signal pads by edge as required (lanes west, measurement port east, clocks and ring south, resets and scan
-  north), one ``sg13g2_IOPadOut30mA`` type for every output, and a core and an I/O supply pair on every edge.
+  north), one ``sg13g2_IOPadOut30mA`` type for every output, and an I/O supply pair and four core supply pairs on
+  the east, south and north edges, three on the west (19 ``sg13g2_IOPadVdd`` and 19 ``sg13g2_IOPadVss``).
 * Lane capture, one per lane. An 8-entry FIFO written on the falling edge of the lane clock, in the middle of the data's
   valid window. Gray pointers cross into ``core_clk``. The core reads whenever the FIFO is not empty and never in the cycle
   after a read, so samples reach the channels at least two cycles apart and the latency carries no state from before a
@@ -332,6 +333,10 @@ Power
   Metal5 over the top's SRAMs, and the partitions joined from TopMetal2 by a macro grid. Signals route up to TopMetal1.
 * Static IR drop: 3% a rail in all, shared as 1.5% at the top and 1.5% in the partition, since the drops add. The top's
   drop and electromigration runs load each partition's supply pins with the current of that partition's power report.
+* Core supply pads. With one core pair on each edge, the top dropped 3.11% on VDD (run ``top-route-2``), about half of
+  it between the bond pads and the core ring, where each pad carried near 90 mA. The pad plan now has 19 pairs, placed
+  at fixed fractions of each edge clear of the signal pad groups, so a pad carries under 20 mA and the core ring is fed
+  at most about 1 mm from a pad.
 
 Clock trees
 -----------

@@ -70,7 +70,24 @@ $(TOP_DIR)/5_1_grt.odb: flow/common/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_INPUTS)
 $(TOP_DIR)/5_2_route.odb: flow/common/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_INPUTS)
 	$(call top_stage,$<,5_2_route)
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_2_route.odb $(CLUSTER_DIR)/final.gds
+# ECO ROUNDS
+# As in the partition, each round reads sign-off's parasitics of its source
+# database, sizes for setup, buffers for hold and reroutes the nets it touched.
+# Arguments: the round's stage, its source stage and sign-off's out folder.
+define top_eco_round
+$(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/$(2).odb
+	$(TOP_FLOW) do-6_report
+	-signoff run signoff/roseslug_trk.toml --only slack --out $(BUILD)/signoff/$(3)
+	test -s $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
+	test -s $(BUILD)/signoff/$(3)/parasitics/fast_1p32V_m40C.spef
+
+$(TOP_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics $$(call top_stage,$$<,$(1))
+endef
+
+$(eval $(call top_eco_round,5_3_eco,5_2_route,roseslug_trk_routed))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_3_eco.odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds
 
 $(TOP_DIR)/reports/6_final.png: flow/top/image.tcl $(TOP_DIR)/6_final.gds

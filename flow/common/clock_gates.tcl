@@ -76,3 +76,47 @@ proc clone_clock_gates {master_name max_sinks} {
   puts "clock gates: [llength $gates], clones added: $clones, at most $max_sinks registers each"
   return $clones
 }
+
+# CLOCK FANOUT
+# The tree builder can leave a root that drives more buffers than the kit's
+# fanout limit of 8 (the lane clocks' roots drove 16). Such a net's loads are
+# split by location into groups of 8, each behind a new buffer of the tree's
+# own type, so every sink below it gains the same one stage.
+proc split_clock_fanout {buffer_master max_fanout} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set location [[$iterm getInst] getLocation]
+      lappend sinks [list $iterm [lindex $location 0] [lindex $location 1]]
+    }
+    if {$driver eq "" || [llength $sinks] <= $max_fanout} continue
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set master [[ord::get_db] findMaster $buffer_master]
+    foreach group [split_by_location $sinks $max_fanout] {
+      set xs [lmap sink $group { lindex $sink 1 }]
+      set ys [lmap sink $group { lindex $sink 2 }]
+      set buffer [odb::dbInst_create $block $master clock_fanout_$split]
+      set branch [odb::dbNet_create $block clock_fanout_net_$split]
+      $branch setSigType CLOCK
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr split
+    }
+  }
+  puts "clock fanout: $split buffers inserted"
+}

@@ -16,6 +16,7 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
+split_clock_fanout sg13g2_buf_16 8
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {500 100}
 

@@ -24,6 +24,7 @@ report_stage 5_1_grt_before_repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_buffering
 repair_timing -hold -hold_margin 0.05
+move_into_core
 detailed_placement -max_displacement {500 100}
 check_placement -verbose
 global_route -start_incremental

@@ -184,6 +184,22 @@ proc supply_pads {edge} {
   return $names
 }
 
+# Further core pairs stand along each edge as Vdd and Vss side by side.
+proc extra_supply_pairs {edge} {
+  set pairs {}
+  foreach net {vdd vss} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match "u_pad_${net}_${edge}_extra*" [$inst getName]]} { lappend names [$inst getName] }
+    }
+    dict set pairs $net [lsort -dictionary $names]
+  }
+  if {[llength [dict get $pairs vdd]] != [llength [dict get $pairs vss]]} {
+    error "edge $edge has unpaired extra supply pads"
+  }
+  lmap vdd [dict get $pairs vdd] vss [dict get $pairs vss] { list $vdd $vss }
+}
+
 # The pads' supply pins join the chip's supplies before the ring is joined by
 # abutment, so the ring carries those nets and not nets of its own.
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
@@ -197,10 +213,15 @@ make_fake_io_site -name IOLibCSite -width 180 -height 180
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset 140
 
 # West: each lane's clock sits amid its data pads, L2 to the south and L1 to the north.
+# The extra core pairs stand at both ends and beside the middle supplies.
+set west_pairs [extra_supply_pairs west]
+if {[llength $west_pairs] != 3} { error "the west edge needs three extra supply pairs" }
 set west [concat \
+  [lindex $west_pairs 0] \
   [pads_of [bits l2_data 0 3]] [pad_of l2_rxclk] [pads_of [bits l2_data 4 7]] \
-  [supply_pads west] \
-  [pads_of [bits l1_data 0 3]] [pad_of l1_rxclk] [pads_of [bits l1_data 4 7]]]
+  [lindex $west_pairs 1] [supply_pads west] \
+  [pads_of [bits l1_data 0 3]] [pad_of l1_rxclk] [pads_of [bits l1_data 4 7]] \
+  [lindex $west_pairs 2]]
 place_pads -row IO_WEST $west
 
 # East: the ten measurement pads stand together at the spine's height, one
@@ -251,6 +272,25 @@ set x [expr {round($channel_middle - $pad_pitch * ([llength $north] - 1) / 2.0)}
 foreach pad $north {
   place_pad -row IO_NORTH -location $x $pad
   set x [expr {$x + $pad_pitch}]
+}
+
+# EXTRA SUPPLY PAIRS
+# East, south and north place their extra core pairs at fixed fractions of the
+# edge, clear of the signal pad groups, which lie around the edges' middles.
+proc place_pairs {row pairs locations} {
+  foreach pair $pairs location $locations {
+    place_pad -row $row -location [expr {round($location)}] [lindex $pair 0]
+    place_pad -row $row -location [expr {round($location) + 90}] [lindex $pair 1]
+  }
+}
+set fractions {east {0.14 0.28 0.68 0.82} south {0.14 0.28 0.68 0.82} north {0.10 0.24 0.76 0.90}}
+foreach {row edge length} [list IO_EAST east $die_height IO_SOUTH south $die_width IO_NORTH north $die_width] {
+  set pairs [extra_supply_pairs $edge]
+  set edge_fractions [dict get $fractions $edge]
+  if {[llength $pairs] != [llength $edge_fractions]} {
+    error "the $edge edge needs [llength $edge_fractions] extra supply pairs"
+  }
+  place_pairs $row $pairs [lmap fraction $edge_fractions { expr {$fraction * $length} }]
 }
 
 place_corners sg13g2_Corner

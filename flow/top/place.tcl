@@ -73,9 +73,11 @@ foreach inst $group {
 # GLOBAL PLACEMENT
 # Cells fill the spine and the west column. The partitions cover nine tenths
 # of the core, and global placement diverged there at target densities of
-# 0.62 and 0.70, so the target is 0.80 with one site of padding on each side
-# of every cell.
-global_placement -density 0.80 -pad_left 1 -pad_right 1 -timing_driven -routability_driven -skip_io
+# 0.62 and 0.70, so the target is 0.80. With one site of padding on each side
+# the estimator's multiplier stood at 60 to 85% under the grid's via stacks
+# and detailed routing left shorts there (run top-route-2), so each cell
+# now has two.
+global_placement -density 0.80 -pad_left 2 -pad_right 2 -timing_driven -routability_driven -skip_io
 
 # ELECTRICAL REPAIR
 # Long nets such as the sample bus across the spine get their buffers here.

@@ -78,7 +78,9 @@ module roseslug_trk (
   sg13g2_IOPadOut30mA u_pad_scan_out [7:0] (.pad(scan_out), .c2p(scan_out_core));
 
   // SUPPLY PADS
-  // One core pair and one I/O pair on every edge.
+  // One core pair and one I/O pair on every edge, and further core pairs
+  // spread along each edge, so that no pad carries more than a few tens of
+  // milliamperes into the core ring.
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_west ();
   (* keep *) sg13g2_IOPadVss u_pad_vss_west ();
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west ();
@@ -95,6 +97,14 @@ module roseslug_trk (
   (* keep *) sg13g2_IOPadVss u_pad_vss_north ();
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_north ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_north ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_west_extra [2:0] ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_west_extra [2:0] ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_east_extra [3:0] ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_east_extra [3:0] ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_south_extra [3:0] ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_south_extra [3:0] ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_north_extra [3:0] ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_north_extra [3:0] ();
 
   // LOGIC CORE
   trk_core u_core (

@@ -66,11 +66,11 @@ set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk -max 2.92 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
-# The first chain starts on the ring node's falling-edge output register, right
-# behind scan_in[0], whose delay counts from core_clk, so that link is bounded
-# as a crossing, as the partition's scan inputs are.
-set_max_delay 7.299 -ignore_clock_latency -from [get_ports {scan_in[0]}] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_ports {scan_in[0]}] -to [get_clocks ring_clk]
+# Chains that start in the ring node (stitching orders the chains by place)
+# take scan_in, whose delay counts from core_clk, into a ring_clk register,
+# so those links are bounded as crossings, as the partition's scan inputs are.
+set_max_delay 7.299 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
 
 # Scan enable gates every chain's end in functional mode, so the scan outputs
 # hold low there (the bench checks it in every functional run), and no path to

@@ -406,6 +406,15 @@ Changes after the freeze:
        slot-table wrapper arm at the first clock edge that finds their reset low (the wrapper from its third edge)
      - signoff's gate-level simulation of the partition stopped from the seed-3 and all-ones starts on the frame unit's
        memory-sharing check, which judged the first clock edge before any reset had acted; no synthesized logic changes
+   * - the estimator selects its low-part, bias, drift and q11 addends with the ``select_a`` bits that always come with
+       them, the multiplier registers 48 addend bits and sign-extends them, and its constant partial row is rebuilt
+       from one register (``partial_sign``)
+     - signoff's ``rtl`` check on ``top-route-2`` found 58 registers of the multiplier unmatched or different, all of them
+       reading registers that synthesis had merged (four addend selects, four equal sign bits) or found constant (two
+       bits of the constant row); the function is unchanged (the bench passes, and an own induction proof matches all
+       1,451 estimator points)
+   * - 15 more core supply pairs in the pad ring (``u_pad_vdd_EDGE_extra``, ``u_pad_vss_EDGE_extra``)
+     - the top dropped 3.11% on VDD in ``top-route-2`` against its 1.5% share
 
 Verification plan
 -----------------

@@ -87,7 +87,20 @@ endef
 
 $(eval $(call top_eco_round,5_3_eco,5_2_route,roseslug_trk_routed))
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_3_eco.odb $(CLUSTER_DIR)/final.gds
+# The second round reads the shift-mode constraints and repairs hold alone:
+# chains that start in the ring node missed hold by up to 0.70 ns there.
+$(BUILD)/signoff/roseslug_trk_eco/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/5_3_eco.odb
+	$(TOP_FLOW) do-6_report
+	-signoff run signoff/roseslug_trk.toml --only slack --out $(BUILD)/signoff/roseslug_trk_eco
+	test -s $(BUILD)/signoff/roseslug_trk_eco/parasitics/slow_1p08V_125C.spef
+	test -s $(BUILD)/signoff/roseslug_trk_eco/parasitics/fast_1p32V_m40C.spef
+
+$(TOP_DIR)/5_4_eco.odb: flow/common/eco.tcl $(BUILD)/signoff/roseslug_trk_eco/parasitics/slow_1p08V_125C.spef $(TOP_SHIFT_SDC)
+	ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco ECO_SPEF_DIR=$(BUILD)/signoff/roseslug_trk_eco/parasitics ECO_HOLD_ONLY=1 \
+	  $(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SHIFT_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	  run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=5_4_eco
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_4_eco.odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds
 
 $(TOP_DIR)/reports/6_final.png: flow/top/image.tcl $(TOP_DIR)/6_final.gds

@@ -247,3 +247,23 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 135 at the router's end, 27 at sign-off
      - 720,252 (24,860 cells)
      - second_pass.rst
+   * - cluster-eco-4
+     - partition
+     - third ECO round: buffers after weak drivers, shift-mode delay cells
+     - -0.036 (sign-off)
+     - -0.050 (sign-off)
+     - 0.003 shift
+     -
+     - 0
+     - 1,473,293
+     - third_pass.rst
+   * - top-route-3
+     - top
+     - rerun from synthesis: supply pads, padding, estimator RTL; detailed routing
+     - -0.74 at global route (core_clk)
+     -
+     -
+     - 0
+     - 0 at the router's end
+     - 871,472 (25,063 cells, global route)
+     - third_pass.rst

@@ -69,13 +69,13 @@ foreach {kind name} $misses {
   }
 }
 # A scan input that already feeds a buffer or a pad (at the top) is left.
-foreach port [get_ports -quiet scan_in*] {
-  set net [get_nets [get_name $port]]
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  set masters [lmap load $loads { get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] name }]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set masters [lmap iterm [[$bterm getNet] getITerms] { [[$iterm getInst] getMaster] getName }]
   if {[llength [lsearch -all -regexp $masters {^sg13g2_(buf_|IOPad)}]] > 0} continue
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ${prefix}_buffer_$buffered \
-    -net_name ${prefix}_net_$buffered
+  set net [get_nets [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -buffer_name ${prefix}_buffer_$buffered -net_name ${prefix}_net_$buffered
   incr buffered
 }
 puts "eco: $buffered buffers at SRAM outputs and scan inputs"
@@ -158,9 +158,13 @@ if {[info exists ::env(ECO_SHIFT_HOLD)]} {
 }
 
 # TIMING
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
-repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal
+# A round under the shift-mode constraints (ECO_HOLD_ONLY) repairs hold alone,
+# since shift setup has 50 ns.
+if {![info exists ::env(ECO_HOLD_ONLY)]} {
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+  repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
+}
 repair_timing -hold -hold_margin 0.05
 report_stage ${stage}_repaired
 
@@ -203,4 +207,6 @@ estimate_parasitics -placement
 report_stage $stage
 write_stage $stage
 file copy -force $::env(RESULTS_DIR)/$stage.odb $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+if {![info exists ::env(ECO_HOLD_ONLY)]} {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}

@@ -8,13 +8,15 @@ level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels an
 
 ![The top with its pad ring and the four partitions, routed (run top-route-2)](runs/pictures/roseslug_trk_final.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and run through every `signoff` check, and both
-runs are recorded in `runs/signoff.csv`. The partition (run `cluster-eco-3`) ends OPEN: 25 checks pass, DRC, LVS,
-gate-level simulation, IR drop and power among them, and it misses its size, setup by 0.013 ns at one dump SRAM input,
-shift-mode hold by 0.082 ns and five slew limits, all listed in `signoff/pending`. The top (run `top-route-2`) fails:
-its setup misses by up to 2.16 ns, routing and LVS show shorts in one crowded spot, the metal density is under the kit's
-rules, the supply drop is twice its share, and the LEF it was routed with predates the partition's ECO (see Open items).
-The RTL is frozen (see `doc/plan.rst`).
+The design is **not signed off**. Both levels have been routed to GDS and run through every `signoff` check, and the
+runs are recorded in `runs/signoff.csv`. The partition (run `cluster-eco-4`, three ECO rounds) ends OPEN: 26 checks
+pass, DRC, LVS, gate-level simulation, IR drop, power, slew and shift-mode hold among them, and it misses its size and
+setup by 0.036 ns at two dump SRAM inputs, both listed in `signoff/pending`. The top's last complete sign-off run
+(`top-route-2`) fails: setup misses by up to 2.16 ns, routing and LVS show shorts in one crowded spot, the metal density
+is under the kit's rules, and the supply drop is twice its share. A third top run (`top-route-3`, see
+`runs/third_pass.rst`) has the supply pads, placement padding and RTL fixes for those misses and routed with no
+violation left; its ECO rounds and sign-off had not finished when this was written, so none of its figures is a
+sign-off result. The RTL is frozen, with two changes after the freeze that `doc/plan.rst` gives with their reasons.
 
 ## Targets and measured results
 
@@ -26,13 +28,13 @@ The RTL is frozen (see `doc/plan.rst`).
 | mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition passes | CI at 9a09ac8; top-route-2 sign-off |
 | coverage, lines and branches | 90% each | top 99.9% and 98.8%, partition 99.9% and 98.7% | CI at 9a09ac8 |
 | gate-level simulation | every run from four starts on both netlists | pass at both levels | cluster-eco-3 (2d7c83d) and top-route-2 (2407174) sign-off |
-| partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 72,188 cells by sign-off's count, buffers and ties aside | cluster-eco-3 sign-off (2d7c83d) |
-| partition setup, slow corner, extracted | not negative | -0.013 ns at 1 endpoint (-1.226 ns before any ECO) | cluster-eco-3 sign-off (2d7c83d) |
-| partition hold, fast corner | not negative | func met; shift -0.082 ns at 4 dump SRAM address pins | cluster-eco-3 sign-off (2d7c83d) |
-| partition slew, capacitance | Liberty's limits | capacitance met; 5 slew misses (2.668 ns against 2.507) | cluster-eco-3 sign-off (2d7c83d) |
-| partition DRC, LVS, IR drop, grid, antennas, crossings, equivalence | pass | pass (DRC on the kit's main deck; the extra rules passed on cluster-route-2 in 2 h 16 min) | cluster-eco-3 sign-off (2d7c83d) |
-| partition static IR drop | 1.5% share of 3% | pass; sign-off fed the grid from every TopMetal1 pin, so the figure leaves out the top's share | cluster-eco-3 sign-off (2d7c83d) |
-| partition power, workload | | 94.05 mW | cluster-eco-3 sign-off (2d7c83d) |
+| partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 72,188 cells by sign-off's count, buffers and ties aside | cluster-eco-4 sign-off (1a29a64) |
+| partition setup, slow corner, extracted | not negative | -0.036 ns at 2 endpoints (-1.226 ns before any ECO) | cluster-eco-4 sign-off (1a29a64) |
+| partition hold, fast corner | not negative | met in both modes (shift +0.003 ns after delay cells at 4 endpoints) | cluster-eco-4 sign-off (1a29a64) |
+| partition slew, capacitance | Liberty's limits | met (buffers after the 3 drivers that had no stronger size) | cluster-eco-4 sign-off (1a29a64) |
+| partition DRC, LVS, IR drop, grid, antennas, crossings, equivalence | pass | pass (DRC on the kit's main deck; the extra rules passed on cluster-route-2 in 2 h 16 min) | cluster-eco-4 sign-off (1a29a64) |
+| partition static IR drop | 1.5% share of 3% | pass; sign-off fed the grid from every TopMetal1 pin, so the figure leaves out the top's share | cluster-eco-4 sign-off (1a29a64) |
+| partition power, workload | | 94.05 mW | cluster-eco-4 sign-off (1a29a64) |
 | partition utilization | 53% | 55.9% by the own check (outline 2,158.08 x 1,406.16 um) | make utilization on cluster-eco-3 (69b4612) |
 | top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 24,860 cells after the tree and repair; sign-off's size check passes | top-route-2 (2407174) |
 | die aspect | 1.4 to 1 | 5,250 x 3,761 um, 1.396 | top-route-2 (2407174) |

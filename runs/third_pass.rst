@@ -98,8 +98,46 @@ Detailed routing converged this time, and antenna repair left no violation::
 
 A sign-off ``slack`` run on the routed database showed a new miss that the constraints caused: chain 1 now starts on
 a ``ring_clk`` register of the ring node, and only ``scan_in[0]`` had a crossing bound into ``ring_clk``, so
-``scan_in[1]`` read -6.41 ns against a core_clk budget. The bound now covers every scan input. The same run read the
-measurement window at -0.62 ns (setup at ``meas_frame``) and -0.25 ns (hold at 8 data pins), and shift-mode hold at up
-to 37 endpoints, -0.70 ns worst on the same scan link. A functional sizing round (``5_3_eco``) and a shift-mode hold
-round (``5_4_eco``) follow in the flow. When this record was written, the first round was in detailed routing and
-nothing of ``top-route-3`` had been through a full sign-off run.
+``scan_in[1]`` read -6.41 ns against a core_clk budget. The bound now covers every scan input.
+
+One functional sizing round (``5_3_eco``, on sign-off's parasitics of the routed database) took its own estimate of
+setup TNS from -370.8 to -41.1 ns and rerouted 814 nets to no violation. The shift-mode hold round (``5_4_eco``) was not
+run in this pass. The top then went to GDS with the ``cluster-eco-4`` partition, seal ring and the new fill, and
+``signoff run --only`` took every check but bench, coverage, mutants, gate-level simulation and DRC (those take about
+two hours together at the top) into its own out folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-route-2 (full run)
+     - top-route-3 (partial run)
+   * - setup, slow, func
+     - -2.16 ns, 536 endpoints
+     - -1.311 ns, 85 endpoints (estimator memory data input)
+   * - IR drop
+     - VDD 3.11%, VSS 2.35%
+     - pass (at most 1.5%)
+   * - routing
+     - 27 router markers, shorts
+     - pass but for the bond pads' TopMetal2 pins
+   * - macros
+     - partition LEF older than the partition
+     - pass
+   * - equiv, rtl
+     - fail (partition scan inputs; 58 multiplier registers)
+     - pass (rtl: 1 of 8,413 points on random cycles)
+   * - crossings
+     - pass
+     - fail: the L2 write-reset synchronizer's first stage feeds a lockup latch
+   * - electrical
+     - 25 slew, 22 capacitance misses
+     - 10 slew, 4 capacitance misses
+   * - measurement window
+     - -0.43 ns setup, -0.20 ns hold
+     - -0.62 ns setup, -0.25 ns hold
+
+The measurement window, the shift-mode hold on the new scan link, the chain stitched through a synchronizer's first
+stage, and the remaining setup at the estimator memory are open. DRC, LVS, the bench, coverage, mutants and gate-level
+simulation were not run on ``top-route-3`` in this pass, so none of its figures is a sign-off result, and the recorded
+top run is still ``top-route-2``.

@@ -6,7 +6,7 @@ in each of 28 channels, estimates each slot's group-delay and phase bias by recu
 from the loop outputs and sends an 800-byte frame each epoch from a DDR measurement port. The chip is a pad ring, a top
 level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels and a loop filter) placed four times.
 
-![The top with its pad ring and the four partitions, routed (run top-route-2)](runs/pictures/roseslug_trk_final.png)
+![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-route-3)](runs/pictures/roseslug_trk_route3.png)
 
 The design is **not signed off**. Both levels have been routed to GDS and run through every `signoff` check, and the
 runs are recorded in `runs/signoff.csv`. The partition (run `cluster-eco-4`, three ECO rounds) ends OPEN: 26 checks
@@ -14,9 +14,11 @@ pass, DRC, LVS, gate-level simulation, IR drop, power, slew and shift-mode hold 
 setup by 0.036 ns at two dump SRAM inputs, both listed in `signoff/pending`. The top's last complete sign-off run
 (`top-route-2`) fails: setup misses by up to 2.16 ns, routing and LVS show shorts in one crowded spot, the metal density
 is under the kit's rules, and the supply drop is twice its share. A third top run (`top-route-3`, see
-`runs/third_pass.rst`) has the supply pads, placement padding and RTL fixes for those misses and routed with no
-violation left; its ECO rounds and sign-off had not finished when this was written, so none of its figures is a
-sign-off result. The RTL is frozen, with two changes after the freeze that `doc/plan.rst` gives with their reasons.
+`runs/third_pass.rst`) has more core supply pads, placement padding and the estimator RTL change. In a partial
+sign-off run (all but DRC, bench, coverage, mutants and gate-level simulation) it passes IR drop, macros, equivalence
+and the RTL comparison, routes without shorts, and misses setup by 1.31 ns (85 endpoints), the measurement window,
+shift-mode hold on one scan link, crossings (a chain through a synchronizer's first stage) and a few slew and
+capacitance limits. That run is not a sign-off result. The RTL is frozen; `doc/plan.rst` lists each change made after the freeze with its reason.
 
 ## Targets and measured results
 

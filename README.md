@@ -15,8 +15,8 @@ setup by 0.036 ns at two dump SRAM inputs, both listed in `signoff/pending`. The
 (`top-route-2`) fails: setup misses by up to 2.16 ns, routing and LVS show shorts in one crowded spot, the metal density
 is under the kit's rules, and the supply drop is twice its share. A third top run (`top-route-3`, see
 `runs/third_pass.rst`) has more core supply pads, placement padding and the estimator RTL change. In a partial
-sign-off run (all but DRC, bench, coverage, mutants and gate-level simulation) it passes IR drop, macros, equivalence
-and the RTL comparison, routes without shorts, and misses setup by 1.31 ns (85 endpoints), the measurement window,
+sign-off run (all but DRC, bench, coverage, mutants and gate-level simulation) it passes IR drop, LVS, macros,
+equivalence and the RTL comparison, routes without shorts, and misses setup by 1.31 ns (85 endpoints), the measurement window,
 shift-mode hold on one scan link, crossings (a chain through a synchronizer's first stage) and a few slew and
 capacitance limits. That run is not a sign-off result. The RTL is frozen; `doc/plan.rst` lists each change made after the freeze with its reason.
 

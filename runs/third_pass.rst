@@ -152,3 +152,13 @@ The measurement window, the shift-mode hold on the new scan link, the chain stit
 stage, and the remaining setup at the estimator memory are open. DRC, the bench, coverage, mutants and gate-level
 simulation were not run on ``top-route-3`` in this pass, so none of its figures is a sign-off result, and the recorded
 top run is still ``top-route-2``.
+
+Mutants after the estimator change
+----------------------------------
+
+The estimator change redrew the top's mutants. ``signoff run --only bench,mutants`` at ``ba935eb`` caught 25 of 30
+(83.3% against 85%), with one mutant proved equivalent. Survivors 10, 16, 18 and 20 and controls 95, 105 and 106 are
+those explained in the second pass. The new survivor 11 leaves cluster 3's slot-table initialization counter without
+reset. The resets run starts from a random state and reads slot-table words after the first reset. Reads aimed at
+words 1 and 8 of the first slot, which hold nonzero reset values, were tried and did not catch it either, so that
+change was not kept. Why the mutant stays invisible was not found in this pass. It is listed in ``signoff/pending``.

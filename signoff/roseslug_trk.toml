@@ -103,8 +103,8 @@ reason = "loaded with the acknowledge and held until the ring side has sent them
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_7", "scan_lockup_9", "scan_lockup_11", "u_core.u_cluster*.scan_out"]
-reason = "scan chain links into and out of the partitions, used only in shift, where each passes a lockup latch; in func scan_en holds every scan mux on its data input and scan_out is not timed"
+from = ["scan_lockup_partition_*"]
+reason = "scan chain links into the partitions, used only in shift, where each passes a lockup latch that the stitching names after its use; in func scan_en holds every scan mux inside the partition on its data input"
 
 [[corner]]
 name = "slow_1p08V_125C"

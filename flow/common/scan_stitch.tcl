@@ -191,17 +191,26 @@ proc scan_stitch::output_net {inst pin} {
 # the capturing flop the launching flop's new value, so it gets a second
 # latch, open while the clock is high, and the pair acts as one stage ahead of
 # the half-cycle path.
-proc scan_stitch::lockup {net from to anchor chain} {
+# A link needs a lockup latch unless both ends share a clock and the launch
+# is not on a rising edge ahead of a falling one.
+proc scan_stitch::needs_lockup {from to} {
+  lassign $from from_clock from_edge
+  lassign $to to_clock to_edge
+  if {$from_clock eq $to_clock && ($from_edge eq $to_edge || $from_edge eq "fall")} {
+    return 0
+  }
+  return 1
+}
+
+proc scan_stitch::lockup {net from to anchor chain {kind ""}} {
   variable lockup_low
   variable lockup_high
   variable tie_high
   upvar 1 latches latches
   lassign $from from_clock from_edge from_true from_pin_net
   lassign $to to_clock to_edge
-  if {$from_clock eq $to_clock} {
-    if {$from_edge eq $to_edge || $from_edge eq "fall"} {
-      return $net
-    }
+  if {![needs_lockup $from $to]} {
+    return $net
   }
   set stages {}
   if {$from_edge eq "rise" && $to_edge eq "rise"} {
@@ -215,7 +224,7 @@ proc scan_stitch::lockup {net from to anchor chain} {
   }
   foreach stage $stages {
     lassign $stage master gate clock_net
-    set name "scan_lockup_[llength $latches]"
+    set name "scan_lockup_${kind}[llength $latches]"
     set latch [new_inst $master $name $anchor]
     set tie [new_inst $tie_high ${name}_tie $anchor]
     set tie_net [new_net "[$latch getName]_reset_b"]
@@ -537,32 +546,44 @@ proc stitch_scan_chains {args} {
   }
 
   # SYNCHRONIZERS
-  # A chain that ends at a port must not end on a synchronizer's first stage,
-  # so that stage is swapped with the nearest earlier flop of its domain.
-  if {[llength $partitions] == 0} {
-    for {set k 0} {$k < $chain_count} {incr k} {
-      set share [lindex $shares $k]
-      set last [expr {[llength $share] - 1}]
-      if {$last < 0 || ![string match *stage1* [[lindex $share $last] getName]]} {
+  # A synchronizer's first stage must feed its second stage and nothing else
+  # in the functional mode. A scan link into a flop passes that flop's scan
+  # mux, which the mode's case analysis holds; a lockup latch, the gate in
+  # front of scan_out or a partition's scan input does not. So a first stage
+  # may stand neither last in a share nor ahead of a lockup latch: it is
+  # swapped with the nearest earlier flop of its own clock and edge that is
+  # no first stage.
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set share [lindex $shares $k]
+    set last [expr {[llength $share] - 1}]
+    for {set i 0} {$i <= $last} {incr i} {
+      set flop [lindex $share $i]
+      if {![string match *stage1* [$flop getName]]} {
         continue
       }
-      set domain [lrange [dict get $domain_of [[lindex $share $last] getName]] 0 1]
+      set domain [lrange [dict get $domain_of [$flop getName]] 0 1]
+      if {$i < $last && ![scan_stitch::needs_lockup $domain \
+            [dict get $domain_of [[lindex $share [expr {$i + 1}]] getName]]]} {
+        continue
+      }
       set swapped 0
-      for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-        set candidate [lindex $share $i]
-        if {![string match *stage1* [$candidate getName]] &&
-            [lrange [dict get $domain_of [$candidate getName]] 0 1] eq $domain} {
-          lset share $i [lindex $share $last]
-          lset share $last $candidate
+      for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+        set candidate [lindex $share $j]
+        if {[lrange [dict get $domain_of [$candidate getName]] 0 1] ne $domain} {
+          break
+        }
+        if {![string match *stage1* [$candidate getName]]} {
+          lset share $j $flop
+          lset share $i $candidate
           set swapped 1
           break
         }
       }
       if {!$swapped} {
-        error "chain $k can only end on a synchronizer's first stage"
+        error "chain $k: [$flop getName] ends its domain's run and no earlier flop of the run can take its place"
       }
-      lset shares $k $share
     }
+    lset shares $k $share
   }
 
   # STITCH
@@ -600,7 +621,7 @@ proc stitch_scan_chains {args} {
         set inner_edge [expr {$inner_edge eq "rise" ? "fall" : "rise"}]
       }
       if {$previous ne ""} {
-        set net [scan_stitch::lockup $net [dict get $domain_of [$previous getName]] [list $clock $inner_edge] $previous $k]
+        set net [scan_stitch::lockup $net [dict get $domain_of [$previous getName]] [list $clock $inner_edge] $previous $k partition_]
       }
       set pin [$partition findITerm [dict get $inner input]]
       if {$pin eq "NULL"} {

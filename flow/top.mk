@@ -82,10 +82,27 @@ $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/$(2).odb
 	test -s $(BUILD)/signoff/$(3)/parasitics/fast_1p32V_m40C.spef
 
 $(TOP_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
-	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics $$(call top_stage,$$<,$(1))
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics $(4) $$(call top_stage,$$<,$(1))
 endef
 
-$(eval $(call top_eco_round,5_3_eco,5_2_route,roseslug_trk_routed))
+# Launch buffers of the measurement port are counted first, in a session with
+# the slow corner alone. Arguments: the round's stage, its source stage and
+# sign-off's out folder.
+define top_window
+$(TOP_DIR)/reports/$(1)_port_window.txt: flow/common/port_window.tcl flow/common/stage.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics \
+	  ECO_CENTER_PORTS='meas_data[*] meas_frame' $(TOP_FLOW) CORNERS=slow \
+	  run RUN_SCRIPT=$(CURDIR)/$$< RUN_LOG_NAME_STEM=$(1)_window
+	test -s $$@
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/reports/$(1)_port_window.txt
+endef
+
+# The first round also skews the SRAMs' clocks and the measurement port's
+# launch, and splits the slow drivers on failing paths (eco.tcl tells why).
+$(eval $(call top_window,5_3_eco,5_2_route,roseslug_trk_routed))
+$(eval $(call top_eco_round,5_3_eco,5_2_route,roseslug_trk_routed,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
+  ECO_SLOW_SLEW=1.0 ECO_MACRO_SKEW=1 ECO_PORT_WINDOW=$(TOP_DIR)/reports/5_3_eco_port_window.txt))
 
 # The second round reads the shift-mode constraints and repairs hold alone:
 # chains that start in the ring node missed hold by up to 0.70 ns there.
@@ -100,7 +117,14 @@ $(TOP_DIR)/5_4_eco.odb: flow/common/eco.tcl $(BUILD)/signoff/roseslug_trk_eco/pa
 	  $(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SHIFT_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
 	  run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=5_4_eco
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_4_eco.odb $(CLUSTER_DIR)/final.gds
+# The third round repeats the first's repairs on the second's database: a
+# 32-bit subtraction in the result intake missed by 0.64 ns and the window's
+# launch had moved by up to 0.06 ns (top-eco-1 in runs/fourth_pass.rst).
+$(eval $(call top_window,5_5_eco,5_4_eco,roseslug_trk_eco2))
+$(eval $(call top_eco_round,5_5_eco,5_4_eco,roseslug_trk_eco2,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
+  ECO_SLOW_SLEW=1.0 ECO_PORT_WINDOW=$(TOP_DIR)/reports/5_5_eco_port_window.txt))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_5_eco.odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds
 
 $(TOP_DIR)/reports/6_final.png: flow/top/image.tcl $(TOP_DIR)/6_final.gds

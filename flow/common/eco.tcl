@@ -119,6 +119,124 @@ if {[info exists ::env(ECO_BUFFER_WEAK)]} {
   puts "eco: [llength $weak] weak drivers buffered"
 }
 
+# SRAM CLOCK SKEW
+# The clock tree puts the SRAMs on the macro tree with the partitions' clock
+# pins, whose flops sit behind the partition's own tree, so the top's SRAMs
+# are clocked about 1.7 ns before the top's flops (top-route-3). Their inputs
+# then miss setup while their outputs have time to spare. With ECO_MACRO_SKEW,
+# each such SRAM's clock pin gets buffers, one at a time, until the worst
+# input and the worst output slack are within 0.3 ns of each other or the
+# output slack falls to 0.25 ns; eight at most.
+proc eco_worst_slack {args} {
+  set ends [find_timing_paths -path_delay max {*}$args]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+if {[info exists ::env(ECO_MACRO_SKEW)]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} continue
+    set name [$inst getName]
+    set clock_pin [get_pins $name/A_CLK]
+    set inputs [get_pins -quiet $name/A_* -filter "direction == input"]
+    set outputs [get_pins -quiet $name/A_DOUT*]
+    set added 0
+    while {1} {
+      set slack_in [eco_worst_slack -to $inputs]
+      set slack_out [eco_worst_slack -from $outputs]
+      puts [format "eco: %s clock +%d buffers: inputs %.3f ns, outputs %.3f ns" $name $added $slack_in $slack_out]
+      if {$slack_in >= 0 || $slack_out - $slack_in < 0.3 || $slack_out < 0.25 || $added >= 8} break
+      set point [[sta::sta_to_db_pin $clock_pin] getAvgXY]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin \
+        -buffer_name ${prefix}_skew_${added}_[$inst getId] -net_name ${prefix}_skew_net_${added}_[$inst getId] \
+        -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+      incr added
+    }
+  }
+}
+
+# OUTPUT WINDOW
+# The measurement port's data must change within 1.0 ns of its forwarded
+# clock at the pads, on both edges. The clock leaves through its divider
+# flop and the kept gate, a stage more than the data, so the data came out
+# early: hold missed by up to 0.25 ns while setup had 0.26 ns or more
+# (top-route-3, slow corner). Buffers on the launching flops' clock pins move
+# the launch, rise and fall alike, without slowing the data's edges. Their
+# counts come from port_window.tcl, which measures with one corner loaded.
+if {[info exists ::env(ECO_PORT_WINDOW)]} {
+  set file [open $::env(ECO_PORT_WINDOW)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line name count setup hold
+    set flop [window_pad_buffer [get_ports $name] $prefix]
+    for {set index 0} {$index < $count} {incr index} {
+      window_launch_buffer $flop ${prefix}_launch_${index}_[string map {[ _ ] _} $name]
+    }
+    puts "eco: $name: $count launch buffers (setup $setup ns, hold $hold ns with them)"
+  }
+  close $file
+}
+
+# SLOW DRIVERS ON FAILING PATHS
+# On the top's first routed database, most setup misses had one stage whose
+# driver, a weak gate such as sg13g2_a22oi_1 or sg13g2_o21ai_1, drove a long
+# net to an SRAM pin with a slew of 2 ns or more (runs/fourth_pass.rst). On the
+# worst path to each failing endpoint, a driver whose output slew passes
+# ECO_SLOW_SLEW ns takes the next drive strength of its kind or, with none, a
+# buffer beside it that takes over the net. The buffer drives the wire that
+# the gate drove before, so the wire stays as extracted.
+if {[info exists ::env(ECO_SLOW_SLEW)]} {
+  set limit $::env(ECO_SLOW_SLEW)
+  set path_report $::env(REPORTS_DIR)/${stage}_slow_paths.rpt
+  report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 \
+    -fields {fanout cap slew} -digits 3 > $path_report
+  set file [open $path_report]
+  set slow {}
+  set lines 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s+[0-9]+\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+) \((\S+)\)$} $line -> cap slew name master]} {
+      incr lines
+      if {$slew > $limit && ![string match *IOPad* $master] && ![string match RM_* $master] &&
+          ![string match trk_cluster $master]} {
+        dict set slow $name [list $master $cap $slew]
+      }
+    }
+  }
+  close $file
+  if {$lines == 0} {
+    error "slow drivers: no output pin read from $path_report"
+  }
+  set upsized 0
+  set split 0
+  dict for {name facts} $slow {
+    lassign $facts master cap slew
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set done 0
+    if {[regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
+      foreach stronger [list [expr {$strength * 2}] [expr {$strength * 4}]] {
+        if {[llength [get_lib_cells -quiet */${family}_$stronger]] > 0} {
+          replace_cell $cell ${family}_$stronger
+          incr upsized
+          set done 1
+          break
+        }
+      }
+    }
+    if {!$done} {
+      set net [get_nets -of_objects $pin]
+      set point [[sta::sta_to_db_pin $pin] getAvgXY]
+      insert_buffer -buffer_cell [expr {$cap > 0.15 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] -net $net \
+        -buffer_name ${prefix}_slow_$split -net_name ${prefix}_slow_net_$split \
+        -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+      incr split
+    }
+    puts [format "eco: slow driver %s (%s, %.3f pF, slew %.3f ns)" $name $master $cap $slew]
+  }
+  puts "eco: [dict size $slow] slow drivers on failing paths, $upsized resized, $split buffered"
+}
+
 # SHIFT-MODE HOLD
 # This session holds the functional constraints only, so the shift-mode hold
 # misses come from sign-off's shift report. The report lists five paths a

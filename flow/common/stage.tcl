@@ -176,3 +176,35 @@ proc move_into_core {} {
     }
   }
 }
+
+# OUTPUT WINDOW
+# A port's pad input that its flop drives straight gets an sg13g2_buf_16 at
+# the pad, as the synthesized pad drivers are. Returns the launching flop.
+proc window_pad_buffer {port prefix} {
+  set name [get_full_name $port]
+  set pad_input [get_pins -of_objects [get_cells "u_pad_$name"] -filter "lib_pin_name == c2p"]
+  set net [get_nets -of_objects $pad_input]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "output window: $name has [llength $driver] drivers at its pad"
+  }
+  set cell [get_cells -of_objects $driver]
+  if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]] == 0} {
+    set start [get_property [lindex [find_timing_paths -path_delay max -to $port] 0] startpoint]
+    return [get_cells -of_objects $start]
+  }
+  set tag [string map {[ _ ] _} $name]
+  set point [[sta::sta_to_db_pin $pad_input] getAvgXY]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $net -buffer_name ${prefix}_pad_$tag \
+    -net_name ${prefix}_pad_net_$tag \
+    -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+  return $cell
+}
+
+# One more buffer in front of the flop's clock pin, beside it.
+proc window_launch_buffer {flop name} {
+  set clock_pin [get_pins -of_objects $flop -filter "lib_pin_name == CLK"]
+  set point [[sta::sta_to_db_pin $clock_pin] getAvgXY]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -buffer_name $name -net_name ${name}_net \
+    -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+}

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] stage.tcl]
+
+# OUTPUT WINDOW MEASUREMENT
+# Runs with one corner loaded. With two, the forwarded clock's latency mixes
+# them, and the window read -4.4 ns of setup and -4.9 ns of hold at once.
+# Each port in ECO_CENTER_PORTS gets its pad buffer, then launch buffers one
+# at a time while its hold misses and its setup slack exceeds its hold slack
+# by more than 0.1 ns, four at most. The counts go to the ECO round, which
+# makes the same edits; this session writes no database.
+open_stage $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
+reread_constraints_after_tree
+read_spef $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+
+set file [open $::env(REPORTS_DIR)/$::env(ECO_STAGE)_port_window.txt w]
+foreach port [get_ports $::env(ECO_CENTER_PORTS)] {
+  set name [get_full_name $port]
+  set flop [window_pad_buffer $port measure]
+  set added 0
+  while {1} {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $port] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -to $port] 0] slack]
+    puts [format "window: %s launch +%d buffers: setup %.3f ns, hold %.3f ns" $name $added $setup $hold]
+    if {$hold >= 0 || $setup - $hold <= 0.1 || $added >= 4} break
+    window_launch_buffer $flop measure_launch_${added}_[string map {[ _ ] _} $name]
+    incr added
+  }
+  puts $file [format "%s %d %.3f %.3f" $name $added $setup $hold]
+}
+close $file

@@ -19,6 +19,18 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]   ;# shift mode: reset synchronizers and clock gates bypassed
 set_case_analysis 1 [get_ports scan_en]     ;# shift mode: scan muxes select the chain
 
+# FUNCTIONAL DATA INPUTS
+# With scan_en at 1 every scan flop loads SCD (next state SCE*SCD + SCE'*D in the kit's Liberty), but the
+# Liberty's setup and hold checks on D carry no condition on SCE, so the timer would still time each functional
+# path into D, the crossings between the four clocks too. Those paths load nothing in shift mode, so they are
+# false here; the chains themselves run into SCD and stay timed, and the scan shift simulation flushes every chain.
+# The synthesized netlist has no scan flops yet.
+set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"]
+if {[llength $scan_flops] > 0} {
+  # functional D inputs load nothing while scan_en is 1
+  set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}
+
 # TESTER DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]

@@ -1274,6 +1274,9 @@ module roseslug_trk_tb;
     queue_reads(6);
     wait_request(id);
 
+    // Reads inside each partition's initialization after a long core reset
+    initialization_window();
+
     // Core reset alone at its minimum length in mid-traffic, then all four together
     wait_cycles(longint'(3000 + random_below(3000)));
     queue_reads(8);
@@ -1542,6 +1545,40 @@ module roseslug_trk_tb;
     realtime lead = real'(55 + hop * NODE_CYCLES) * ring.period_ps;
     return ring_access(hop, write, address, data, time_ps - lead);
   endfunction
+
+  // INITIALIZATION WINDOW
+  // One core reset for each partition, placed so that an ID read reaches the partition about halfway through its
+  // 256-cycle slot table initialization, where it must return the error status. Each reset is held for 240 cycles, so
+  // an initialization counter that kept counting through the reset would have only a few words left and take the read.
+  // The reads leave 128 ring cycles apart because a packet that follows an access closely waits behind it.
+  localparam int INIT_CYCLES = 256;
+  localparam int WINDOW_RESET_CYCLES = 240;
+
+  task automatic initialization_window();
+    int reads [1:4];
+    wait_ring_idle();
+    for (int hop = 1; hop < 5; hop++)
+      reads[hop] = ring_access(hop, 1'b0, 16'h200, 32'd0, $realtime + real'(128 * (hop - 1)) * ring.period_ps);
+    for (int hop = 1; hop < 5; hop++) begin
+      realtime arrival;
+      realtime reset_start;
+      while (ring.request_state[reads[hop]] < 1)
+        @(posedge ring_clk);
+      arrival = ring.sent_time[reads[hop]] + real'(55 + hop * NODE_CYCLES) * ring.period_ps;
+      reset_start = arrival - real'(INIT_CYCLES / 2 + WINDOW_RESET_CYCLES) * core_period;
+      if (reset_start < $realtime) begin
+        fail($sformatf("initialization window: read of partition %0d left too late for its reset", hop - 1));
+        return;
+      end
+      #(reset_start - $realtime);
+      core_reset_pulse(real'(WINDOW_RESET_CYCLES) * core_period);
+    end
+    wait_ring_idle();
+    for (int hop = 1; hop < 5; hop++)
+      if (!(ring.request_state[reads[hop]] == 2 && status_of(reads[hop]) == 2'd2))
+        fail($sformatf("partition %0d: ID read %0d cycles into the slot table initialization after a %0d-cycle core reset returned status %0d, expected error",
+                       hop - 1, INIT_CYCLES / 2, WINDOW_RESET_CYCLES, status_of(reads[hop])));
+  endtask
 
   localparam int AIMED_EPOCHS = 9;
   int          aimed_write [0:15];

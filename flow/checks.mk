@@ -18,7 +18,7 @@ TOP_SIGNOFF ?= $(SIGNOFF_DIR)/roseslug_trk
 CLUSTER_SIGNOFF ?= $(SIGNOFF_DIR)/trk_cluster
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-CHECK_NAMES := flat-timing clock-tree lane-skew utilization channel-width electromigration ir-share
+CHECK_NAMES := flat-timing clock-tree lane-skew utilization channel-width signal-layers electromigration ir-share
 BAD_DIR := $(CHECKS_DIR)/bad
 
 .PHONY: checks checks-bad $(CHECK_NAMES) $(addsuffix -bad,$(CHECK_NAMES))
@@ -174,6 +174,33 @@ channel-width-bad:
 	test -f $(BAD_DIR)/roseslug_trk_moved.odb && ! grep -q 'ERROR' $(BAD_DIR)/channel_width_damage.log
 	$(call expect_failure,channel-width,CHECKS_DIR=$(BAD_DIR)/channel-width \
 	  TOP_FINAL_ODB=$(BAD_DIR)/roseslug_trk_moved.odb,channel +FAIL$$)
+
+# SIGNAL LAYERS
+# Stands in for sign-off's top_layer item, which also counts the ports on the
+# bond pads' TopMetal2.
+signal-layers:
+	@mkdir -p $(CHECKS_DIR)/parts $(CHECKS_DIR)/logs
+	@status=0; parts=$(CHECKS_DIR)/parts/signal_layers.rpt; rm -f $$parts; \
+	ODB=$(TOP_FINAL_ODB) REPORT=$$parts openroad -exit -no_splash scripts/signal_layers.tcl \
+	  > $(CHECKS_DIR)/logs/signal_layers.log 2>&1 || status=1; \
+	$(call join_parts,signal-layers,SIGNAL LAYERS,$(CHECKS_DIR))
+
+# The top with one signal net rerouted on TopMetal2 and one port moved off
+# its bond pad onto TopMetal2.
+signal-layers-bad:
+	@mkdir -p $(BAD_DIR)
+	printf '%s\n' 'read_db $(TOP_FINAL_ODB)' 'set block [ord::get_db_block]' \
+	  'set layer [[[ord::get_db] getTech] findLayer TopMetal2]' \
+	  'foreach net [$$block getNets] { if {![$$net isSpecial] && [$$net getWire] ne "NULL" && [llength [$$net getBTerms]] == 0} break }' \
+	  'set encoder [odb::dbWireEncoder]' '$$encoder begin [$$net getWire]' '$$encoder newPath $$layer ROUTED' \
+	  '$$encoder addPoint 500000 500000' '$$encoder addPoint 520000 500000' '$$encoder end' \
+	  'set bterm [lindex [$$block getBTerms] 0]' 'set pin [odb::dbBPin_create $$bterm]' \
+	  'odb::dbBox_create $$pin $$layer 600000 600000 604000 604000' '$$pin setPlacementStatus PLACED' \
+	  'write_db $(BAD_DIR)/roseslug_trk_high_wire.odb' 'exit' | openroad -no_splash > $(BAD_DIR)/signal_layers_damage.log 2>&1
+	test -f $(BAD_DIR)/roseslug_trk_high_wire.odb && ! grep -q 'ERROR' $(BAD_DIR)/signal_layers_damage.log
+	$(call expect_failure,signal-layers,CHECKS_DIR=$(BAD_DIR)/signal-layers \
+	  TOP_FINAL_ODB=$(BAD_DIR)/roseslug_trk_high_wire.odb,wires above TopMetal1: [1-9])
+	grep -Eq 'outside a bond pad: [1-9]' $(BAD_DIR)/signal-layers/signal_layers.rpt
 
 # ELECTROMIGRATION
 # The currents are signoff's, from each level's power-grid analysis.

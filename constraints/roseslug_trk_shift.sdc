@@ -21,14 +21,15 @@ set_case_analysis 1 [get_ports scan_en]     ;# shift mode: scan muxes select the
 
 # FUNCTIONAL DATA INPUTS
 # With scan_en at 1 every scan flop loads SCD (next state SCE*SCD + SCE'*D in the kit's Liberty), but the
-# Liberty's setup and hold checks on D carry no condition on SCE, so the timer would still time each functional
-# path into D, the crossings between the four clocks too. Those paths load nothing in shift mode, so they are
-# false here; the chains themselves run into SCD and stay timed, and the scan shift simulation flushes every chain.
+# Liberty's setup and hold checks on D carry no condition on SCE, so the timer would still check hold on each
+# functional path into D, the crossings between the four clocks too. Those paths load nothing in shift mode, so
+# their hold is false here; setup stays, which bounds the crossings. The chains run into SCD and stay timed, and the
+# scan shift simulation flushes every chain.
 # The synthesized netlist has no scan flops yet.
 set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"]
 if {[llength $scan_flops] > 0} {
   # functional D inputs load nothing while scan_en is 1
-  set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+  set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 }
 
 # TESTER DRIVERS AND LOADS

@@ -86,6 +86,15 @@ done; \
 $(call join_parts,$(1),$(2),$(3))
 endef
 
+# The top's final database alone, one openroad session.
+define top_session
+@mkdir -p $(3)/parts $(3)/logs
+@status=0; parts=$(3)/parts/$(subst -,_,$(1)).rpt; rm -f $$parts; \
+ODB=$(TOP_FINAL_ODB) REPORT=$$parts openroad -exit -no_splash scripts/$(subst -,_,$(1)).tcl \
+  > $(3)/logs/$(subst -,_,$(1)).log 2>&1 || status=1; \
+$(call join_parts,$(1),$(2),$(3))
+endef
+
 # Fails unless the check failed and its log or report says why.
 define expect_failure
 @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) $(2) > $(BAD_DIR)/$(1).log 2>&1; then \
@@ -158,11 +167,7 @@ utilization-bad:
 
 # CHANNELS
 channel-width:
-	@mkdir -p $(CHECKS_DIR)/parts $(CHECKS_DIR)/logs
-	@status=0; parts=$(CHECKS_DIR)/parts/channel_width.rpt; rm -f $$parts; \
-	ODB=$(TOP_FINAL_ODB) REPORT=$$parts openroad -exit -no_splash scripts/channel_width.tcl \
-	  > $(CHECKS_DIR)/logs/channel_width.log 2>&1 || status=1; \
-	$(call join_parts,channel-width,CHANNEL WIDTH,$(CHECKS_DIR))
+	$(call top_session,channel-width,CHANNEL WIDTH,$(CHECKS_DIR))
 
 # The top with its east partitions moved 20 um further east.
 channel-width-bad:
@@ -179,11 +184,7 @@ channel-width-bad:
 # Stands in for sign-off's top_layer item, which also counts the ports on the
 # bond pads' TopMetal2.
 signal-layers:
-	@mkdir -p $(CHECKS_DIR)/parts $(CHECKS_DIR)/logs
-	@status=0; parts=$(CHECKS_DIR)/parts/signal_layers.rpt; rm -f $$parts; \
-	ODB=$(TOP_FINAL_ODB) REPORT=$$parts openroad -exit -no_splash scripts/signal_layers.tcl \
-	  > $(CHECKS_DIR)/logs/signal_layers.log 2>&1 || status=1; \
-	$(call join_parts,signal-layers,SIGNAL LAYERS,$(CHECKS_DIR))
+	$(call top_session,signal-layers,SIGNAL LAYERS,$(CHECKS_DIR))
 
 # The top with one signal net rerouted on TopMetal2 and one port moved off
 # its bond pad onto TopMetal2.

@@ -28,8 +28,9 @@ set_case_analysis 1 [get_ports scan_en]     ;# shift mode: scan muxes select the
 # The synthesized netlist has no scan flops yet.
 set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*"]
 if {[llength $scan_flops] > 0} {
-  # functional D inputs load nothing while scan_en is 1
-  set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+  # functional D inputs load nothing while scan_en is 1; paths from input ports keep their hold check
+  set_false_path -hold -from [all_registers -clock_pins] \
+    -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 }
 
 # TESTER DRIVERS AND LOADS

@@ -124,7 +124,16 @@ $(eval $(call top_window,5_5_eco,5_4_eco,roseslug_trk_eco2))
 $(eval $(call top_eco_round,5_5_eco,5_4_eco,roseslug_trk_eco2,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
   ECO_SLOW_SLEW=1.0 ECO_PORT_WINDOW=$(TOP_DIR)/reports/5_5_eco_port_window.txt))
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_5_eco.odb $(CLUSTER_DIR)/final.gds
+# The fourth round moves the launch of the intake's subtraction registers and
+# re-centres the window, which a reroute of the kept divider net had moved by
+# 0.2 ns (top-eco-3 in runs/fourth_pass.rst). Kept nets now stay in place.
+$(eval $(call top_window,5_6_eco,5_5_eco,roseslug_trk_eco3))
+TOP_ECO3_TIMING := $(BUILD)/signoff/roseslug_trk_eco3/timing/func/slow_1p08V_125C
+$(eval $(call top_eco_round,5_6_eco,5_5_eco,roseslug_trk_eco3,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 ECO_ENDPOINT_SKEW=1 \
+  ECO_PORT_WINDOW=$(TOP_DIR)/reports/5_6_eco_port_window.txt \
+  ECO_DRV_REPORTS='$(TOP_ECO3_TIMING)/max_slew.rpt $(TOP_ECO3_TIMING)/max_capacitance.rpt'))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_6_eco.odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds
 
 $(TOP_DIR)/reports/6_final.png: flow/top/image.tcl $(TOP_DIR)/6_final.gds

@@ -14,6 +14,21 @@ foreach corner $::env(CORNERS) {
 }
 report_stage ${stage}_before
 
+# The next drive strength of a cell's kind, two or four times its own.
+# Returns 0 where the kit has none.
+proc upsize_cell {cell master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
+    return 0
+  }
+  foreach stronger [list [expr {$strength * 2}] [expr {$strength * 4}]] {
+    if {[llength [get_lib_cells -quiet */${family}_$stronger]] > 0} {
+      replace_cell $cell ${family}_$stronger
+      return 1
+    }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -30,17 +45,26 @@ remove_fillers
 global_route -start_incremental
 
 # ELECTRICAL MISSES
-set drv_report $::env(REPORTS_DIR)/${stage}_before_drv.rpt
-set misses {}
-set section ""
-set file [open $drv_report]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
-  if {$section in {slew capacitance} && [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
-    lappend misses $section $pin
-  }
+# The round's own report misses what only sign-off's extraction shows (a
+# slew 0.02 ns over and an SRAM output 4 fF over in top-eco-3), so sign-off's
+# reports, named in ECO_DRV_REPORTS, are read as well.
+set drv_reports [list $::env(REPORTS_DIR)/${stage}_before_drv.rpt]
+if {[info exists ::env(ECO_DRV_REPORTS)]} {
+  lappend drv_reports {*}$::env(ECO_DRV_REPORTS)
 }
-close $file
+set misses {}
+foreach drv_report $drv_reports {
+  set section ""
+  set file [open $drv_report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
+    if {$section in {slew capacitance} && [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin] &&
+        [lsearch -exact $misses $pin] < 0} {
+      lappend misses $section $pin
+    }
+  }
+  close $file
+}
 
 # SRAM OUTPUTS AND SCAN INPUTS
 # The SRAMs' outputs allow 64 fF, and some of their nets across the block
@@ -54,7 +78,7 @@ set drivers {}
 foreach {kind name} $misses {
   set pin [get_pins $name]
   set net [get_nets -of_objects $pin]
-  if {$kind eq "capacitance" && [string match */u_macro/* $name]} {
+  if {$kind eq "capacitance" && [string match *u_macro/* $name]} {
     set point [[sta::sta_to_db_pin $pin] getAvgXY]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ${prefix}_buffer_$buffered \
       -net_name ${prefix}_net_$buffered \
@@ -63,8 +87,7 @@ foreach {kind name} $misses {
   } else {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] == 1} {
-      set cell [get_cells -of_objects $driver]
-      dict set drivers [get_full_name $cell] $cell
+      dict set drivers [get_full_name $driver] $driver
     }
   }
 }
@@ -82,23 +105,21 @@ puts "eco: $buffered buffers at SRAM outputs and scan inputs"
 
 # SLEW AND LOAD
 # Any other driver of a net over its slew or capacitance limit takes the next
-# drive strength of its kind.
+# drive strength of its kind. A partition's output counts as a driver with
+# no stronger size; pads are left alone.
 set resized 0
 set weak {}
-dict for {name cell} $drivers {
+dict for {name driver} $drivers {
+  set cell [get_cells -of_objects $driver]
   set master [get_property [get_lib_cells -of_objects $cell] name]
-  if {![regexp {^(.*)_([0-9]+)$} $master -> family strength]} continue
-  set done 0
-  foreach stronger [list [expr {$strength * 2}] [expr {$strength * 4}]] {
-    if {[llength [get_lib_cells -quiet */${family}_$stronger]] > 0} {
-      replace_cell $cell ${family}_$stronger
-      incr resized
-      set done 1
-      break
-    }
-  }
-  if {!$done} {
-    lappend weak $cell
+  if {$master eq "trk_cluster"} {
+    lappend weak $driver
+  } elseif {![regexp {^(.*)_([0-9]+)$} $master]} {
+    continue
+  } elseif {[upsize_cell $cell $master]} {
+    incr resized
+  } else {
+    lappend weak $driver
   }
 }
 puts "eco: $resized drivers resized for slew or load"
@@ -107,8 +128,7 @@ puts "eco: $resized drivers resized for slew or load"
 # hold delay cells on SRAM data pins) gets a buffer beside it that takes
 # over the whole net. Earlier rounds left these misses standing.
 if {[info exists ::env(ECO_BUFFER_WEAK)]} {
-  foreach cell $weak {
-    set driver [get_pins -of_objects $cell -filter "direction == output"]
+  foreach driver $weak {
     set net [get_nets -of_objects $driver]
     set point [[sta::sta_to_db_pin $driver] getAvgXY]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ${prefix}_buffer_$buffered \
@@ -157,6 +177,36 @@ if {[info exists ::env(ECO_MACRO_SKEW)]} {
   }
 }
 
+# ENDPOINT SKEW
+# A flop that misses setup while the paths it launches have time to spare
+# takes buffers on its clock pin, one at a time, under the same rule as the
+# SRAMs, six at most. Hold repair follows. The 32-bit subtraction into the
+# result intake's low_data and high_data registers missed by 0.67 ns after
+# sizing (top-eco-3).
+if {[info exists ::env(ECO_ENDPOINT_SKEW)]} {
+  set flops {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set cell [get_cells -of_objects [get_property $end endpoint]]
+    if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]] == 1} {
+      dict set flops [get_full_name $cell] $cell
+    }
+  }
+  set skewed 0
+  dict for {name cell} $flops {
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set added 0
+    while {1} {
+      set slack_in [eco_worst_slack -to $inputs]
+      set slack_out [eco_worst_slack -from $cell]
+      if {$slack_in >= 0 || $slack_out - $slack_in < 0.3 || $slack_out < 0.25 || $added >= 6} break
+      window_launch_buffer $cell ${prefix}_endpoint_${added}_$skewed
+      incr added
+    }
+    puts [format "eco: %s clock +%d buffers: inputs %.3f ns, outputs %.3f ns" $name $added $slack_in $slack_out]
+    incr skewed
+  }
+}
+
 # OUTPUT WINDOW
 # The measurement port's data must change within 1.0 ns of its forwarded
 # clock at the pads, on both edges. The clock leaves through its divider
@@ -172,6 +222,11 @@ if {[info exists ::env(ECO_PORT_WINDOW)]} {
     set flop [window_pad_buffer [get_ports $name] $prefix]
     for {set index 0} {$index < $count} {incr index} {
       window_launch_buffer $flop ${prefix}_launch_${index}_[string map {[ _ ] _} $name]
+    }
+    for {set index 0} {$index < -$count} {incr index} {
+      if {![window_remove_launch_buffer $flop]} {
+        error "output window: $name has no launch buffer left to take out"
+      }
     }
     puts "eco: $name: $count launch buffers (setup $setup ns, hold $hold ns with them)"
   }
@@ -213,18 +268,9 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
     lassign $facts master cap slew
     set pin [get_pins $name]
     set cell [get_cells -of_objects $pin]
-    set done 0
-    if {[regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
-      foreach stronger [list [expr {$strength * 2}] [expr {$strength * 4}]] {
-        if {[llength [get_lib_cells -quiet */${family}_$stronger]] > 0} {
-          replace_cell $cell ${family}_$stronger
-          incr upsized
-          set done 1
-          break
-        }
-      }
-    }
-    if {!$done} {
+    if {[upsize_cell $cell $master]} {
+      incr upsized
+    } else {
       set net [get_nets -of_objects $pin]
       set point [[sta::sta_to_db_pin $pin] getAvgXY]
       insert_buffer -buffer_cell [expr {$cap > 0.15 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] -net $net \
@@ -275,20 +321,47 @@ if {[info exists ::env(ECO_SHIFT_HOLD)]} {
   puts "eco: $delayed shift-mode hold endpoints delayed"
 }
 
+# KEPT NETS
+# The forwarded clock's divider net is kept, and the window was measured on
+# its routed wire. In top-eco-3 legalization moved one of its loads, the net
+# was rerouted with 42 fF less, and the window moved by 0.2 ns. Cells on kept
+# nets are neither sized nor moved in a round.
+set kept_cells {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set kept_cells [$inst getName] [list $inst [$inst isDoNotTouch]]
+    }
+  }
+}
+dict for {name kept} $kept_cells {
+  [lindex $kept 0] setDoNotTouch 1
+  [lindex $kept 0] setPlacementStatus LOCKED
+}
+
 # TIMING
 # A round under the shift-mode constraints (ECO_HOLD_ONLY) repairs hold alone,
-# since shift setup has 50 ns.
-if {![info exists ::env(ECO_HOLD_ONLY)]} {
+# since shift setup has 50 ns. ECO_NO_REPAIR leaves both to earlier rounds.
+if {![info exists ::env(ECO_HOLD_ONLY)] && ![info exists ::env(ECO_NO_REPAIR)]} {
   set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
   repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal
 }
-repair_timing -hold -hold_margin 0.05
+if {![info exists ::env(ECO_NO_REPAIR)]} {
+  repair_timing -hold -hold_margin 0.05
+}
 report_stage ${stage}_repaired
 
 move_into_core
 detailed_placement -max_displacement {500 100}
 check_placement -verbose
+dict for {name kept} $kept_cells {
+  lassign $kept inst was_kept
+  $inst setDoNotTouch $was_kept
+  $inst setPlacementStatus PLACED
+}
 
 # REROUTE
 # Wires of every net on a new, moved or resized cell are removed, so that the

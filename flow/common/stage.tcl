@@ -208,3 +208,25 @@ proc window_launch_buffer {flop name} {
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -buffer_name $name -net_name ${name}_net \
     -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
 }
+
+# The buffer that drives the flop's clock pin, if it is a launch buffer, is
+# taken out and the pin joins the buffer's input net. Returns 0 with none.
+proc window_remove_launch_buffer {flop} {
+  set clock_pin [[sta::sta_to_db_inst $flop] findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match *launch* [$driver getName]]} {
+    return 0
+  }
+  set input_net [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  $clock_pin disconnect
+  $clock_pin connect $input_net
+  odb::dbNet_destroy $net
+  return 1
+}

@@ -267,3 +267,33 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0 at the router's end
      - 871,472 (25,063 cells, global route)
      - third_pass.rst
+   * - top-route-4
+     - top
+     - rerun from the floorplan with the stitch fix; detailed routing
+     - -1.958 (sign-off)
+     -
+     - -0.370 (sign-off, output hold)
+     - 0
+     - 1 at the router's end, 0 after the first ECO
+     - 871,695 (25,114 cells)
+     - fourth_pass.rst
+   * - top-eco-1
+     - top
+     - ECO: SRAM clock skew, slow drivers, window launch buffers
+     - -0.637 (sign-off)
+     -
+     - -0.085 shift (sign-off)
+     -
+     - 0
+     - 875,776 (25,262 cells)
+     - fourth_pass.rst
+   * - top-eco-3
+     - top
+     - ECO rounds 2 and 3, GDS; full sign-off (recorded)
+     - -0.671 (sign-off)
+     -
+     - 0.051 (sign-off)
+     -
+     - 0 spacing; Activ and Metal2 global density
+     - 386,099 (sign-off's cell area)
+     - fourth_pass.rst

@@ -11,8 +11,8 @@ level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels an
 The design is **not signed off**. Both levels have been routed to GDS and run through every `signoff` check, and the
 runs are recorded in `runs/signoff.csv`. The partition (run `cluster-eco-4`, three ECO rounds) ends OPEN: 26 checks
 pass, and it misses its size and setup by 0.036 ns at two dump SRAM inputs, both listed in `signoff/pending`. The top
-(run `top-eco-4`: the routed `top-route-4` and four ECO rounds, see `runs/fourth_pass.rst`) meets setup and hold in
-both modes at every corner, the measurement window included, and passes LVS, IR drop, equivalence, the RTL
+(run `top-eco-4`: the routed `top-route-4` and four ECO rounds, see `runs/fourth_pass.rst`) ends OPEN with 26 checks
+passing: setup and hold in both modes at every corner, the measurement window, LVS, IR drop, equivalence, the RTL
 comparison, crossings, gate-level simulation, bench, coverage and mutants. It stays open on the global Activ and
 Metal2 density (34.29% and 32.53% against 35%, from the partitions' fill), on one slew and one SRAM output load a few
 percent over their limits, on the partition's own open items, and on sign-off's top-layer item, which counts the bond
@@ -26,7 +26,7 @@ pads' TopMetal2 as signal wiring (a `tool:` row; the own check `make signal-laye
 | sample latency, pads to accumulators | at most 11 core cycles, equal for all channels of a lane | 8 cycles worst, equal in every frame | bench workload and latency (9a09ac8) |
 | frame out after the epoch strobe | at most 4,000 core cycles | 2,850 cycles | bench workload (9a09ac8) |
 | bench runs on the RTL | all pass, under 40 s together | 5 runs pass at both levels; 45 to 53 s in sign-off runs beside flow jobs, over the 40 s target | signoff --only bench (9a09ac8) |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition passes | top-eco-3 sign-off (c66e68c) |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition passes | top-eco-4 sign-off (b9b6b97) |
 | coverage, lines and branches | 90% each | top 99.9% and 98.8%, partition 99.9% and 98.7% | CI at 9a09ac8 |
 | gate-level simulation | every run from four starts on both netlists | pass at both levels | cluster-eco-3 (2d7c83d) and top-route-2 (2407174) sign-off |
 | partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 72,188 cells by sign-off's count, buffers and ties aside | cluster-eco-4 sign-off (1a29a64) |
@@ -40,18 +40,18 @@ pads' TopMetal2 as signal wiring (a `tool:` row; the own check `make signal-laye
 | top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,590 synthesized cells, buffers and ties aside; sign-off's size check passes | top-eco-3 sign-off (c66e68c) |
 | die aspect | 1.4 to 1 | 5,250 x 3,761 um, 1.396 | top-eco-3 sign-off (c66e68c) |
 | plain channels between partitions | at most 40 um | pass by the own check | make channel-width on top-eco-3 (8cbadef) |
-| top utilization | 53% | 29.1% by the own check; the spine is sized for routing | make utilization on top-route-2 (69b4612) |
-| top setup, slow corner, extracted | not negative | met in both modes at all three corners (-0.671 ns in top-eco-3, before the fourth ECO round) | signoff --only slack on top-eco-4 (a08ac75) |
-| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in both modes (+0.051 ns shift); window setup +0.014 ns, hold +0.095 ns (slow) | signoff --only slack on top-eco-4 (a08ac75) |
-| top IR drop | 1.5% | 1.334% VDD, 0.879% VSS, fed at 19 core supply pads each | top-eco-3 sign-off (c66e68c) |
-| top routing, LVS, DRC | clean | routing and LVS pass (but for the bond pads' TopMetal2, a `tool:` row; `make signal-layers` passes); DRC: no spacing marker, global density Activ 34.29% and Metal2 32.53% against 35% | top-eco-3 sign-off (c66e68c) |
-| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-eco-3 sign-off (c66e68c) |
-| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | 5.085 ns and 3.559 ns (slow), 2.361 ns and 1.689 ns (fast), 40,070 sinks | make clock-tree on top-route-2 and cluster-eco-3 (69b4612) |
-| lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | l1_rxclk 1.538 ns and 0.756 ns (slow) | make clock-tree (69b4612) |
-| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | fast passes; slow misses on 3 rising bits: l1_data[1] -1.151 ns, l1_data[2] -1.116 ns, l2_data[7] -1.073 ns | make lane-skew on top-route-2 (69b4612) |
-| IR share, both levels | 1.5% each, 3% in all | VDD 3.113% + 0.083% = 3.196%, VSS 2.354% + 0.064% | make ir-share on a top run of the ir check alone (159b53c) |
-| DC electromigration, both levels | the technology LEF's limits | pass; the top's Metal1 rails at 89.1% of their limit at worst | make electromigration (69b4612) |
-| flat timing over both levels | not negative | func setup -10.21 ns and hold -0.81 ns (slow); the flat sessions leave the partitions' own crossing bounds out | make flat-timing (69b4612) |
+| top utilization | 53% | 29.5% by the own check; the spine is sized for routing | make utilization on top-eco-4 (b9b6b97) |
+| top setup, slow corner, extracted | not negative | met in both modes at all three corners (-0.671 ns in top-eco-3, before the fourth ECO round) | top-eco-4 sign-off (b9b6b97) |
+| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in both modes (+0.051 ns shift, fast); window setup +0.014 ns, hold +0.095 ns (slow) | top-eco-4 sign-off (b9b6b97) |
+| top IR drop | 1.5% | 1.334% VDD, 0.881% VSS, fed at 19 core supply pads each | top-eco-4 sign-off (b9b6b97) |
+| top routing, LVS, DRC | clean | routing and LVS pass (but for the bond pads' TopMetal2, a `tool:` row; `make signal-layers` passes); DRC: no spacing marker, global density Activ 34.29% and Metal2 32.53% against 35% | top-eco-4 sign-off (b9b6b97) |
+| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-eco-4 sign-off (b9b6b97) |
+| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | 5.032 ns and 3.095 ns (slow), 2.305 ns and 1.474 ns (fast), 40,070 sinks; the top's SRAMs are clocked earliest | make clock-tree on top-eco-4 and cluster-eco-4 (b9b6b97) |
+| lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | l1_rxclk 1.559 ns and 0.761 ns (slow, skew fails), l2_rxclk 1.691 ns and 0.066 ns | make clock-tree on top-eco-4 (b9b6b97) |
+| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | fast passes; slow misses on l1_data[1] rising, -1.102 ns | make lane-skew on top-eco-4 (b9b6b97) |
+| IR share, both levels | 1.5% each, 3% in all | VDD 1.334% + 0.083% = 1.418%, VSS 0.881% + 0.064% = 0.944% | make ir-share on top-eco-4 and cluster-eco-4 sign-off (b9b6b97) |
+| DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-eco-4 and cluster-eco-4 (b9b6b97) |
+| flat timing over both levels | not negative | func setup -10.04 ns and hold -0.49 ns (slow), shift setup met and hold -0.49 ns; the flat sessions leave the partitions' own crossing bounds out | make flat-timing on top-eco-4 and cluster-eco-4 (b9b6b97) |
 | scan shift | every chain flushes | partition 2 chains, top 8 chains of 5,129 to 5,130 pass on the routed netlists; the broken twins fail | make scan-sim-cluster, scan-sim-top (69b4612) |
 | four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 507 s); the bad twins fail | make xsim-cluster, xsim-top (cluster-eco-3, top-route-2; 8d82b3d) |
 
@@ -103,9 +103,11 @@ must also fail on flow settings that route above Metal5.
   that every port shape lies inside a bond pad, and `make signal-layers-bad` shows it failing.
 - Partition: setup -0.036 ns at two dump SRAM inputs, and 72,188 cells against at most 51,000 locked and 17,000
   planned; the locked planned sizes (34,000 and 28,000) are twice the requirements' figures. `CHANNELS` stays at 7.
-- Utilization: the own check reads 55.9% in the partition and 29.1% at the top against 53% within 2 points.
-- The own checks over both levels (flat timing, whole-chip clock skew, lane pad-to-flop match, IR share) were last run
-  on `top-route-2` and `cluster-eco-3`; they were not rerun on `top-eco-4`.
+- Utilization: the own check reads 55.9% in the partition and 29.5% at the top against 53% within 2 points.
+- Own checks over both levels on `top-eco-4` and `cluster-eco-4`: flat timing fails (its sessions leave the partitions'
+  own crossing bounds out, so crossings inside them read -10.04 ns), the whole-chip `core_clk` skew is 3.095 ns against
+  0.7 ns (the top's SRAMs are clocked earliest, by design of the ECO's skew), `l1_rxclk` skew 0.761 ns against 0.5 ns,
+  and `l1_data[1]` misses the lane pad-to-flop match by 0.102 ns at the slow corner.
 - Mutants: four survivors and three control survivors remain, explained in `runs/fourth_pass.rst` and the earlier
   records; the bench's five runs take about 36 to 40 s on a loaded machine.
 - A P_INIT write caught by a core reset before its acknowledge returns may be performed although it returns the error

@@ -148,6 +148,25 @@ partition's output. Both are fixed in ``flow/common/eco.tcl`` after ``top-eco-4`
 reads sign-off's slew and capacitance reports. The committed flow's ``5_6_eco`` therefore differs from the database
 that ``top-eco-4`` judged in those two buffers.
 
+Full sign-off on top-eco-4
+--------------------------
+
+``signoff run signoff/roseslug_trk.toml --record`` on ``5_6_eco``::
+
+    SIGNOFF OPEN roseslug_trk (not signed off): 26 passed; open: routing, drc, electrical, levels; not applicable:
+    frozen, rebuilt, faults, record
+
+Every failing item is on a ``signoff/pending`` row. Setup is met in both modes at every corner (the worst, 0 ns, is
+a lockup latch's borrowed time), hold is +0.051 ns at worst (shift, fast), and the window +0.014 ns (setup) and
++0.095 ns (hold) at the slow corner. DRC and electrical read as in ``top-eco-3``. IR drop is 1.334% (VDD) and 0.881%
+(VSS), power 416.0 mW on the workload run.
+
+The own checks then ran on ``top-eco-4`` with ``cluster-eco-4`` (``make handoff checks``). IR share (1.418% and
+0.944% of 3%), electromigration, channel widths and signal layers pass. Flat timing still fails, since its sessions
+leave the partitions' own crossing bounds out (-10.04 ns into crossings inside them), the whole-chip ``core_clk`` skew
+is 3.095 ns (slow), as the ECO clocks the top's SRAMs earliest on purpose, ``l1_rxclk`` skew is 0.761 ns, and one lane
+bit (``l1_data[1]`` rising) misses the pad-to-flop match by 0.102 ns at the slow corner.
+
 Mutant 11
 ---------
 

@@ -167,6 +167,23 @@ leave the partitions' own crossing bounds out (-10.04 ns into crossings inside t
 is 3.095 ns (slow), as the ECO clocks the top's SRAMs earliest on purpose, ``l1_rxclk`` skew is 0.761 ns, and one lane
 bit (``l1_data[1]`` rising) misses the pad-to-flop match by 0.102 ns at the slow corner.
 
+Round 4 as the flow builds it (top-eco-5)
+-----------------------------------------
+
+With the two ECO fixes above (SRAM pins by ``*u_macro/*``, partition outputs buffered like drivers with no stronger
+size, sign-off's slew and capacitance reports read), ``5_6_eco`` was run again from ``5_5_eco`` with the same
+window counts. It put a buffer at the estimator memory's ``A_DOUT[52]`` and one after partition 3's ``ring_out``
+pin, and rerouted 166 nets to no violation. ``signoff run --record`` on it::
+
+    SIGNOFF OPEN roseslug_trk (not signed off): 27 passed; open: routing, drc, levels; not applicable: frozen,
+    rebuilt, faults, record
+
+The slew and capacitance items pass now; timing reads as in ``top-eco-4`` (setup met, hold +0.051 ns, window
++0.014 ns and +0.095 ns), IR drop 1.334% and 0.881%, power 416.0 mW. DRC is unchanged: Activ 34.29% and Metal2
+32.53% global density. This is the recorded top run, and ``make`` builds it from the committed files. The own checks
+above ran on ``top-eco-4``; the two buffers do not touch what they measure except flat timing, which fails for its
+own reason.
+
 Mutant 11
 ---------
 

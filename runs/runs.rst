@@ -307,3 +307,13 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0 spacing; Activ and Metal2 global density
      - 386,531 (sign-off's cell area)
      - fourth_pass.rst
+   * - top-eco-5
+     - top
+     - fourth ECO round as committed, GDS; full sign-off (recorded), OPEN
+     - 0.000 (sign-off)
+     -
+     - 0.051 (sign-off)
+     -
+     - 0 spacing; Activ and Metal2 global density
+     - 386,565 (sign-off's cell area)
+     - fourth_pass.rst

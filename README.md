@@ -6,18 +6,18 @@ in each of 28 channels, estimates each slot's group-delay and phase bias by recu
 from the loop outputs and sends an 800-byte frame each epoch from a DDR measurement port. The chip is a pad ring, a top
 level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels and a loop filter) placed four times.
 
-![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-eco-4)](runs/pictures/roseslug_trk_route4.png)
+![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-eco-5)](runs/pictures/roseslug_trk_route4.png)
 
 The design is **not signed off**. Both levels have been routed to GDS and run through every `signoff` check, and the
 runs are recorded in `runs/signoff.csv`. The partition (run `cluster-eco-4`, three ECO rounds) ends OPEN: 26 checks
 pass, and it misses its size and setup by 0.036 ns at two dump SRAM inputs, both listed in `signoff/pending`. The top
-(run `top-eco-4`: the routed `top-route-4` and four ECO rounds, see `runs/fourth_pass.rst`) ends OPEN with 26 checks
-passing: setup and hold in both modes at every corner, the measurement window, LVS, IR drop, equivalence, the RTL
-comparison, crossings, gate-level simulation, bench, coverage and mutants. It stays open on the global Activ and
-Metal2 density (34.29% and 32.53% against 35%, from the partitions' fill), on one slew and one SRAM output load a few
-percent over their limits, on the partition's own open items, and on sign-off's top-layer item, which counts the bond
-pads' TopMetal2 as signal wiring (a `tool:` row; the own check `make signal-layers` stands in). The RTL is frozen;
-`doc/plan.rst` lists each change made after the freeze with its reason.
+(run `top-eco-5`: the routed `top-route-4` and four ECO rounds, see `runs/fourth_pass.rst`) ends OPEN with 27 checks
+passing: setup and hold in both modes at every corner, the measurement window, slew and load limits, LVS, IR drop,
+equivalence, the RTL comparison, crossings, gate-level simulation, bench, coverage and mutants. It stays open on the
+global Activ and Metal2 density (34.29% and 32.53% against 35%, from the partitions' fill), on the partition's own
+open items, and on sign-off's top-layer item, which counts the bond pads' TopMetal2 as signal wiring (a `tool:` row;
+the own check `make signal-layers` stands in). The RTL is frozen; `doc/plan.rst` lists each change made after the
+freeze with its reason.
 
 ## Targets and measured results
 
@@ -26,7 +26,7 @@ pads' TopMetal2 as signal wiring (a `tool:` row; the own check `make signal-laye
 | sample latency, pads to accumulators | at most 11 core cycles, equal for all channels of a lane | 8 cycles worst, equal in every frame | bench workload and latency (9a09ac8) |
 | frame out after the epoch strobe | at most 4,000 core cycles | 2,850 cycles | bench workload (9a09ac8) |
 | bench runs on the RTL | all pass, under 40 s together | 5 runs pass at both levels; 45 to 53 s in sign-off runs beside flow jobs, over the 40 s target | signoff --only bench (9a09ac8) |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition passes | top-eco-4 sign-off (b9b6b97) |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition passes | top-eco-5 sign-off (afa7b86) |
 | coverage, lines and branches | 90% each | top 99.9% and 98.8%, partition 99.9% and 98.7% | CI at 9a09ac8 |
 | gate-level simulation | every run from four starts on both netlists | pass at both levels | cluster-eco-3 (2d7c83d) and top-route-2 (2407174) sign-off |
 | partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 72,188 cells by sign-off's count, buffers and ties aside | cluster-eco-4 sign-off (1a29a64) |
@@ -41,11 +41,11 @@ pads' TopMetal2 as signal wiring (a `tool:` row; the own check `make signal-laye
 | die aspect | 1.4 to 1 | 5,250 x 3,761 um, 1.396 | top-eco-3 sign-off (c66e68c) |
 | plain channels between partitions | at most 40 um | pass by the own check | make channel-width on top-eco-3 (8cbadef) |
 | top utilization | 53% | 29.5% by the own check; the spine is sized for routing | make utilization on top-eco-4 (b9b6b97) |
-| top setup, slow corner, extracted | not negative | met in both modes at all three corners (-0.671 ns in top-eco-3, before the fourth ECO round) | top-eco-4 sign-off (b9b6b97) |
-| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in both modes (+0.051 ns shift, fast); window setup +0.014 ns, hold +0.095 ns (slow) | top-eco-4 sign-off (b9b6b97) |
-| top IR drop | 1.5% | 1.334% VDD, 0.881% VSS, fed at 19 core supply pads each | top-eco-4 sign-off (b9b6b97) |
-| top routing, LVS, DRC | clean | routing and LVS pass (but for the bond pads' TopMetal2, a `tool:` row; `make signal-layers` passes); DRC: no spacing marker, global density Activ 34.29% and Metal2 32.53% against 35% | top-eco-4 sign-off (b9b6b97) |
-| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-eco-4 sign-off (b9b6b97) |
+| top setup, slow corner, extracted | not negative | met in both modes at all three corners (-0.671 ns in top-eco-3, before the fourth ECO round) | top-eco-5 sign-off (afa7b86) |
+| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in both modes (+0.051 ns shift, fast); window setup +0.014 ns, hold +0.095 ns (slow) | top-eco-5 sign-off (afa7b86) |
+| top IR drop | 1.5% | 1.334% VDD, 0.881% VSS, fed at 19 core supply pads each | top-eco-5 sign-off (afa7b86) |
+| top routing, LVS, DRC | clean | routing and LVS pass (but for the bond pads' TopMetal2, a `tool:` row; `make signal-layers` passes); DRC: no spacing marker, global density Activ 34.29% and Metal2 32.53% against 35% | top-eco-5 sign-off (afa7b86) |
+| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-eco-5 sign-off (afa7b86) |
 | core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | 5.032 ns and 3.095 ns (slow), 2.305 ns and 1.474 ns (fast), 40,070 sinks; the top's SRAMs are clocked earliest | make clock-tree on top-eco-4 and cluster-eco-4 (b9b6b97) |
 | lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | l1_rxclk 1.559 ns and 0.761 ns (slow, skew fails), l2_rxclk 1.691 ns and 0.066 ns | make clock-tree on top-eco-4 (b9b6b97) |
 | lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | fast passes; slow misses on l1_data[1] rising, -1.102 ns | make lane-skew on top-eco-4 (b9b6b97) |
@@ -95,9 +95,6 @@ must also fail on flow settings that route above Metal5.
 
 - Metal density at the top: global Activ 34.29% and Metal2 32.53% against 35% (top-eco-3). The partitions' own fill,
   signed off at their level, is too sparse on those layers; raising it means a new partition GDS and sign-off.
-- Electrical at the top: one slew 0.019 ns over at the ring node's `ring_out` flop, fed straight from partition 3's
-  output pin, and the estimator memory's `A_DOUT[52]` at 68.2 fF against 64 fF. The ECO's fix for both is in the
-  flow but was made after `top-eco-4` was built.
 - Sign-off's top-layer item counts the 54 ports on the bond pads' TopMetal2 as signal wiring above TopMetal1. This is
   a `tool:` row in `signoff/pending`; `make signal-layers` checks instead that no router wire lies above TopMetal1 and
   that every port shape lies inside a bond pad, and `make signal-layers-bad` shows it failing.

@@ -4,6 +4,7 @@ set report [open $::env(REPORT) w]
 puts $report "flat timing, mode $::env(MODE), corner $corner"
 puts $report "top       $::env(TOP_NETLIST), $::env(TOP_SPEF)"
 puts $report "partition $::env(CLUSTER_NETLIST), $::env(CLUSTER_SPEF), on [join [lmap partition $partitions { get_full_name $partition }] {, }]"
+puts $report "exceptions $partition_sdc, on each instance [join [dict values $partition_exceptions] {, }]"
 puts $report [format "%-6s %14s %16s  %s" check "WNS (ns)" "TNS (ns)" result]
 
 # SLACK

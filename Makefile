@@ -102,10 +102,19 @@ $(eval $(call eco_round,5_3_eco,5_2_route,trk_cluster_routed))
 $(eval $(call eco_round,5_4_eco,5_3_eco,trk_cluster_eco))
 $(eval $(call eco_round,5_5_eco,5_4_eco,trk_cluster_eco2,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
   ECO_SHIFT_HOLD=$(BUILD)/signoff/trk_cluster_eco2/timing/shift/fast_1p32V_m40C/hold.rpt))
+# The fourth takes the slow drivers on the last failing paths, a
+# sg13g2_nor2_2 driving 201 fF at a 1.31 ns slew behind sg13g2_buf_1 fanout
+# chains at 0.5 to 0.65 ns (cluster-eco-4), and sizes to 0.1 ns of margin:
+# sizing alone to 0.15 ns, judged by its own estimate, lost its gain to the
+# rerouted nets. It also refills the rows with the wider filler cells.
+$(eval $(call eco_round,5_6_eco,5_5_eco,trk_cluster_eco3,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.1 ECO_SLOW_SLEW=0.6))
+# The fifth repeats the fourth: its reroute left a sg13g2_o21ai_1 in a
+# correlator driving 81 fF at a 1.23 ns slew, -0.010 ns (cluster-eco-5).
+$(eval $(call eco_round,5_7_eco,5_6_eco,trk_cluster_eco4,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.1 ECO_SLOW_SLEW=0.6))
 
 # The flow's own final report extracts the parasitics and writes the netlist,
 # and its GDS step merges the SRAMs' layouts.
-$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_5_eco.odb
+$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_7_eco.odb
 	$(CLUSTER_FLOW) do-6_report do-gds
 
 clean-cluster:

@@ -133,7 +133,12 @@ $(eval $(call top_eco_round,5_6_eco,5_5_eco,roseslug_trk_eco3,ECO_BUFFER_WEAK=1 
   ECO_PORT_WINDOW=$(TOP_DIR)/reports/5_6_eco_port_window.txt \
   ECO_DRV_REPORTS='$(TOP_ECO3_TIMING)/max_slew.rpt $(TOP_ECO3_TIMING)/max_capacitance.rpt'))
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_6_eco.odb $(CLUSTER_DIR)/final.gds
+# The fifth round repairs no timing. It delays the two lane pins that missed
+# the pad-to-flop match and refills the rows with the wider filler cells,
+# which lifts the global Activ density (stage.tcl tells why).
+$(eval $(call top_eco_round,5_7_eco,5_6_eco,roseslug_trk_eco5,ECO_NO_REPAIR=1 ECO_LANE_DELAY='l1_data[0] l1_data[1]'))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_7_eco.odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds
 
 $(TOP_DIR)/reports/6_final.png: flow/top/image.tcl $(TOP_DIR)/6_final.gds

@@ -233,6 +233,26 @@ if {[info exists ::env(ECO_PORT_WINDOW)]} {
   close $file
 }
 
+# LANE PAD-TO-FLOP MATCH
+# Each lane data pin's delay from its pad to the capture flops must lie within
+# 1.0 ns of its lane clock's. At the slow corner l1_data[1] rising reached its
+# flops 1.102 ns ahead of the clock and l1_data[0] 0.976 ns ahead, while the
+# same pins falling stood at -0.41 and -0.21 ns (make lane-skew on top-eco-4).
+# Each pin named in ECO_LANE_DELAY gets a delay cell at its pad's core output,
+# which then drives the pin's whole net. Setup on these inputs had 5.8 ns.
+if {[info exists ::env(ECO_LANE_DELAY)]} {
+  set delayed 0
+  foreach port $::env(ECO_LANE_DELAY) {
+    set pad_pin [get_pins u_pad_${port}/p2c]
+    set point [[sta::sta_to_db_pin $pad_pin] getAvgXY]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pad_pin] \
+      -buffer_name ${prefix}_lane_$delayed -net_name ${prefix}_lane_net_$delayed \
+      -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+    puts "eco: delay cell after the pad of $port"
+    incr delayed
+  }
+}
+
 # SLOW DRIVERS ON FAILING PATHS
 # On the top's first routed database, most setup misses had one stage whose
 # driver, a weak gate such as sg13g2_a22oi_1 or sg13g2_o21ai_1, drove a long
@@ -385,7 +405,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
 
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+place_fillers
 global_connect
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers

@@ -151,25 +151,25 @@ if "activ" in layers:
     ], (5.6, 5.6), front_end_out)
 
 # METAL1 TO METAL5
-# Fill keeps 0.5 um from drawn metal (MFil.c asks 0.42 um) and 0.6 um between
+# Fill keeps 0.45 um from drawn metal (MFil.c asks 0.42 um) and 0.45 um between
 # tiles (MFil.b asks 0.42 um). Square tiles on one raster go into open ground
 # first. Bars then go into the channels between wires, each pass with an origin
-# of its own for every free polygon, down to the 1 um width of MFil.a1 and a
-# tile area of no less than 4 um2.
-metal_passes = [
-    ((3.0, 3.0), (3.6, 3.6), db.Point(0, 0)),
-    ((5.0, 3.0), (5.6, 3.6), None),
-    ((3.0, 5.0), (3.6, 5.6), None),
-    ((5.0, 2.0), (5.6, 2.6), None),
-    ((2.0, 5.0), (2.6, 5.6), None),
-    ((5.0, 1.5), (5.6, 2.1), None),
-    ((1.5, 5.0), (2.1, 5.6), None),
-    ((5.0, 1.0), (5.6, 1.6), None),
-    ((1.0, 5.0), (1.6, 5.6), None),
-    ((4.0, 1.0), (4.6, 1.6), None),
-    ((1.0, 4.0), (1.6, 4.6), None),
+# of its own for every free polygon, down to the 1 um width of MFil.a1 and
+# bars of 1.0 x 1.5 um; the kit's deck checks no least area for fill. With 0.5 um and
+# 0.6 um and bars of at least 4 um2, the partition's Metal2 came to 29.48%
+# (cluster-eco-4, the kit's density deck) and the top's global Metal2 to 32.53%
+# against 35%; on the same layout these settings give 34.85% (own measurement of
+# Metal2 drawing and fill over the partition's outline).
+fill_space = 0.45
+metal_clearance = 0.45
+metal_tiles = [
+    (3.0, 3.0), (5.0, 3.0), (3.0, 5.0), (5.0, 2.0), (2.0, 5.0), (5.0, 1.5), (1.5, 5.0),
+    (5.0, 1.0), (1.0, 5.0), (4.0, 1.0), (1.0, 4.0), (3.0, 1.0), (1.0, 3.0), (2.0, 1.0),
+    (1.0, 2.0), (1.5, 1.0), (1.0, 1.5),
 ]
-fill_space = 0.6
+metal_passes = [((width, height), (width + fill_space, height + fill_space),
+                 db.Point(0, 0) if index == 0 else None)
+                for index, (width, height) in enumerate(metal_tiles)]
 rounds = 3
 
 # The free area is scaled down to the kit's 5 nm drawing grid before the fill,
@@ -223,7 +223,7 @@ for number, name in ((8, "metal1"), (10, "metal2"), (30, "metal3"), (50, "metal4
         continue
     metal_out = keep_out(
         (macro_boxes, 1.0),
-        (drawn(number, skip=(macro_names,)), 0.5), (drawn(number, 22, skip=(macro_names,)), fill_space),
+        (drawn(number, skip=(macro_names,)), metal_clearance), (drawn(number, 22, skip=(macro_names,)), fill_space),
         (drawn(number, 23, skip=(macro_names,)), 0),
         (drawn(160, skip=(macro_names,)), 0), (drawn(26, skip=cells), 1.0))
     fill_free(name, number, frame - metal_out)

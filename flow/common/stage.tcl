@@ -143,6 +143,17 @@ proc remove_rebuffer_chains {} {
   puts "removed [llength $chain] rebuffer cells in chains"
 }
 
+# FILLER CELLS
+# Routed rounds fill the rows with the widest filler that fits first. The
+# kit's sg13g2_fill_8 and sg13g2_fill_4 carry 36.7% and 34.3% Activ against
+# sg13g2_fill_2's 29.5%, and the partitions' rows are about 40% filler, so
+# the global Activ density rises without a device added (the fill cells have
+# none). With sg13g2_fill_1 and sg13g2_fill_2 alone the top's global Activ
+# density was 34.29% against 35% (top-eco-5).
+proc place_fillers {} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+}
+
 # ANTENNAS AFTER DETAILED ROUTING
 # Each repair needs another detailed route over the changed nets, and the
 # diodes need room, so the fill comes out first and goes back after.
@@ -151,7 +162,7 @@ proc repair_routed_antennas {stage} {
   while {[check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.rpt] > 0 && $rounds < 3} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    place_fillers
     global_connect
     detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt \
       -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1

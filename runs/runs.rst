@@ -317,3 +317,33 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0 spacing; Activ and Metal2 global density
      - 386,565 (sign-off's cell area)
      - fourth_pass.rst
+   * - cluster-eco-5
+     - partition
+     - fourth ECO round: slow drivers on failing paths, wider fillers (slack only)
+     - -0.010 (sign-off)
+     - -0.010 (sign-off)
+     - 0.003 shift
+     -
+     -
+     -
+     - fifth_pass.rst
+   * - cluster-eco-6
+     - partition
+     - fifth ECO round, denser fill; full sign-off (recorded), OPEN on size
+     - 0.022 (sign-off)
+     - 0.000 (sign-off)
+     - 0.003 shift
+     -
+     - 0
+     - 1,473,511 (sign-off's cell area)
+     - fifth_pass.rst
+   * - top-eco-6
+     - top
+     - fifth ECO round (lane delay cells, wider fillers), new partition GDS, denser fill; full sign-off (recorded), OPEN
+     - 0.000 (sign-off)
+     -
+     - 0.051 (sign-off)
+     -
+     - 0
+     - 386,594 (sign-off's cell area)
+     - fifth_pass.rst

@@ -1,7 +1,7 @@
 name,figure,value
 roseslug_trk,bench_frame_cycles,2850
 roseslug_trk,bench_latency_cycles,8
-roseslug_trk,cell_area_um2,386565
+roseslug_trk,cell_area_um2,386594
 roseslug_trk,core_area_um2,1.40776e+07
 roseslug_trk,die_area_um2,1.97452e+07
 roseslug_trk,die_aspect,1.39591
@@ -11,23 +11,23 @@ roseslug_trk,hold_slack_ns,0.05056
 roseslug_trk,max_delays_ns,7.299
 roseslug_trk,multicycles,-1
 roseslug_trk,period_ns,7.299
-roseslug_trk,power_mw,415.958
+roseslug_trk,power_mw,415.963
 roseslug_trk,setup_slack_ns,0
 roseslug_trk,synth_cells,20590
 roseslug_trk,timed_endpoints,12438
-roseslug_trk,wire_length_um,2.30233e+06
+roseslug_trk,wire_length_um,2.30234e+06
 trk_cluster,bench_frame_cycles,2850
 trk_cluster,bench_latency_cycles,8
-trk_cluster,cell_area_um2,1.47331e+06
+trk_cluster,cell_area_um2,1.47351e+06
 trk_cluster,core_area_um2,2.97527e+06
 trk_cluster,die_area_um2,3.03461e+06
 trk_cluster,excepted_endpoints,208
 trk_cluster,exceptions,18
-trk_cluster,hold_slack_ns,0.003192
+trk_cluster,hold_slack_ns,0.003211
 trk_cluster,max_delays_ns,7.299
 trk_cluster,period_ns,7.299
-trk_cluster,power_mw,94.0502
-trk_cluster,setup_slack_ns,-0.035976
+trk_cluster,power_mw,94.0513
+trk_cluster,setup_slack_ns,0.022328
 trk_cluster,synth_cells,76637
 trk_cluster,timed_endpoints,51218
-trk_cluster,wire_length_um,4.9866e+06
+trk_cluster,wire_length_um,4.98668e+06

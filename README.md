@@ -6,18 +6,19 @@ in each of 28 channels, estimates each slot's group-delay and phase bias by recu
 from the loop outputs and sends an 800-byte frame each epoch from a DDR measurement port. The chip is a pad ring, a top
 level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels and a loop filter) placed four times.
 
-![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-eco-5)](runs/pictures/roseslug_trk_route4.png)
+![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-eco-6)](runs/pictures/roseslug_trk_eco6.png)
 
 The design is **not signed off**. Both levels have been routed to GDS and run through every `signoff` check, and the
-runs are recorded in `runs/signoff.csv`. The partition (run `cluster-eco-4`, three ECO rounds) ends OPEN: 26 checks
-pass, and it misses its size and setup by 0.036 ns at two dump SRAM inputs, both listed in `signoff/pending`. The top
-(run `top-eco-5`: the routed `top-route-4` and four ECO rounds, see `runs/fourth_pass.rst`) ends OPEN with 27 checks
-passing: setup and hold in both modes at every corner, the measurement window, slew and load limits, LVS, IR drop,
-equivalence, the RTL comparison, crossings, gate-level simulation, bench, coverage and mutants. It stays open on the
-global Activ and Metal2 density (34.29% and 32.53% against 35%, from the partitions' fill), on the partition's own
-open items, and on sign-off's top-layer item, which counts the bond pads' TopMetal2 as signal wiring (a `tool:` row;
-the own check `make signal-layers` stands in). The RTL is frozen; `doc/plan.rst` lists each change made after the
-freeze with its reason.
+runs are recorded in `runs/signoff.csv`. The partition (run `cluster-eco-6`, five ECO rounds) ends OPEN on its size
+alone: 27 checks pass, setup and hold among them, and it has 72,188 cells against the locked 51,000. The top (run
+`top-eco-6`: the routed `top-route-4` and five ECO rounds, see `runs/fourth_pass.rst` and `runs/fifth_pass.rst`) ends
+OPEN with 28 checks passing: setup and hold in both modes at every corner, the measurement window, slew and load
+limits, DRC with the kit's density rules, LVS, IR drop, equivalence, the RTL comparison, crossings, gate-level
+simulation, bench, coverage and mutants. It stays open on the partition's level (its size) and on sign-off's
+top-layer item, which counts the bond pads' TopMetal2 as signal wiring (a `tool:` row; the own check
+`make signal-layers` stands in). The project's own flat timing over both levels fails by 1.92 ns on paths between the
+partitions and the top, which sign-off times against the partitions' Liberty views; `runs/fifth_pass.rst` gives the
+cause. The RTL is frozen; `doc/plan.rst` lists each change made after the freeze with its reason.
 
 ## Targets and measured results
 
@@ -26,32 +27,32 @@ freeze with its reason.
 | sample latency, pads to accumulators | at most 11 core cycles, equal for all channels of a lane | 8 cycles worst, equal in every frame | bench workload and latency (9a09ac8) |
 | frame out after the epoch strobe | at most 4,000 core cycles | 2,850 cycles | bench workload (9a09ac8) |
 | bench runs on the RTL | all pass, under 40 s together | 5 runs pass at both levels; 45 to 53 s in sign-off runs beside flow jobs, over the 40 s target | signoff --only bench (9a09ac8) |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition passes | top-eco-5 sign-off (afa7b86) |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 29 of 30 and 20 of 20 | top-eco-6 and cluster-eco-6 sign-off (76115b2) |
 | coverage, lines and branches | 90% each | top 99.9% and 98.8%, partition 99.9% and 98.7% | CI at 9a09ac8 |
 | gate-level simulation | every run from four starts on both netlists | pass at both levels | cluster-eco-3 (2d7c83d) and top-route-2 (2407174) sign-off |
-| partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 72,188 cells by sign-off's count, buffers and ties aside | cluster-eco-4 sign-off (1a29a64) |
-| partition setup, slow corner, extracted | not negative | -0.036 ns at 2 endpoints (-1.226 ns before any ECO) | cluster-eco-4 sign-off (1a29a64) |
-| partition hold, fast corner | not negative | met in both modes (shift +0.003 ns after delay cells at 4 endpoints) | cluster-eco-4 sign-off (1a29a64) |
-| partition slew, capacitance | Liberty's limits | met (buffers after the 3 drivers that had no stronger size) | cluster-eco-4 sign-off (1a29a64) |
-| partition DRC, LVS, IR drop, grid, antennas, crossings, equivalence | pass | pass (DRC on the kit's main deck; the extra rules passed on cluster-route-2 in 2 h 16 min) | cluster-eco-4 sign-off (1a29a64) |
-| partition static IR drop | 1.5% share of 3% | pass; sign-off fed the grid from every TopMetal1 pin, so the figure leaves out the top's share | cluster-eco-4 sign-off (1a29a64) |
-| partition power, workload | | 94.05 mW | cluster-eco-4 sign-off (1a29a64) |
-| partition utilization | 53% | 55.9% by the own check (outline 2,158.08 x 1,406.16 um) | make utilization on cluster-eco-3 (69b4612) |
-| top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,590 synthesized cells, buffers and ties aside; sign-off's size check passes | top-eco-3 sign-off (c66e68c) |
+| partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 72,188 cells by sign-off's count, buffers and ties aside | cluster-eco-6 sign-off (76115b2) |
+| partition setup, slow corner, extracted | not negative | +0.022 ns after five ECO rounds (-1.226 ns before any ECO) | cluster-eco-6 sign-off (76115b2) |
+| partition hold, fast corner | not negative | met in both modes (shift +0.003 ns, func +0.046 ns) | cluster-eco-6 sign-off (76115b2) |
+| partition slew, capacitance | Liberty's limits | met | cluster-eco-6 sign-off (76115b2) |
+| partition DRC, LVS, IR drop, grid, antennas, crossings, equivalence | pass | pass (DRC on the kit's main deck; the extra rules passed on cluster-route-2 in 2 h 16 min) | cluster-eco-6 sign-off (76115b2) |
+| partition static IR drop | 1.5% share of 3% | 0.083%; sign-off fed the grid from every TopMetal1 pin, so the figure leaves out the top's share | cluster-eco-6 sign-off (76115b2) |
+| partition power, workload | | 94.05 mW | cluster-eco-6 sign-off (76115b2) |
+| partition utilization | 53% | 55.9% by the own check (outline 2,158.08 x 1,406.16 um) | make utilization on cluster-eco-6 (76115b2) |
+| top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,590 synthesized cells, buffers and ties aside; sign-off's size check passes | top-eco-6 sign-off (76115b2) |
 | die aspect | 1.4 to 1 | 5,250 x 3,761 um, 1.396 | top-eco-3 sign-off (c66e68c) |
 | plain channels between partitions | at most 40 um | pass by the own check | make channel-width on top-eco-3 (8cbadef) |
-| top utilization | 53% | 29.5% by the own check; the spine is sized for routing | make utilization on top-eco-4 (b9b6b97) |
-| top setup, slow corner, extracted | not negative | met in both modes at all three corners (-0.671 ns in top-eco-3, before the fourth ECO round) | top-eco-5 sign-off (afa7b86) |
-| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in both modes (+0.051 ns shift, fast); window setup +0.014 ns, hold +0.095 ns (slow) | top-eco-5 sign-off (afa7b86) |
-| top IR drop | 1.5% | 1.334% VDD, 0.881% VSS, fed at 19 core supply pads each | top-eco-5 sign-off (afa7b86) |
-| top routing, LVS, DRC | clean | routing and LVS pass (but for the bond pads' TopMetal2, a `tool:` row; `make signal-layers` passes); DRC: no spacing marker, global density Activ 34.29% and Metal2 32.53% against 35% | top-eco-5 sign-off (afa7b86) |
-| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-eco-5 sign-off (afa7b86) |
-| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | 5.032 ns and 3.095 ns (slow), 2.305 ns and 1.474 ns (fast), 40,070 sinks; the top's SRAMs are clocked earliest | make clock-tree on top-eco-4 and cluster-eco-4 (b9b6b97) |
-| lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | l1_rxclk 1.559 ns and 0.761 ns (slow, skew fails), l2_rxclk 1.691 ns and 0.066 ns | make clock-tree on top-eco-4 (b9b6b97) |
-| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | fast passes; slow misses on l1_data[1] rising, -1.102 ns | make lane-skew on top-eco-4 (b9b6b97) |
-| IR share, both levels | 1.5% each, 3% in all | VDD 1.334% + 0.083% = 1.418%, VSS 0.881% + 0.064% = 0.944% | make ir-share on top-eco-4 and cluster-eco-4 sign-off (b9b6b97) |
-| DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-eco-4 and cluster-eco-4 (b9b6b97) |
-| flat timing over both levels | not negative | func setup -10.04 ns and hold -0.49 ns (slow), shift setup met and hold -0.49 ns; the flat sessions leave the partitions' own crossing bounds out | make flat-timing on top-eco-4 and cluster-eco-4 (b9b6b97) |
+| top utilization | 53% | 29.5% by the own check; the spine is sized for routing | make utilization on top-eco-6 (76115b2) |
+| top setup, slow corner, extracted | not negative | met in both modes at all three corners, against the partitions' Liberty views (flat timing below does not meet) | top-eco-6 sign-off (76115b2) |
+| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in both modes (+0.051 ns shift, fast); window setup +0.014 ns, hold +0.095 ns (slow) | top-eco-6 sign-off (76115b2) |
+| top IR drop | 1.5% | 1.334% VDD, 0.881% VSS, fed at 19 core supply pads each | top-eco-6 sign-off (76115b2) |
+| top routing, LVS, DRC | clean | DRC passes, global density included (Activ 36.04%, Metal2 36.82% by the kit's density deck on the build before sign-off); routing and LVS pass but for the bond pads' TopMetal2, a `tool:` row (`make signal-layers` passes) | top-eco-6 sign-off (76115b2) |
+| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-eco-6 sign-off (76115b2) |
+| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | 5.032 ns and 3.095 ns (slow), 2.305 ns and 1.474 ns (fast), 40,070 sinks; the top's SRAMs are clocked earliest | make clock-tree on top-eco-6 and cluster-eco-6 (76115b2) |
+| lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | l1_rxclk 1.559 ns and 0.761 ns (slow, skew fails at a scan lockup latch), l2_rxclk 1.691 ns and 0.066 ns | make clock-tree on top-eco-6 (76115b2) |
+| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | pass at both corners; worst l1_data[7] rising -0.874 ns (slow); l1_data[1] -0.720 ns after a delay cell (-1.102 ns before) | make lane-skew on top-eco-6 (76115b2) |
+| IR share, both levels | 1.5% each, 3% in all | VDD 1.335% + 0.083% = 1.418%, VSS 0.881% + 0.064% = 0.945% | make ir-share on top-eco-6 and cluster-eco-6 (76115b2) |
+| DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-eco-6 and cluster-eco-6 (76115b2) |
+| flat timing over both levels | not negative | func setup -1.919 ns (slow), met (fast); func hold -0.149 ns (slow), -0.160 ns (fast); shift hold -0.489 ns and -0.431 ns; all on paths between partitions and top | make flat-timing on top-eco-6 and cluster-eco-6 (76115b2) |
 | scan shift | every chain flushes | partition 2 chains, top 8 chains of 5,129 to 5,130 pass on the routed netlists; the broken twins fail | make scan-sim-cluster, scan-sim-top (69b4612) |
 | four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 507 s); the bad twins fail | make xsim-cluster, xsim-top (cluster-eco-3, top-route-2; 8d82b3d) |
 
@@ -93,18 +94,24 @@ must also fail on flow settings that route above Metal5.
 
 ## Open items
 
-- Metal density at the top: global Activ 34.29% and Metal2 32.53% against 35% (top-eco-3). The partitions' own fill,
-  signed off at their level, is too sparse on those layers; raising it means a new partition GDS and sign-off.
+- Flat timing over both levels, with each partition's own exceptions, fails on paths between the partitions and the
+  top: func setup -1.919 ns and hold -0.149 ns (slow), shift hold -0.489 ns. Sign-off times these paths against the
+  partitions' Liberty views, which leave out the 234 fF wire behind the partition's clock pin and the edge it gets from
+  the top's tree, so its top figures are optimistic here by up to about 2 ns. The fix is a buffer at the partition's
+  clock port, views written with the top's clock edge, and a top clock tree balanced to the partitions' insertion
+  delay. The whole-chip `core_clk` skew (3.095 ns against 0.7 ns) has the same cause. `runs/fifth_pass.rst` gives the
+  paths.
 - Sign-off's top-layer item counts the 54 ports on the bond pads' TopMetal2 as signal wiring above TopMetal1. This is
-  a `tool:` row in `signoff/pending`; `make signal-layers` checks instead that no router wire lies above TopMetal1 and
-  that every port shape lies inside a bond pad, and `make signal-layers-bad` shows it failing.
-- Partition: setup -0.036 ns at two dump SRAM inputs, and 72,188 cells against at most 51,000 locked and 17,000
-  planned; the locked planned sizes (34,000 and 28,000) are twice the requirements' figures. `CHANNELS` stays at 7.
+  a `tool:` row in `signoff/pending`, tried again with signoff 1.6d with the same result; `make signal-layers` checks
+  instead that no router wire lies above TopMetal1 and that every port shape lies inside a bond pad, and
+  `make signal-layers-bad` shows it failing.
+- Partition size: 72,188 cells against at most 51,000 locked and 17,000 planned; the locked planned sizes (34,000 and
+  28,000) are twice the requirements' figures. `CHANNELS` stays at 7.
 - Utilization: the own check reads 55.9% in the partition and 29.5% at the top against 53% within 2 points.
-- Own checks over both levels on `top-eco-4` and `cluster-eco-4`: flat timing fails (its sessions leave the partitions'
-  own crossing bounds out, so crossings inside them read -10.04 ns), the whole-chip `core_clk` skew is 3.095 ns against
-  0.7 ns (the top's SRAMs are clocked earliest, by design of the ECO's skew), `l1_rxclk` skew 0.761 ns against 0.5 ns,
-  and `l1_data[1]` misses the lane pad-to-flop match by 0.102 ns at the slow corner.
+- `l1_rxclk` skew is 0.761 ns against 0.5 ns, at a scan lockup latch that opens on the pad's rising edge while the
+  capture flops take the falling one.
+- Metal4 and Metal5 global density stand at 56% and 58% against a 60% ceiling since the fill was made denser (the
+  kit's density deck on the top built just before `top-eco-6`).
 - Mutants: four survivors and three control survivors remain, explained in `runs/fourth_pass.rst` and the earlier
   records; the bench's five runs take about 36 to 40 s on a loaded machine.
 - A P_INIT write caught by a core reset before its acknowledge returns may be performed although it returns the error

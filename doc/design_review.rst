@@ -55,7 +55,8 @@ First review
      - moderate
      - Shallow lane tree, matched data delays, both transitions checked at both corners; latency table corrected (half a
        lane period is 1.14 core cycles).
-     - pad-to-flop script at both corners (first full pass); bench latency run over random phases
+     - ``make lane-skew`` at both corners, passing on top-eco-6 after a delay cell behind the pads of two L1 pins;
+       bench latency run over random phases
    * - Metal1 rails and TopMetal2 straps are both horizontal, so most top rows never reach the grid.
      - moderate
      - TopMetal1 vertical straps over the spine and the west column, and a core ring on TopMetal1 and TopMetal2.

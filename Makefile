@@ -111,10 +111,22 @@ $(eval $(call eco_round,5_6_eco,5_5_eco,trk_cluster_eco3,ECO_BUFFER_WEAK=1 ECO_S
 # The fifth repeats the fourth: its reroute left a sg13g2_o21ai_1 in a
 # correlator driving 81 fF at a 1.23 ns slew, -0.010 ns (cluster-eco-5).
 $(eval $(call eco_round,5_7_eco,5_6_eco,trk_cluster_eco4,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.1 ECO_SLOW_SLEW=0.6))
+# The sixth puts a strong buffer at each clock port and strengthens the
+# output port buffers, so that the views match what the top drives and is
+# driven by (flat timing on top-eco-6, runs/sixth_pass.rst). It repairs no
+# timing: the clock port's new net has no extracted wire in the round's
+# session, which then saw 0.3 ns of false skew and put 155 hold buffers in.
+$(eval $(call eco_round,5_8_eco,5_7_eco,trk_cluster_eco5,ECO_CLOCK_PORTS='core_clk ring_clk' \
+  ECO_OUTPUT_BUFFER=sg13g2_buf_8 ECO_NO_REPAIR=1))
+# The seventh delays the two endpoints of the sixth's shift-mode hold misses,
+# ring node registers into the register map, by 0.004 ns at most
+# (cluster-eco-7, slack only). Their functional setup had 2.18 ns or more.
+$(eval $(call eco_round,5_9_eco,5_8_eco,trk_cluster_eco6,ECO_NO_REPAIR=1 \
+  ECO_SHIFT_HOLD=$(BUILD)/signoff/trk_cluster_eco6/timing/shift/fast_1p32V_m40C/hold.rpt))
 
 # The flow's own final report extracts the parasitics and writes the netlist,
 # and its GDS step merges the SRAMs' layouts.
-$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_7_eco.odb
+$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_9_eco.odb
 	$(CLUSTER_FLOW) do-6_report do-gds
 
 clean-cluster:

@@ -341,6 +341,122 @@ if {[info exists ::env(ECO_SHIFT_HOLD)]} {
   puts "eco: $delayed shift-mode hold endpoints delayed"
 }
 
+# CLOCK PORTS
+# The partition's clock ports fed their first tree buffers over about 1.3 mm
+# of wire (234 fF on core_clk), which the timing view reduces to a 32.5 fF
+# pin. At the top, the driver of the four clock pins then saw 1.3 pF in flat
+# timing instead of the views' 0.5 pF, and the partitions' flops were clocked
+# 0.5 ns later than their views said (top-eco-6). Each port named in
+# ECO_CLOCK_PORTS gets a sg13g2_buf_16 at its pin that drives the whole net.
+if {[info exists ::env(ECO_CLOCK_PORTS)]} {
+  foreach port $::env(ECO_CLOCK_PORTS) {
+    set box [[$block findBTerm $port] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $port] \
+      -buffer_name ${prefix}_port_$port -net_name ${prefix}_port_net_$port -location [list $x $y]
+    puts "eco: sg13g2_buf_16 at the $port port"
+  }
+}
+
+# OUTPUT DRIVE
+# At the top, a partition output drove up to 0.77 pF of wire from a
+# sg13g2_buf_2 at a 2.4 ns slew, and the top's first gate behind it took
+# 1.26 ns (flat timing on top-eco-6). The buffer that drives each output port
+# takes the cell named in ECO_OUTPUT_BUFFER, unless it is that cell already.
+if {[info exists ::env(ECO_OUTPUT_BUFFER)]} {
+  set strengthened 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] || $master eq $::env(ECO_OUTPUT_BUFFER)} continue
+      replace_cell [get_cells [[$iterm getInst] getName]] $::env(ECO_OUTPUT_BUFFER)
+      incr strengthened
+    }
+  }
+  puts "eco: $strengthened output port buffers now $::env(ECO_OUTPUT_BUFFER)"
+}
+
+# PARTITION INPUT DRIVE
+# A partition's input pin carries the partition's own wire to its input
+# buffer, up to 0.17 pF, which its timing view leaves out. In flat timing
+# the top's sg13g2_buf_1 fanout buffers on the core reset then took 1.0 and
+# 2.0 ns at a 2.3 ns slew (top-eco-7). With ECO_PARTITION_INPUT_BUFFER, every
+# buffer weaker than that cell on the way to a partition's data input, up
+# to four stages back, takes that cell.
+if {[info exists ::env(ECO_PARTITION_INPUT_BUFFER)]} {
+  set strong $::env(ECO_PARTITION_INPUT_BUFFER)
+  regexp {_([0-9]+)$} $strong -> strong_size
+  set strengthened {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "trk_cluster"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getMTerm] getName] in {core_clk ring_clk}} continue
+      set net [$iterm getNet]
+      for {set stage 0} {$stage < 4} {incr stage} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size] || [$cell isDoNotTouch]} break
+        if {$size < $strong_size && ![dict exists $strengthened [$cell getName]]} {
+          replace_cell [get_cells [$cell getName]] $strong
+          dict set strengthened [$cell getName] $master
+        }
+        set net [[$cell findITerm A] getNet]
+      }
+    }
+  }
+  puts "eco: [dict size $strengthened] buffers into partition inputs now $strong"
+}
+
+# CLOCK BALANCE
+# The top's tree balanced its own flops against the partitions' clock pins,
+# not against the partitions' flops behind their own trees, so in flat timing
+# the partitions' flops were clocked 1.5 ns after the top's (top-eco-6).
+# ECO_CLOCK_DELAY pairs a clock pin, such as the root of one of the top's
+# register trees or an SRAM's clock pin, with a delay in ns. Each pin gets
+# sg13g2_buf_8 cells in front of it, one at a time, until its arrival at the
+# slow corner has moved by that much. Buffers, like the trees on both sides,
+# keep the balance across corners.
+if {[info exists ::env(ECO_CLOCK_DELAY)]} {
+  set chain 0
+  foreach {name target} $::env(ECO_CLOCK_DELAY) {
+    set pin [get_pins $name]
+    set point [[sta::sta_to_db_pin $pin] getAvgXY]
+    set location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+    set added 0
+    set moved 0.0
+    while {$moved < $target - 0.05 && $added < 24} {
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location $location \
+        -buffer_name ${prefix}_balance_${chain}_$added -net_name ${prefix}_balance_net_${chain}_$added
+      incr added
+      # The chain's own delay, from the input of its first buffer, which
+      # stands where the pin's old net ended. insert_buffer appends a number
+      # to the name, so the first buffer is found as the pin's new driver.
+      if {$added == 1} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set first [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      }
+      set moved [expr {[get_property $pin arrival_max_rise] - [get_property $first arrival_max_rise]}]
+    }
+    if {$moved < $target - 0.05} {
+      error "clock balance: $name moved by $moved ns with $added buffers, short of $target ns"
+    }
+    puts [format "eco: %s clock +%d buffers, %.3f ns" $name $added $moved]
+    incr chain
+  }
+}
+
+# Port budgets count from the clock tree's mean arrival, which the buffers
+# above moved.
+if {[info exists ::env(ECO_CLOCK_PORTS)] || [info exists ::env(ECO_CLOCK_DELAY)]} {
+  reread_constraints_after_tree
+}
+
 # KEPT NETS
 # The forwarded clock's divider net is kept, and the window was measured on
 # its routed wire. In top-eco-3 legalization moved one of its loads, the net

@@ -138,7 +138,57 @@ $(eval $(call top_eco_round,5_6_eco,5_5_eco,roseslug_trk_eco3,ECO_BUFFER_WEAK=1 
 # which lifts the global Activ density (stage.tcl tells why).
 $(eval $(call top_eco_round,5_7_eco,5_6_eco,roseslug_trk_eco5,ECO_NO_REPAIR=1 ECO_LANE_DELAY='l1_data[0] l1_data[1]'))
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_7_eco.odb $(CLUSTER_DIR)/final.gds
+# The sixth round delays the top's core_clk register tree and its two SRAMs'
+# clocks by 1.48 ns, the gap between the partitions' flops (mean 4.82 ns from
+# the pad) and the top's (3.34 ns) in flat timing at the slow corner, with
+# the partitions of round 5_8_eco (runs/sixth_pass.rst). It then repairs setup
+# and hold against the moved port budgets.
+TOP_SRAM_CLOCKS := u_core.u_frame_unit.u_frame_memory.u_macro/A_CLK u_core.u_frame_unit.u_estimator_memory.u_macro/A_CLK
+$(eval $(call top_eco_round,5_8_eco,5_7_eco,roseslug_trk_eco6,ECO_SETUP_MARGIN=0.05 \
+  ECO_CLOCK_DELAY='clkbuf_regs_0_core_clk/A 1.48 $(foreach pin,$(TOP_SRAM_CLOCKS),$(pin) 1.48)'))
+
+# The later register tree left the pins whose delays count from the pads'
+# clock edge short of hold: in shift mode the resets missed removal by up to
+# 0.49 ns at 74 endpoints and scan_in[4] missed hold by 0.21 ns (fast corner,
+# top-eco-7, slack only). The seventh round repairs hold under the shift-mode
+# constraints, as the second did.
+$(BUILD)/signoff/roseslug_trk_eco7/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/5_8_eco.odb
+	$(TOP_FLOW) do-6_report
+	-signoff run signoff/roseslug_trk.toml --only slack --out $(BUILD)/signoff/roseslug_trk_eco7
+	test -s $(BUILD)/signoff/roseslug_trk_eco7/parasitics/slow_1p08V_125C.spef
+	test -s $(BUILD)/signoff/roseslug_trk_eco7/parasitics/fast_1p32V_m40C.spef
+
+$(TOP_DIR)/5_9_eco.odb: flow/common/eco.tcl $(BUILD)/signoff/roseslug_trk_eco7/parasitics/slow_1p08V_125C.spef $(TOP_SHIFT_SDC)
+	ECO_SOURCE=5_8_eco ECO_STAGE=5_9_eco ECO_SPEF_DIR=$(BUILD)/signoff/roseslug_trk_eco7/parasitics ECO_HOLD_ONLY=1 \
+	  $(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SHIFT_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	  run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=5_9_eco
+
+# The eighth sizes the SRAM read path that the sixth left 0.056 ns short
+# (estimator SRAM into est_read_q, top-eco-7) and repairs functional hold.
+$(eval $(call top_eco_round,5_10_eco,5_9_eco,roseslug_trk_eco8,ECO_SETUP_MARGIN=0.05 ECO_ENDPOINT_SKEW=1))
+
+# The ninth takes the weak buffers on the way into the partitions' inputs.
+# The views give an input pin 0.016 pF where the partition's wire to its
+# input buffer adds up to 0.17 pF, so flat timing found the core reset into
+# the partitions' clock gates 2.2 ns short behind two sg13g2_buf_1 (top-eco-9).
+$(BUILD)/signoff/roseslug_trk_eco9/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/5_10_eco.odb
+	$(TOP_FLOW) do-6_report
+	-signoff run signoff/roseslug_trk.toml --only slack --out $(BUILD)/signoff/roseslug_trk_eco9
+	test -s $(BUILD)/signoff/roseslug_trk_eco9/parasitics/slow_1p08V_125C.spef
+	test -s $(BUILD)/signoff/roseslug_trk_eco9/parasitics/fast_1p32V_m40C.spef
+
+$(TOP_DIR)/5_11_eco.odb: flow/common/eco.tcl $(BUILD)/signoff/roseslug_trk_eco9/parasitics/slow_1p08V_125C.spef
+	ECO_SOURCE=5_10_eco ECO_STAGE=5_11_eco ECO_SPEF_DIR=$(BUILD)/signoff/roseslug_trk_eco9/parasitics \
+	  ECO_PARTITION_INPUT_BUFFER=sg13g2_buf_8 ECO_SETUP_MARGIN=0.05 $(call top_stage,$<,5_11_eco)
+
+# The tenth takes the slew misses that sign-off's check found after the
+# ninth (a gate at 2.635 ns against 2.507 ns, an SRAM address pin 0.013 ns
+# over) and sizes the last setup miss, 0.004 ns (top-eco-10).
+TOP_ECO10_TIMING := $(BUILD)/signoff/roseslug_trk_eco10/timing/func/slow_1p08V_125C
+$(eval $(call top_eco_round,5_12_eco,5_11_eco,roseslug_trk_eco10,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
+  ECO_DRV_REPORTS='$(TOP_ECO10_TIMING)/max_slew.rpt $(TOP_ECO10_TIMING)/max_capacitance.rpt'))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_12_eco.odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds
 
 $(TOP_DIR)/reports/6_final.png: flow/top/image.tcl $(TOP_DIR)/6_final.gds

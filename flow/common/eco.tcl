@@ -396,7 +396,7 @@ if {[info exists ::env(ECO_PARTITION_INPUT_BUFFER)]} {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       if {[[$iterm getMTerm] getName] in {core_clk ring_clk}} continue
       set net [$iterm getNet]
-      for {set stage 0} {$stage < 4} {incr stage} {
+      for {set level 0} {$level < 4} {incr level} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set cell [$driver getInst]

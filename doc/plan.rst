@@ -375,6 +375,12 @@ before the tree is built. The copies share the enable, test enable and clock net
 The SDC is read again once the tree is built, so that port budgets count from its mean arrival, and timing is repaired
 after that. Shift-mode hold is repaired in a session of its own with the shift constraints.
 
+The tree builder balanced the top's register tree against the partitions' clock pins, not against the registers
+behind them, and flat timing found the partitions' flops 1.5 ns after the top's. The top's routed database therefore
+has 1.48 ns of ``sg13g2_buf_8`` cells in front of its register tree and both SRAMs' clock pins. The partition drives
+each clock port's 1.3 mm wire from a ``sg13g2_buf_16`` at the pin, so that its views give the pin the load that the
+top actually drives (``runs/sixth_pass.rst``).
+
 Scan
 ----
 

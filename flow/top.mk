@@ -73,16 +73,31 @@ $(TOP_DIR)/5_2_route.odb: flow/common/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_IN
 # ECO ROUNDS
 # As in the partition, each round reads sign-off's parasitics of its source
 # database, sizes for setup, buffers for hold and reroutes the nets it touched.
-# Arguments: the round's stage, its source stage and sign-off's out folder.
-define top_eco_round
-$(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/$(2).odb
+# Arguments: the round's stage, its source stage, sign-off's out folder and
+# the round's own settings. A shift round reads the shift-mode constraints
+# and repairs hold alone.
+define top_parasitics
+$(BUILD)/signoff/$(2)/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/$(1).odb
 	$(TOP_FLOW) do-6_report
-	-signoff run signoff/roseslug_trk.toml --only slack --out $(BUILD)/signoff/$(3)
-	test -s $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
-	test -s $(BUILD)/signoff/$(3)/parasitics/fast_1p32V_m40C.spef
+	-signoff run signoff/roseslug_trk.toml --only slack --out $(BUILD)/signoff/$(2)
+	test -s $(BUILD)/signoff/$(2)/parasitics/slow_1p08V_125C.spef
+	test -s $(BUILD)/signoff/$(2)/parasitics/fast_1p32V_m40C.spef
+endef
+
+define top_eco_round
+$(call top_parasitics,$(2),$(3))
 
 $(TOP_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics $(4) $$(call top_stage,$$<,$(1))
+endef
+
+define top_shift_round
+$(call top_parasitics,$(2),$(3))
+
+$(TOP_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef $(TOP_SHIFT_SDC)
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics ECO_HOLD_ONLY=1 \
+	  $$(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SHIFT_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	  run RUN_SCRIPT=$(CURDIR)/$$< RUN_LOG_NAME_STEM=$(1)
 endef
 
 # Launch buffers of the measurement port are counted first, in a session with
@@ -106,16 +121,7 @@ $(eval $(call top_eco_round,5_3_eco,5_2_route,roseslug_trk_routed,ECO_BUFFER_WEA
 
 # The second round reads the shift-mode constraints and repairs hold alone:
 # chains that start in the ring node missed hold by up to 0.70 ns there.
-$(BUILD)/signoff/roseslug_trk_eco/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/5_3_eco.odb
-	$(TOP_FLOW) do-6_report
-	-signoff run signoff/roseslug_trk.toml --only slack --out $(BUILD)/signoff/roseslug_trk_eco
-	test -s $(BUILD)/signoff/roseslug_trk_eco/parasitics/slow_1p08V_125C.spef
-	test -s $(BUILD)/signoff/roseslug_trk_eco/parasitics/fast_1p32V_m40C.spef
-
-$(TOP_DIR)/5_4_eco.odb: flow/common/eco.tcl $(BUILD)/signoff/roseslug_trk_eco/parasitics/slow_1p08V_125C.spef $(TOP_SHIFT_SDC)
-	ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco ECO_SPEF_DIR=$(BUILD)/signoff/roseslug_trk_eco/parasitics ECO_HOLD_ONLY=1 \
-	  $(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SHIFT_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
-	  run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=5_4_eco
+$(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco))
 
 # The third round repeats the first's repairs on the second's database: a
 # 32-bit subtraction in the result intake missed by 0.64 ns and the window's
@@ -152,16 +158,7 @@ $(eval $(call top_eco_round,5_8_eco,5_7_eco,roseslug_trk_eco6,ECO_SETUP_MARGIN=0
 # 0.49 ns at 74 endpoints and scan_in[4] missed hold by 0.21 ns (fast corner,
 # top-eco-7, slack only). The seventh round repairs hold under the shift-mode
 # constraints, as the second did.
-$(BUILD)/signoff/roseslug_trk_eco7/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/5_8_eco.odb
-	$(TOP_FLOW) do-6_report
-	-signoff run signoff/roseslug_trk.toml --only slack --out $(BUILD)/signoff/roseslug_trk_eco7
-	test -s $(BUILD)/signoff/roseslug_trk_eco7/parasitics/slow_1p08V_125C.spef
-	test -s $(BUILD)/signoff/roseslug_trk_eco7/parasitics/fast_1p32V_m40C.spef
-
-$(TOP_DIR)/5_9_eco.odb: flow/common/eco.tcl $(BUILD)/signoff/roseslug_trk_eco7/parasitics/slow_1p08V_125C.spef $(TOP_SHIFT_SDC)
-	ECO_SOURCE=5_8_eco ECO_STAGE=5_9_eco ECO_SPEF_DIR=$(BUILD)/signoff/roseslug_trk_eco7/parasitics ECO_HOLD_ONLY=1 \
-	  $(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SHIFT_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
-	  run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=5_9_eco
+$(eval $(call top_shift_round,5_9_eco,5_8_eco,roseslug_trk_eco7))
 
 # The eighth sizes the SRAM read path that the sixth left 0.056 ns short
 # (estimator SRAM into est_read_q, top-eco-7) and repairs functional hold.
@@ -171,15 +168,7 @@ $(eval $(call top_eco_round,5_10_eco,5_9_eco,roseslug_trk_eco8,ECO_SETUP_MARGIN=
 # The views give an input pin 0.016 pF where the partition's wire to its
 # input buffer adds up to 0.17 pF, so flat timing found the core reset into
 # the partitions' clock gates 2.2 ns short behind two sg13g2_buf_1 (top-eco-9).
-$(BUILD)/signoff/roseslug_trk_eco9/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/5_10_eco.odb
-	$(TOP_FLOW) do-6_report
-	-signoff run signoff/roseslug_trk.toml --only slack --out $(BUILD)/signoff/roseslug_trk_eco9
-	test -s $(BUILD)/signoff/roseslug_trk_eco9/parasitics/slow_1p08V_125C.spef
-	test -s $(BUILD)/signoff/roseslug_trk_eco9/parasitics/fast_1p32V_m40C.spef
-
-$(TOP_DIR)/5_11_eco.odb: flow/common/eco.tcl $(BUILD)/signoff/roseslug_trk_eco9/parasitics/slow_1p08V_125C.spef
-	ECO_SOURCE=5_10_eco ECO_STAGE=5_11_eco ECO_SPEF_DIR=$(BUILD)/signoff/roseslug_trk_eco9/parasitics \
-	  ECO_PARTITION_INPUT_BUFFER=sg13g2_buf_8 ECO_SETUP_MARGIN=0.05 $(call top_stage,$<,5_11_eco)
+$(eval $(call top_eco_round,5_11_eco,5_10_eco,roseslug_trk_eco9,ECO_PARTITION_INPUT_BUFFER=sg13g2_buf_8 ECO_SETUP_MARGIN=0.05))
 
 # The tenth takes the slew misses that sign-off's check found after the
 # ninth (a gate at 2.635 ns against 2.507 ns, an SRAM address pin 0.013 ns

@@ -347,3 +347,73 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      - 386,594 (sign-off's cell area)
      - fifth_pass.rst
+   * - cluster-eco-7
+     - partition
+     - sixth ECO round: buffers at the clock ports, sg13g2_buf_8 output port buffers (slack only)
+     - 0.091 (sign-off)
+     -
+     - -0.004 shift
+     -
+     -
+     -
+     - sixth_pass.rst
+   * - cluster-eco-8
+     - partition
+     - seventh ECO round: two shift-hold delay cells; full sign-off (recorded), OPEN on size
+     - 0.104 (sign-off)
+     - 0.000 (sign-off)
+     - 0.014 shift
+     -
+     - 0
+     - 1,474,037 (sign-off's cell area)
+     - sixth_pass.rst
+   * - top-eco-7
+     - top
+     - sixth ECO round: core_clk register tree and SRAM clocks 1.48 ns later (slack only)
+     - -0.056 (sign-off)
+     -
+     - -0.629 shift removal
+     -
+     -
+     -
+     - sixth_pass.rst
+   * - top-eco-8
+     - top
+     - seventh ECO round: shift-mode hold repair (slack only)
+     - -1.340 recovery (sign-off)
+     -
+     - -0.052 (sign-off)
+     -
+     -
+     -
+     - sixth_pass.rst
+   * - top-eco-9
+     - top
+     - eighth ECO round: sizing, endpoint clock skew (slack only)
+     - -0.060 (sign-off)
+     -
+     - -0.213 shift removal
+     -
+     -
+     -
+     - sixth_pass.rst
+   * - top-eco-10
+     - top
+     - ninth ECO round: sg13g2_buf_8 on the way into the partitions' inputs (slack only)
+     - -0.004 (sign-off)
+     -
+     - -0.213 shift removal
+     -
+     -
+     -
+     - sixth_pass.rst
+   * - top-eco-11
+     - top
+     - tenth ECO round: slew drivers buffered, sizing; full sign-off (recorded), OPEN on routing (tool:), levels, slack
+     - -0.016 (sign-off)
+     -
+     - -0.213 shift removal
+     -
+     - 0
+     - 391,417 (sign-off's cell area)
+     - sixth_pass.rst

@@ -177,7 +177,41 @@ TOP_ECO10_TIMING := $(BUILD)/signoff/roseslug_trk_eco10/timing/func/slow_1p08V_1
 $(eval $(call top_eco_round,5_12_eco,5_11_eco,roseslug_trk_eco10,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
   ECO_DRV_REPORTS='$(TOP_ECO10_TIMING)/max_slew.rpt $(TOP_ECO10_TIMING)/max_capacitance.rpt'))
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_12_eco.odb $(CLUSTER_DIR)/final.gds
+# The eleventh takes out the eighth round's clock buffers at the reset
+# synchronizers (84 cells), which sign-off's latency-free bound on the reset
+# pins never needed and which made the pins miss shift-mode removal by up to
+# 0.213 ns (fast, top-eco-11), and delays l1_rst_n on its test-mode bypass
+# alone. It sizes the last setup miss (0.016 ns, top-eco-11) with more margin.
+$(eval $(call top_eco_round,5_13_eco,5_12_eco,roseslug_trk_eco11,ECO_SETUP_MARGIN=0.1 \
+  ECO_UNSKEW='u_core.*_reset.stage* u_core.u_ring_node.u_core_ready.stage*' \
+  ECO_PIN_DELAY='_22722_/B sg13g2_dlygate4sd3_1'))
+
+# The twelfth clocks the intake register at the end of the last setup path
+# one sg13g2_buf_4 later (-0.003 ns, est_read_q[2] into high_data[27] through
+# the subtraction's ripple of sg13g2_nand3_1, which has no stronger size;
+# top-eco-12), and delays the clock and the data input of the l1_rxclk
+# lockup latch alike: its own inverter drove it alone and clocked it 0.73 ns
+# (slow) before the lane's flops, the whole of that lane's clock skew (make
+# clock-tree).
+TOP_INTAKE_CLOCK := u_core.u_frame_unit.u_intake.high_data[27]$$$$_DFFE_PP_/CLK
+$(eval $(call top_eco_round,5_14_eco,5_13_eco,roseslug_trk_eco12,ECO_NO_REPAIR=1 \
+  ECO_PIN_DELAY='$(TOP_INTAKE_CLOCK) sg13g2_buf_4 _25478__5085/A sg13g2_dlygate4sd3_1 scan_lockup_1/D sg13g2_dlygate4sd3_1'))
+
+# The thirteenth balances ring_clk against core_clk at the partitions. Each
+# partition's sign-off has both clocks reach its ports at once, and its
+# shift-mode hold from the ring node into the register map and the SRAMs'
+# port B had 0.014 ns to spare. At the top, core_clk reached the partitions'
+# trees up to 0.17 ns after ring_clk (fast), and flat timing missed that hold
+# by up to 0.160 ns at 56 endpoints (top-eco-13). Each partition's ring_clk
+# pin gets sg13g2_buf_8 cells until it has moved by 0.45 ns at the slow
+# corner, and its scan_in[0], the chain that starts on ring_clk, a delay cell,
+# so that the scan link into it keeps its hold.
+TOP_RING_CLOCKS := $(foreach index,0 1 2 3,u_core.u_cluster$(index)/ring_clk 0.45)
+TOP_RING_SCAN := $(foreach index,0 1 2 3,u_core.u_cluster$(index)/scan_in[0] sg13g2_dlygate4sd3_1)
+$(eval $(call top_eco_round,5_15_eco,5_14_eco,roseslug_trk_eco13,ECO_NO_REPAIR=1 \
+  ECO_CLOCK_DELAY='$(TOP_RING_CLOCKS)' ECO_PIN_DELAY='$(TOP_RING_SCAN)'))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_15_eco.odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds
 
 $(TOP_DIR)/reports/6_final.png: flow/top/image.tcl $(TOP_DIR)/6_final.gds

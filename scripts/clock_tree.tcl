@@ -27,8 +27,10 @@ foreach {clock limits} $targets {
   set latest -1e30
   set earliest 1e30
   set in_partitions 0
+  set arrivals {}
   foreach pin $pins {
     set delay [clock_delay_from_pad $pin [active_transition $pin]]
+    lappend arrivals [list $delay [get_full_name $pin]]
     if {$delay > $latest} {
       set latest $delay
       set latest_pin [get_full_name $pin]
@@ -56,6 +58,15 @@ foreach {clock limits} $targets {
     $latest $insertion_limit $skew $skew_limit $result]
   lappend details [format "%-9s latest   %.3f ns at %s" $clock $latest $latest_pin]
   lappend details [format "%-9s earliest %.3f ns at %s" $clock $earliest $earliest_pin]
+
+  # The five earliest and five latest pins show whether the skew is a few
+  # outliers or the whole tree.
+  set sorted [lsort -real -index 0 $arrivals]
+  foreach {end range} [list early [lrange $sorted 0 4] late [lreverse [lrange $sorted end-4 end]]] {
+    foreach arrival $range {
+      lappend details [format "%-9s %-5s    %.3f ns at %s" $clock $end {*}$arrival]
+    }
+  }
 }
 
 puts $report ""

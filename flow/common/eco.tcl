@@ -207,6 +207,66 @@ if {[info exists ::env(ECO_ENDPOINT_SKEW)]} {
   }
 }
 
+# SYNCHRONIZER CLOCKS
+# The eighth top round (5_10_eco) gave each reset synchronizer flop six
+# clock buffers for a functional recovery miss. Sign-off bounds those pins
+# by a maximum delay that ignores clock latency, so the buffers did not
+# count there (+0.302 ns without them, top-eco-11), while in shift mode
+# they made the same pins miss removal by up to 0.213 ns at the fast corner,
+# made the lane clock skews fail and launched the core reset into the
+# partitions 0.3 ns late. Each flop that a pattern in ECO_UNSKEW names
+# loses every endpoint-skew buffer on its clock pin, and the pin goes back
+# onto the net that fed the chain.
+set extra_nets {}
+if {[info exists ::env(ECO_UNSKEW)]} {
+  set unskewed 0
+  set taken 0
+  foreach pattern $::env(ECO_UNSKEW) {
+    set flops [get_cells $pattern]
+    if {[llength $flops] == 0} {
+      error "ECO_UNSKEW: no flop matches $pattern"
+    }
+    foreach flop $flops {
+      if {[llength [get_pins -quiet -of_objects $flop -filter "lib_pin_name == CLK"]] == 0} continue
+      set count 0
+      set feed ""
+      while {[set net [remove_clock_buffer $flop *_endpoint_*]] ne ""} {
+        set feed $net
+        incr count
+      }
+      if {$count > 0} {
+        lappend extra_nets $feed
+        incr unskewed
+        incr taken $count
+        puts "eco: [get_full_name $flop] clock -$count buffers"
+      }
+    }
+  }
+  if {$taken == 0} {
+    error "ECO_UNSKEW: no endpoint-skew buffer found on the flops named"
+  }
+  puts "eco: $taken endpoint-skew buffers taken out at $unskewed flops"
+}
+
+# PIN DELAY
+# ECO_PIN_DELAY pairs a cell's input pin with a buffer or delay cell, which
+# goes in beside the pin and delays it alone. In shift mode l1_rst_n reaches
+# the lane 1 pointer flops through the test-mode bypass (a nand2 input that
+# the functional mode holds off) and missed removal there by 0.062 ns (fast,
+# top-eco-11). A clock pin named here is clocked later.
+if {[info exists ::env(ECO_PIN_DELAY)]} {
+  set delayed 0
+  foreach {name cell} $::env(ECO_PIN_DELAY) {
+    set pin [get_pins $name]
+    set point [[sta::sta_to_db_pin $pin] getAvgXY]
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name ${prefix}_delay_$delayed -net_name ${prefix}_delay_net_$delayed \
+      -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+    puts "eco: $cell at $name"
+    incr delayed
+  }
+}
+
 # OUTPUT WINDOW
 # The measurement port's data must change within 1.0 ns of its forwarded
 # clock at the pads, on both edges. The clock leaves through its divider
@@ -512,6 +572,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
+}
+foreach net $extra_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

@@ -220,9 +220,10 @@ proc window_launch_buffer {flop name} {
     -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
 }
 
-# The buffer that drives the flop's clock pin, if it is a launch buffer, is
-# taken out and the pin joins the buffer's input net. Returns 0 with none.
-proc window_remove_launch_buffer {flop} {
+# The buffer that drives the flop's clock pin, if its name matches pattern,
+# is taken out and the pin joins the buffer's input net. Returns that net,
+# whose wire no longer reaches the pin, or "" with no such buffer.
+proc remove_clock_buffer {flop pattern} {
   set clock_pin [[sta::sta_to_db_inst $flop] findITerm CLK]
   set net [$clock_pin getNet]
   set driver ""
@@ -231,13 +232,22 @@ proc window_remove_launch_buffer {flop} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![string match *launch* [$driver getName]]} {
-    return 0
+  if {$driver eq "" || ![string match $pattern [$driver getName]]} {
+    return ""
+  }
+  if {[llength [$net getITerms]] != 2} {
+    error "clock buffer [$driver getName] drives more than the clock pin of [get_full_name $flop]"
   }
   set input_net [[$driver findITerm A] getNet]
   odb::dbInst_destroy $driver
   $clock_pin disconnect
   $clock_pin connect $input_net
   odb::dbNet_destroy $net
-  return 1
+  return $input_net
+}
+
+# The launch buffer that drives the flop's clock pin is taken out. Returns 0
+# with none.
+proc window_remove_launch_buffer {flop} {
+  return [expr {[remove_clock_buffer $flop *launch*] ne ""}]
 }

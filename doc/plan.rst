@@ -381,6 +381,12 @@ has 1.48 ns of ``sg13g2_buf_8`` cells in front of its register tree and both SRA
 each clock port's 1.3 mm wire from a ``sg13g2_buf_16`` at the pin, so that its views give the pin the load that the
 top actually drives (``runs/sixth_pass.rst``).
 
+In shift mode one tester clock drives both the ``core_clk`` and the ``ring_clk`` pad, and the partition is signed with
+both clocks at its ports at once; its hold from the ring node into the register map and the slot table's port B then
+has 0.014 ns to spare. The top's ``core_clk`` reaches a partition's tree about 0.18 ns after its ``ring_clk`` at the fast
+corner, so the top delays each partition's ``ring_clk`` pin by 0.42 ns (slow) and the scan input of the chain that
+starts on ``ring_clk`` by a delay cell (``runs/seventh_pass.rst``).
+
 Scan
 ----
 

@@ -27,10 +27,18 @@ signoff-runs:
 	done; \
 	exit $$status
 
+# The scan simulations read netlists written from the final databases, in
+# their own folders. Pointing CLUSTER_SCAN_NETLIST at a hand-off netlist
+# instead makes that file a target of the placed database's netlist rule,
+# which rewrote the partition's hand-off netlist from 3_4_stitch.odb once;
+# flat timing then failed on the unannotated drivers.
+FINAL_SCAN := CLUSTER_SCAN_ODB=$(CLUSTER_DIR)/6_final.odb TOP_SCAN_ODB=$(TOP_DIR)/6_final.odb \
+  CLUSTER_SCAN_DIR=$(CLUSTER_DIR)/scan_final TOP_SCAN_DIR=$(TOP_DIR)/scan_final
+
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory $$check $(FINAL_SCAN) || status=1; \
 	done; \
 	exit $$status
 

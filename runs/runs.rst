@@ -417,3 +417,33 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      - 391,417 (sign-off's cell area)
      - sixth_pass.rst
+   * - top-eco-12
+     - top
+     - eleventh ECO round: the reset synchronizers' 84 clock buffers taken out, l1_rst_n bypass delayed (slack only)
+     - -0.003 (sign-off)
+     -
+     - +0.050
+     -
+     -
+     -
+     - seventh_pass.rst
+   * - top-eco-13
+     - top
+     - twelfth ECO round: intake register clocked later, l1_rxclk lockup latch clock and data delayed; full sign-off (recorded), OPEN on routing (tool:), levels
+     - +0.011 (sign-off, worst register)
+     -
+     - +0.050
+     -
+     - 0
+     - 390,272 (sign-off's cell area)
+     - seventh_pass.rst
+   * - top-eco-14
+     - top
+     - thirteenth ECO round: each partition's ring_clk pin 0.42 ns later, scan_in[0] delayed; full sign-off (recorded), OPEN on routing (tool:), levels
+     - +0.008 (sign-off, worst register)
+     -
+     - +0.050
+     -
+     - 0
+     - 390,726 (sign-off's cell area)
+     - seventh_pass.rst

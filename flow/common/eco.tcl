@@ -79,10 +79,9 @@ foreach {kind name} $misses {
   set pin [get_pins $name]
   set net [get_nets -of_objects $pin]
   if {$kind eq "capacitance" && [string match *u_macro/* $name]} {
-    set point [[sta::sta_to_db_pin $pin] getAvgXY]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ${prefix}_buffer_$buffered \
       -net_name ${prefix}_net_$buffered \
-      -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+      -location [pin_location $pin]
     incr buffered
   } else {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -130,10 +129,9 @@ puts "eco: $resized drivers resized for slew or load"
 if {[info exists ::env(ECO_BUFFER_WEAK)]} {
   foreach driver $weak {
     set net [get_nets -of_objects $driver]
-    set point [[sta::sta_to_db_pin $driver] getAvgXY]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ${prefix}_buffer_$buffered \
       -net_name ${prefix}_net_$buffered \
-      -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+      -location [pin_location $driver]
     incr buffered
   }
   puts "eco: [llength $weak] weak drivers buffered"
@@ -168,10 +166,9 @@ if {[info exists ::env(ECO_MACRO_SKEW)]} {
       set slack_out [eco_worst_slack -from $outputs]
       puts [format "eco: %s clock +%d buffers: inputs %.3f ns, outputs %.3f ns" $name $added $slack_in $slack_out]
       if {$slack_in >= 0 || $slack_out - $slack_in < 0.3 || $slack_out < 0.25 || $added >= 8} break
-      set point [[sta::sta_to_db_pin $clock_pin] getAvgXY]
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin \
         -buffer_name ${prefix}_skew_${added}_[$inst getId] -net_name ${prefix}_skew_net_${added}_[$inst getId] \
-        -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+        -location [pin_location $clock_pin]
       incr added
     }
   }
@@ -258,10 +255,9 @@ if {[info exists ::env(ECO_PIN_DELAY)]} {
   set delayed 0
   foreach {name cell} $::env(ECO_PIN_DELAY) {
     set pin [get_pins $name]
-    set point [[sta::sta_to_db_pin $pin] getAvgXY]
     insert_buffer -buffer_cell $cell -load_pins $pin \
       -buffer_name ${prefix}_delay_$delayed -net_name ${prefix}_delay_net_$delayed \
-      -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+      -location [pin_location $pin]
     puts "eco: $cell at $name"
     incr delayed
   }
@@ -304,10 +300,9 @@ if {[info exists ::env(ECO_LANE_DELAY)]} {
   set delayed 0
   foreach port $::env(ECO_LANE_DELAY) {
     set pad_pin [get_pins u_pad_${port}/p2c]
-    set point [[sta::sta_to_db_pin $pad_pin] getAvgXY]
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pad_pin] \
       -buffer_name ${prefix}_lane_$delayed -net_name ${prefix}_lane_net_$delayed \
-      -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+      -location [pin_location $pad_pin]
     puts "eco: delay cell after the pad of $port"
     incr delayed
   }
@@ -352,10 +347,9 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
       incr upsized
     } else {
       set net [get_nets -of_objects $pin]
-      set point [[sta::sta_to_db_pin $pin] getAvgXY]
       insert_buffer -buffer_cell [expr {$cap > 0.15 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] -net $net \
         -buffer_name ${prefix}_slow_$split -net_name ${prefix}_slow_net_$split \
-        -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+        -location [pin_location $pin]
       incr split
     }
     puts [format "eco: slow driver %s (%s, %.3f pF, slew %.3f ns)" $name $master $cap $slew]
@@ -486,8 +480,7 @@ if {[info exists ::env(ECO_CLOCK_DELAY)]} {
   set chain 0
   foreach {name target} $::env(ECO_CLOCK_DELAY) {
     set pin [get_pins $name]
-    set point [[sta::sta_to_db_pin $pin] getAvgXY]
-    set location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+    set location [pin_location $pin]
     set added 0
     set moved 0.0
     while {$moved < $target - 0.05 && $added < 24} {

@@ -205,19 +205,23 @@ proc window_pad_buffer {port prefix} {
     return [get_cells -of_objects $start]
   }
   set tag [string map {[ _ ] _} $name]
-  set point [[sta::sta_to_db_pin $pad_input] getAvgXY]
   insert_buffer -buffer_cell sg13g2_buf_16 -net $net -buffer_name ${prefix}_pad_$tag \
     -net_name ${prefix}_pad_net_$tag \
-    -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+    -location [pin_location $pad_input]
   return $cell
+}
+
+# A pin's location in microns, where a buffer beside it goes.
+proc pin_location {pin} {
+  set point [[sta::sta_to_db_pin $pin] getAvgXY]
+  return [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
 }
 
 # One more buffer in front of the flop's clock pin, beside it.
 proc window_launch_buffer {flop name} {
   set clock_pin [get_pins -of_objects $flop -filter "lib_pin_name == CLK"]
-  set point [[sta::sta_to_db_pin $clock_pin] getAvgXY]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -buffer_name $name -net_name ${name}_net \
-    -location [list [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]]]
+    -location [pin_location $clock_pin]
 }
 
 # The buffer that drives the flop's clock pin, if its name matches pattern,

@@ -6,20 +6,20 @@ in each of 28 channels, estimates each slot's group-delay and phase bias by recu
 from the loop outputs and sends an 800-byte frame each epoch from a DDR measurement port. The chip is a pad ring, a top
 level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels and a loop filter) placed four times.
 
-![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-eco-11)](runs/pictures/roseslug_trk_eco11.png)
+![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-eco-14)](runs/pictures/roseslug_trk_eco14.png)
 
 The design is **not signed off**. Both levels have been routed to GDS and run through every `signoff` check, and the
 runs are recorded in `runs/signoff.csv`. The partition (run `cluster-eco-8`, seven ECO rounds) ends OPEN on its size
 alone: 27 checks pass, setup and hold among them, and it has 72,188 cells against the locked 51,000. The top (run
-`top-eco-11`: the routed `top-route-4` and ten ECO rounds, see `runs/fourth_pass.rst` to `runs/sixth_pass.rst`) ends
-OPEN with 27 checks passing, among them DRC with the kit's density rules, LVS, IR drop, slew and load limits,
-equivalence, crossings, gate-level simulation, bench, coverage and mutants. It stays open on the partition's level
-(its size), on sign-off's top-layer item, which counts the bond pads' TopMetal2 as signal wiring (a `tool:` row; the
-own check `make signal-layers` stands in), and on two timing misses: shift-mode removal on the reset pins, -0.213 ns
-at the fast corner, and 0.016 ns of setup at one result intake register. Both came with the sixth pass, which
-balanced the top's `core_clk` tree to the partitions' flops. The project's own flat timing over both levels now
-meets functional hold and misses functional setup by 0.350 ns, against -1.919 ns before; `runs/sixth_pass.rst` gives
-the causes. The RTL is frozen; `doc/plan.rst` lists each change made after the freeze with its reason.
+`top-eco-14`: the routed `top-route-4` and thirteen ECO rounds, see `runs/fourth_pass.rst` to `runs/seventh_pass.rst`)
+ends OPEN with 28 checks passing, among them setup and hold in both modes at every corner, DRC with the kit's density
+rules, LVS, IR drop, slew and load limits, equivalence, crossings, gate-level simulation, bench, coverage and
+mutants. It stays open on two items only: the partition's level (its size), and sign-off's top-layer item, which
+counts the bond pads' TopMetal2 as signal wiring (a `tool:` row, tried again with signoff 1.6d on `top-eco-13` and
+`top-eco-14`; the own check `make signal-layers` stands in). The project's own flat timing over both levels passes
+in both modes at both corners (it missed functional setup by 1.919 ns after the fifth pass), as do both lane clock
+trees and the lane pad-to-flop match; the whole-chip `core_clk` skew (2.196 ns against 0.7 ns) and utilization
+still fail. The RTL is frozen; `doc/plan.rst` lists each change made after the freeze with its reason.
 
 ## Targets and measured results
 
@@ -28,7 +28,7 @@ the causes. The RTL is frozen; `doc/plan.rst` lists each change made after the f
 | sample latency, pads to accumulators | at most 11 core cycles, equal for all channels of a lane | 8 cycles worst, equal in every frame | bench workload and latency (9a09ac8) |
 | frame out after the epoch strobe | at most 4,000 core cycles | 2,850 cycles | bench workload (9a09ac8) |
 | bench runs on the RTL | all pass, under 40 s together | 5 runs pass at both levels; 45 to 53 s in sign-off runs beside flow jobs, over the 40 s target | signoff --only bench (9a09ac8) |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 29 of 30 and 20 of 20 | top-eco-11 and cluster-eco-8 sign-off (4279a5f) |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 29 of 30 and 20 of 20 | top-eco-14 and cluster-eco-8 sign-off (1806346) |
 | coverage, lines and branches | 90% each | top 99.9% and 98.8%, partition 99.9% and 98.7% | CI at 9a09ac8 |
 | gate-level simulation | every run from four starts on both netlists | pass at both levels | cluster-eco-3 (2d7c83d) and top-route-2 (2407174) sign-off |
 | partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 72,188 cells by sign-off's count, buffers and ties aside | cluster-eco-8 sign-off (4279a5f) |
@@ -42,19 +42,19 @@ the causes. The RTL is frozen; `doc/plan.rst` lists each change made after the f
 | top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,590 synthesized cells, buffers and ties aside; sign-off's size check passes | top-eco-6 sign-off (76115b2) |
 | die aspect | 1.4 to 1 | 5,250 x 3,761 um, 1.396 | top-eco-3 sign-off (c66e68c) |
 | plain channels between partitions | at most 40 um | pass by the own check | make channel-width on top-eco-3 (8cbadef) |
-| top utilization | 53% | 29.8% by the own check; the spine is sized for routing | make utilization on top-eco-11 (4279a5f) |
-| top setup, slow corner, extracted | not negative | -0.016 ns at one result intake register (func, slow); met at typ and fast and in shift mode; timed against the partitions' Liberty views | top-eco-11 sign-off (4279a5f) |
-| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in func (+0.052 ns, fast) and in shift but for removal on the reset pins (-0.213 ns fast, -0.040 ns typ); window setup +0.014 ns, hold +0.094 ns (slow) | top-eco-11 sign-off (4279a5f) |
-| top IR drop | 1.5% | 1.340% VDD, 0.887% VSS, fed at 19 core supply pads each | top-eco-11 sign-off (4279a5f) |
-| top routing, LVS, DRC | clean | DRC passes with the kit's density rules; routing and LVS pass but for the bond pads' TopMetal2, a `tool:` row (`make signal-layers` passes) | top-eco-11 sign-off (4279a5f) |
-| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-eco-11 sign-off (4279a5f) |
-| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | 5.616 ns and 2.197 ns (slow), 2.457 ns and 0.974 ns (fast), 40,070 sinks; the top's estimator SRAM is clocked earliest, the partitions' scan lockup latch last (3.095 ns of skew before the sixth pass) | make clock-tree on top-eco-11 and cluster-eco-8 (4279a5f) |
-| lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | l1_rxclk 2.331 ns and 1.533 ns, l2_rxclk 2.491 ns and 0.865 ns (slow); both skews fail at the lane write reset synchronizers, which took six clock buffers each in the eighth top round | make clock-tree on top-eco-11 (4279a5f) |
-| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | pass at both corners; worst l1_data[7] rising -0.874 ns (slow); l1_data[1] -0.720 ns after a delay cell (-1.102 ns before) | make lane-skew on top-eco-11 (4279a5f) |
-| IR share, both levels | 1.5% each, 3% in all | VDD 1.340% + 0.083% = 1.423%, VSS 0.887% + 0.064% = 0.951% | make ir-share on top-eco-11 and cluster-eco-8 (4279a5f) |
-| DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-eco-11 and cluster-eco-8 (4279a5f) |
-| flat timing over both levels | not negative | func setup -0.350 ns (slow), met (fast); func hold met at both corners; shift hold -0.018 ns (slow) and -0.213 ns (fast), the reset removal miss (-1.919, -0.149 and -0.489 ns before the sixth pass) | make flat-timing on top-eco-11 and cluster-eco-8 (4279a5f) |
-| scan shift | every chain flushes | partition 2 chains, top 8 chains pass on the routed netlists of cluster-eco-8 and top-eco-11; the broken twins failed on the earlier netlists (69b4612) | make scan-sim-cluster, scan-sim-top (4279a5f) |
+| top utilization | 53% | 29.8% by the own check; the spine is sized for routing | make utilization on top-eco-14 (1806346) |
+| top setup, slow corner, extracted | not negative | met at every corner in both modes: worst register path +0.008 ns (epoch timer), a lockup latch at 0.000 ns after time borrowing; timed against the partitions' Liberty views (-0.016 ns on top-eco-11) | top-eco-14 sign-off (1806346) |
+| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in func (+0.053 ns, fast) and shift (+0.050 ns, fast), reset removal included (-0.213 ns on top-eco-11); window setup +0.014 ns, hold +0.094 ns (slow) | top-eco-14 sign-off (1806346) |
+| top IR drop | 1.5% | 1.338% VDD, 0.886% VSS, fed at 19 core supply pads each | top-eco-14 sign-off (1806346) |
+| top routing, LVS, DRC | clean | DRC passes with the kit's density rules; routing and LVS pass but for the bond pads' TopMetal2, a `tool:` row (`make signal-layers` passes) | top-eco-14 sign-off (1806346) |
+| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-eco-14 sign-off (1806346) |
+| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | 5.616 ns and 2.196 ns (slow), 2.457 ns and 0.974 ns (fast), 40,070 sinks; the flops inside the four partitions alone spread over 0.836 ns (slow), the top's estimator SRAM is clocked earliest (3.420 ns) for its read path and the top's lockup latches into the partitions last | make clock-tree on top-eco-14 and cluster-eco-8 (1806346) |
+| lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | pass: l1_rxclk 1.559 ns and 0.147 ns, l2_rxclk 1.692 ns and 0.066 ns (slow); 1.533 and 0.865 ns of skew on top-eco-11 | make clock-tree on top-eco-14 (1806346) |
+| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | pass at both corners; worst l1_data[7] rising -0.874 ns (slow); l1_data[1] -0.720 ns after a delay cell (-1.102 ns before) | make lane-skew on top-eco-14 (1806346) |
+| IR share, both levels | 1.5% each, 3% in all | VDD 1.338% + 0.083% = 1.421%, VSS 0.886% + 0.064% = 0.950% | make ir-share on top-eco-14 and cluster-eco-8 (1806346) |
+| DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-eco-14 and cluster-eco-8 (1806346) |
+| flat timing over both levels | not negative | pass in both modes at both corners: func setup met, func hold +0.094 and +0.050 ns, shift hold +0.175 and +0.016 ns (slow, fast); -0.350 ns of func setup and -0.213 ns of shift hold on top-eco-11 | make flat-timing on top-eco-14 and cluster-eco-8 (1806346) |
+| scan shift | every chain flushes | partition 2 chains pass on the routed netlist of cluster-eco-8 (4279a5f); top 8 chains pass on the routed netlist of top-eco-14, and its broken twin fails | make scan-sim-cluster, scan-sim-top (1806346) |
 | four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 507 s); the bad twins fail | make xsim-cluster, xsim-top (cluster-eco-3, top-route-2; 8d82b3d) |
 
 Figures from the flow's own stage reports use placement estimates of the wires; sign-off's figures use its own
@@ -95,23 +95,19 @@ must also fail on flow settings that route above Metal5.
 
 ## Open items
 
-- Flat timing over both levels, with each partition's own exceptions, misses functional setup by 0.350 ns on the core
-  reset from the top into the partitions' clock gate enables and reset pins, and shift-mode hold by 0.213 ns (fast) on
-  the reset pins. The sixth pass balanced the top's `core_clk` register tree to the partitions' flops, put buffers at
-  the partition's clock ports and strengthened the buffers on both sides of the interface; functional hold across
-  the hierarchy now passes. Sign-off times these paths against the partitions' Liberty views, which still give input
-  pins only their cell's capacitance. `runs/sixth_pass.rst` gives the paths.
-- Shift-mode removal on the reset pins misses by 0.213 ns (fast) in sign-off too. The reset pins' paths have to meet a
-  functional bound at the slow corner and the removal check at the fast one, and the later register tree left no
-  common delay for both at the lane and core reset synchronizers. The eighth top round's clock buffers on those
-  synchronizers mended their functional recovery, and they are also why both lane clock skews now fail (1.533 and
-  0.865 ns against 0.5 ns) and the core reset reaches the partitions 0.3 ns later. A shift-mode reset path of its own
-  would separate the two checks; it was not designed.
-- Setup misses by 0.016 ns at one result intake register (`top-eco-11`).
-- The whole-chip `core_clk` skew is 2.197 ns against 0.7 ns, between the top's estimator SRAM, clocked early for its
-  read path, and the partitions' scan lockup latches.
+- The whole-chip `core_clk` skew is 2.196 ns against 0.7 ns (slow). The flops inside the four partitions alone
+  spread over 0.836 ns in flat timing (4.148 to 4.984 ns from the pad), and the top adds its
+  estimator SRAM, clocked early for its read path (3.420 ns), and the lockup latches in front of the partitions'
+  chains (up to 5.616 ns).
+- Flat shift-mode hold passes because the top delays each partition's `ring_clk` pin by 0.42 ns (slow) against its
+  `core_clk` pin (round `5_15_eco`). The partition's own sign-off assumes both clocks at its ports at once and keeps
+  only 0.014 ns of shift-mode hold from the ring node into the register map and port B of the slot table; a top that
+  places it must keep `ring_clk` at or after `core_clk` there (`runs/seventh_pass.rst`).
+- The partition's views give input pins their cell's capacitance only, while the partition's wire to its input
+  buffer adds up to 0.17 pF; the top's drivers into the partitions were made `sg13g2_buf_8` for that reason
+  (`runs/sixth_pass.rst`).
 - Sign-off's top-layer item counts the 54 ports on the bond pads' TopMetal2 as signal wiring above TopMetal1. This is
-  a `tool:` row in `signoff/pending`, tried again with signoff 1.6d on `top-eco-6` with the same result; `make signal-layers` checks
+  a `tool:` row in `signoff/pending`, tried again with signoff 1.6d on `top-eco-6`, `top-eco-13` and `top-eco-14` with the same result; `make signal-layers` checks
   instead that no router wire lies above TopMetal1 and that every port shape lies inside a bond pad, and
   `make signal-layers-bad` shows it failing.
 - Partition size: 72,188 cells against at most 51,000 locked and 17,000 planned; the locked planned sizes (34,000 and

@@ -27,7 +27,7 @@ still fail. The RTL is frozen; `doc/plan.rst` lists each change made after the f
 |---|---|---|---|
 | sample latency, pads to accumulators | at most 11 core cycles, equal for all channels of a lane | 8 cycles worst, equal in every frame | bench workload and latency (9a09ac8) |
 | frame out after the epoch strobe | at most 4,000 core cycles | 2,850 cycles | bench workload (9a09ac8) |
-| bench runs on the RTL | all pass, under 40 s together | 5 runs pass at both levels; 45 to 53 s in sign-off runs beside flow jobs, over the 40 s target | signoff --only bench (9a09ac8) |
+| bench runs on the RTL | all pass, under 40 s together | 5 runs pass at both levels; the top's took 31.8 s in the top-eco-13 sign-off and 41.3 s in top-eco-14's, which ran beside a CI run; the partition's 36.2 s (cluster-eco-8) | signoff bench check (1806346; partition 4279a5f) |
 | mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 29 of 30 and 20 of 20 | top-eco-14 and cluster-eco-8 sign-off (1806346) |
 | coverage, lines and branches | 90% each | top 99.9% and 98.8%, partition 99.9% and 98.7% | CI at 9a09ac8 |
 | gate-level simulation | every run from four starts on both netlists | pass at both levels | cluster-eco-3 (2d7c83d) and top-route-2 (2407174) sign-off |
@@ -116,7 +116,7 @@ must also fail on flow settings that route above Metal5.
 - Metal4 and Metal5 global density stand at 56% and 58% against a 60% ceiling since the fill was made denser (the
   kit's density deck on the top built just before `top-eco-6`).
 - Mutants: four survivors and three control survivors remain, explained in `runs/fourth_pass.rst` and the earlier
-  records; the bench's five runs take about 36 to 40 s on a loaded machine.
+  records; the bench's five runs took 31.8 to 41.3 s in this pass's sign-off runs, over the 40 s target when the machine was loaded.
 - A P_INIT write caught by a core reset before its acknowledge returns may be performed although it returns the error
   status; the interface note states it and the bench checks it.
 - The code loop is integral only (`G = GB + DI`), so group-delay estimates settle too slowly for a short bench run.

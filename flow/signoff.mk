@@ -44,10 +44,12 @@ own-checks:
 
 # HAND-OFF VIEWS
 # GDS, netlist, constraints of both modes, the partition's LEF and Liberty,
-# and the parasitics that sign-off extracted at each corner. The netlist is
-# written from the final database with its antenna diodes, which the
-# parasitics name and the flow's own netlist leaves out.
+# and the parasitics that sign-off extracted at each corner, with sign-off's
+# timing reports for each mode and corner, its IR reports and its verdict.
+# The netlist is written from the final database with its antenna diodes,
+# which the parasitics name and the flow's own netlist leaves out.
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_TIMING := setup hold max_slew max_capacitance max_fanout
 
 define handoff_level
 mkdir -p $(BUILD)/$(1)/handoff
@@ -58,7 +60,16 @@ cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(BUILD)/$(1)/handoff/
 for pair in $(HANDOFF_CORNERS); do \
   short=$${pair%%:*}; corner=$${pair#*:}; \
   cp $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef $(BUILD)/$(1)/handoff/$(1)_$$short.spef || exit 1; \
+  for mode in func shift; do \
+    mkdir -p $(BUILD)/$(1)/handoff/timing/$${mode}_$$short; \
+    for report in $(HANDOFF_TIMING); do \
+      cp $(SIGNOFF_OUT)/$(1)/timing/$$mode/$$corner/$$report.rpt $(BUILD)/$(1)/handoff/timing/$${mode}_$$short/ || exit 1; \
+    done; \
+  done; \
 done
+mkdir -p $(BUILD)/$(1)/handoff/ir
+cp $(SIGNOFF_OUT)/$(1)/ir/VDD.log $(SIGNOFF_OUT)/$(1)/ir/VSS.log $(BUILD)/$(1)/handoff/ir/
+cp $(SIGNOFF_OUT)/$(1)/report.json $(BUILD)/$(1)/handoff/signoff_report.json
 endef
 
 handoff:

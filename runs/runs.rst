@@ -447,3 +447,43 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      - 390,726 (sign-off's cell area)
      - seventh_pass.rst
+   * - cluster-synth-map-1
+     - partition
+     - synthesis at ff39ae0, Kogge-Stone adders, ABC area script (the recorded netlist)
+     -
+     -
+     -
+     -
+     -
+     - 1,086,724 (72,250 cells)
+     - eighth_pass.rst
+   * - cluster-synth-map-2
+     - partition
+     - synthesis, Brent-Kung adders, ABC area script
+     -
+     -
+     -
+     -
+     -
+     - 1,014,565 (63,251 cells)
+     - eighth_pass.rst
+   * - cluster-synth-map-3
+     - partition
+     - synthesis, Kogge-Stone adders, ABC speed script
+     -
+     -
+     -
+     -
+     -
+     - 1,362,727 (85,200 cells)
+     - eighth_pass.rst
+   * - cluster-synth-map-4
+     - partition
+     - synthesis, Brent-Kung adders, ABC speed script
+     -
+     -
+     -
+     -
+     -
+     - 1,251,005 (76,322 cells)
+     - eighth_pass.rst

@@ -41,7 +41,7 @@ still fail. The RTL is frozen; `doc/plan.rst` lists each change made after the f
 | partition utilization | 53% | 55.9% by the own check (outline 2,158.08 x 1,406.16 um) | make utilization on cluster-eco-8 (4279a5f) |
 | top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,590 synthesized cells, buffers and ties aside; sign-off's size check passes | top-eco-6 sign-off (76115b2) |
 | die aspect | 1.4 to 1 | 5,250 x 3,761 um, 1.396 | top-eco-3 sign-off (c66e68c) |
-| plain channels between partitions | at most 40 um | pass by the own check | make channel-width on top-eco-3 (8cbadef) |
+| plain channels between partitions | at most 40 um | 39.84 um, pass by the own check | make channel-width on top-eco-14 (1806346) |
 | top utilization | 53% | 29.8% by the own check; the spine is sized for routing | make utilization on top-eco-14 (1806346) |
 | top setup, slow corner, extracted | not negative | met at every corner in both modes: worst register path +0.008 ns (epoch timer), a lockup latch at 0.000 ns after time borrowing; timed against the partitions' Liberty views (-0.016 ns on top-eco-11) | top-eco-14 sign-off (1806346) |
 | top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in func (+0.053 ns, fast) and shift (+0.050 ns, fast), reset removal included (-0.213 ns on top-eco-11); window setup +0.014 ns, hold +0.094 ns (slow) | top-eco-14 sign-off (1806346) |

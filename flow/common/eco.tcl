@@ -95,7 +95,10 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
   set masters [lmap iterm [[$bterm getNet] getITerms] { [[$iterm getInst] getMaster] getName }]
   if {[llength [lsearch -all -regexp $masters {^sg13g2_(buf_|IOPad)}]] > 0} continue
-  set net [get_nets [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]]
+  set net [get_nets -quiet [string map {[ \[ ] \]} [[$bterm getNet] getName]]]
+  if {[llength $net] != 1} {
+    error "scan input [$bterm getName]: its net was not found"
+  }
   insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
     -buffer_name ${prefix}_buffer_$buffered -net_name ${prefix}_net_$buffered
   incr buffered

@@ -3,9 +3,12 @@ Roseslug-TRK integration notes
 
 We hand off the chip top ``roseslug_trk`` with its pad ring, and the hardened partition ``trk_cluster``, which the top
 places four times. Both levels are routed to GDS and have been through every sign-off check, the partition as run
-``cluster-eco-8`` and the top as run ``top-eco-14``. The design is not signed off. Both sign-off runs end OPEN, and
-the README (Open items) and sign-off's pending list keep these items open:
+``cluster-eco-8`` and the top as run ``top-eco-14``, which was placed and closed against it. The design is not signed
+off. Both sign-off runs end OPEN, and the README (Open items) and sign-off's pending list keep these items open:
 
+- A rebuild from a clean checkout gives the partition again (``cluster-rebuild-1``, the same verdict, with the same
+  LEF and timing arcs) but not the top, which has to be closed again on it. The figures in this note are those of
+  ``cluster-eco-8`` and ``top-eco-14``, the pair that was signed and checked together.
 - The partition's size is 72,188 cells by sign-off's count against at most 51,000 (``cluster-eco-8``), and its
   sign-off is OPEN on that alone. The best synthesis mapping tried gives 63,251 cells by our own count, which reads
   72,250 on the recorded netlist (``cluster-synth-map-2`` and ``-1``). The locked planned counts (34,000 and 28,000)

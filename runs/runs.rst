@@ -487,3 +487,23 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      -
      - 1,251,005 (76,322 cells)
      - eighth_pass.rst
+   * - cluster-rebuild-1
+     - partition
+     - make signoff from a clean checkout (d792064): seven ECO rounds, full sign-off (recorded), OPEN on size
+     - +0.091 (sign-off)
+     -
+     - +0.003 (shift, fast)
+     -
+     - 0
+     - 1,474,090 (sign-off's cell area)
+     - eighth_pass.rst
+   * - top-rebuild-1
+     - top
+     - rebuilt from a clean checkout on cluster-eco-8's views, thirteen ECO rounds, slack check only
+     - -0.049 (sign-off)
+     -
+     - -0.122
+     -
+     - 0 (router)
+     -
+     - eighth_pass.rst

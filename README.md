@@ -9,17 +9,26 @@ level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels an
 ![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-eco-14)](runs/pictures/roseslug_trk_eco14.png)
 
 The design is **not signed off**. Both levels have been routed to GDS and run through every `signoff` check, and the
-runs are recorded in `runs/signoff.csv`. The partition (run `cluster-eco-8`, seven ECO rounds) ends OPEN on its size
-alone: 27 checks pass, setup and hold among them, and it has 72,188 cells against the locked 51,000. The top (run
-`top-eco-14`: the routed `top-route-4` and thirteen ECO rounds, see `runs/fourth_pass.rst` to `runs/seventh_pass.rst`)
-ends OPEN with 28 checks passing, among them setup and hold in both modes at every corner, DRC with the kit's density
-rules, LVS, IR drop, slew and load limits, equivalence, crossings, gate-level simulation, bench, coverage and
-mutants. It stays open on two items only: the partition's level (its size), and sign-off's top-layer item, which
-counts the bond pads' TopMetal2 as signal wiring (a `tool:` row, tried again with signoff 1.6d on `top-eco-13` and
-`top-eco-14`; the own check `make signal-layers` stands in). The project's own flat timing over both levels passes
-in both modes at both corners (it missed functional setup by 1.919 ns after the fifth pass), as do both lane clock
-trees and the lane pad-to-flop match; the whole-chip `core_clk` skew (2.196 ns against 0.7 ns) and utilization
-still fail. The RTL is frozen; `doc/plan.rst` lists each change made after the freeze with its reason.
+runs are recorded in `runs/signoff.csv`. The partition, rebuilt by `make signoff` from a clean checkout (run
+`cluster-rebuild-1`, seven ECO rounds, `runs/eighth_pass.rst`), ends OPEN on its size alone: 27 checks pass, setup and
+hold among them, and it has 72,188 cells against the locked 51,000. Three attempts at the size, the last a study of
+the synthesis mapping (63,251 cells at best), have not reached the limit. The top (run `top-eco-14`: the routed
+`top-route-4` and thirteen ECO rounds, see `runs/fourth_pass.rst` to `runs/seventh_pass.rst`) was signed against the
+earlier partition `cluster-eco-8` and ends OPEN with 28 checks passing, among them setup and hold in both modes at
+every corner, DRC with the kit's density rules, LVS, IR drop, slew and load limits, equivalence, crossings, gate-level
+simulation, bench, coverage and mutants. It stays open on two items only: the partition's level (its size), and
+sign-off's top-layer item, which counts the bond pads' TopMetal2 as signal wiring (a `tool:` row, tried again with
+signoff 1.6d on `top-eco-13` and twice on `top-eco-14`; the own check `make signal-layers` stands in). The project's
+own flat timing over both levels passes in both modes at both corners (it missed functional setup by 1.919 ns after
+the fifth pass), as do both lane clock trees and the lane pad-to-flop match; the whole-chip `core_clk` skew (2.196 ns
+against 0.7 ns) and utilization still fail. The RTL is frozen; `doc/plan.rst` lists each change made after the freeze
+with its reason.
+
+The top cannot yet be rebuilt from the committed files. Its recorded placement and clock tree were built against the
+partition views of that time, so a clean rebuild reads other views and places differently, and its later ECO rounds,
+written for the recorded database, leave -0.049 ns of setup and -0.122 ns of hold on the rebuilt one
+(`top-rebuild-1`). The top has to be closed again on the rebuilt partition. The hand-off (`make handoff`,
+`doc/integration.rst`) now carries sign-off's timing and IR reports with the views.
 
 ## Targets and measured results
 
@@ -28,16 +37,16 @@ still fail. The RTL is frozen; `doc/plan.rst` lists each change made after the f
 | sample latency, pads to accumulators | at most 11 core cycles, equal for all channels of a lane | 8 cycles worst, equal in every frame | bench workload and latency (9a09ac8) |
 | frame out after the epoch strobe | at most 4,000 core cycles | 2,850 cycles | bench workload (9a09ac8) |
 | bench runs on the RTL | all pass, under 40 s together | 5 runs pass at both levels; the top's took 31.8 s in the top-eco-13 sign-off and 41.3 s in top-eco-14's, which ran beside a CI run; the partition's 36.2 s (cluster-eco-8) | signoff bench check (1806346; partition 4279a5f) |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 29 of 30 and 20 of 20 | top-eco-14 and cluster-eco-8 sign-off (1806346) |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 29 of 30 and 20 of 20 | top-eco-14 sign-off (1806346), cluster-rebuild-1 sign-off (d792064) |
 | coverage, lines and branches | 90% each | top 99.9% and 98.8%, partition 99.9% and 98.7% | CI at 9a09ac8 |
 | gate-level simulation | every run from four starts on both netlists | pass at both levels | cluster-eco-3 (2d7c83d) and top-route-2 (2407174) sign-off |
-| partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 72,188 cells by sign-off's count, buffers and ties aside | cluster-eco-8 sign-off (4279a5f) |
-| partition setup, slow corner, extracted | not negative | +0.104 ns after seven ECO rounds (-1.226 ns before any ECO) | cluster-eco-8 sign-off (4279a5f) |
-| partition hold, fast corner | not negative | met in both modes (shift +0.014 ns, func +0.050 ns) | cluster-eco-8 sign-off (4279a5f) |
-| partition slew, capacitance | Liberty's limits | met | cluster-eco-8 sign-off (4279a5f) |
-| partition DRC, LVS, IR drop, grid, antennas, crossings, equivalence | pass | pass (DRC on the kit's main deck; the extra rules passed on cluster-route-2 in 2 h 16 min) | cluster-eco-6 sign-off (76115b2) |
-| partition static IR drop | 1.5% share of 3% | 0.083%; sign-off fed the grid from every TopMetal1 pin, so the figure leaves out the top's share | cluster-eco-6 sign-off (76115b2) |
-| partition power, workload | | 94.12 mW | cluster-eco-8 sign-off (4279a5f) |
+| partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 72,188 cells by sign-off's count, buffers and ties aside; 63,251 at best with Brent-Kung adders (own count, not adopted) | cluster-rebuild-1 sign-off (d792064); cluster-synth-map-2 |
+| partition setup, slow corner, extracted | not negative | +0.091 ns after seven ECO rounds (-1.226 ns before any ECO); +0.104 ns on cluster-eco-8 | cluster-rebuild-1 sign-off (d792064) |
+| partition hold, fast corner | not negative | met in both modes (shift +0.003 ns, func +0.050 ns) | cluster-rebuild-1 sign-off (d792064) |
+| partition slew, capacitance | Liberty's limits | met | cluster-rebuild-1 sign-off (d792064) |
+| partition DRC, LVS, IR drop, grid, antennas, crossings, equivalence | pass | pass (DRC on the kit's main deck; the extra rules passed on cluster-route-2 in 2 h 16 min) | cluster-rebuild-1 sign-off (d792064) |
+| partition static IR drop | 1.5% share of 3% | 0.083%; sign-off fed the grid from every TopMetal1 pin, so the figure leaves out the top's share | cluster-rebuild-1 sign-off (d792064) |
+| partition power, workload | | 94.12 mW | cluster-rebuild-1 sign-off (d792064) |
 | partition utilization | 53% | 55.9% by the own check (outline 2,158.08 x 1,406.16 um) | make utilization on cluster-eco-8 (4279a5f) |
 | top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,590 synthesized cells, buffers and ties aside; sign-off's size check passes | top-eco-6 sign-off (76115b2) |
 | die aspect | 1.4 to 1 | 5,250 x 3,761 um, 1.396 | top-eco-3 sign-off (c66e68c) |
@@ -77,7 +86,7 @@ must also fail on flow settings that route above Metal5.
 | `make views-cluster` | partition LEF and Liberty, one corner a session, from `CLUSTER_VIEW_SOURCE` |
 | `make place-top`, `stitch-top`, `cts-top`, `route-top`, `final-top` | top stages under `build/roseslug_trk/` |
 | `make finish-cluster`, `finish-top`, `density-top` | fill, seal ring and the kit's density check |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff` on each, writes the hand-off views (`make handoff`) and runs the own checks below |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff` on each, writes the hand-off views with sign-off's timing and IR reports (`make handoff`) and runs the own checks below |
 | `make checks` | flat timing, clock insertion and skew, lane pad-to-flop matching, utilization, channel widths, signal layers, electromigration, IR share; `make checks-bad` shows each failing on a damaged input |
 | `make scan-sim-cluster`, `scan-sim-top` | scan shift simulation through every chain; the `-broken` twins must fail |
 | `make xsim-cluster`, `xsim-top` | Icarus four-state simulation of the netlist after reset; the `-bad` twins must fail |
@@ -90,11 +99,17 @@ must also fail on flow settings that route above Metal5.
 - `doc/plan.rst`: the specification's plan, budgets, clocking, floorplan, power, scan and the RTL freeze.
 - `doc/interface.rst`: ports, registers, ring protocol, frame format and timing, bit for bit.
 - `doc/design_review.rst`: review findings, their fixes and what covers them.
+- `doc/integration.rst`: what the hand-off holds and what the integrator must keep.
 - `constraints/budgets.rst`: the partition's port budgets.
 - `runs/`: run table and records.
 
 ## Open items
 
+- The top must be closed again on the rebuilt partition. `make signoff` from a clean checkout rebuilds the partition
+  (`cluster-rebuild-1`) but not the recorded top `top-eco-14`, whose placement and tree were built against earlier
+  partition views. On a rebuilt top the committed rounds reach -0.049 ns of setup, -0.122 ns of hold and -0.012 ns
+  of shift-mode removal (`top-rebuild-1`, on the recorded partition's views). Rounds `5_8_eco` to `5_15_eco` were
+  tuned on the recorded database and are the ones to redo (`runs/eighth_pass.rst`).
 - The whole-chip `core_clk` skew is 2.196 ns against 0.7 ns (slow). The flops inside the four partitions alone
   spread over 0.836 ns in flat timing (4.148 to 4.984 ns from the pad), and the top adds its
   estimator SRAM, clocked early for its read path (3.420 ns), and the lockup latches in front of the partitions'
@@ -111,7 +126,9 @@ must also fail on flow settings that route above Metal5.
   instead that no router wire lies above TopMetal1 and that every port shape lies inside a bond pad, and
   `make signal-layers-bad` shows it failing.
 - Partition size: 72,188 cells against at most 51,000 locked and 17,000 planned; the locked planned sizes (34,000 and
-  28,000) are twice the requirements' figures. `CHANNELS` stays at 7.
+  28,000) are twice the requirements' figures. `CHANNELS` stays at 7. After three attempts the best mapping gives
+  63,251 cells; every channel has a full datapath for the satellite and another for the tone, and sharing them is an
+  architecture change that has not been made (`runs/eighth_pass.rst`).
 - Utilization: the own check reads 55.9% in the partition and 29.8% at the top against 53% within 2 points.
 - Metal4 and Metal5 global density stand at 56% and 58% against a 60% ceiling since the fill was made denser (the
   kit's density deck on the top built just before `top-eco-6`).

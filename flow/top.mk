@@ -211,7 +211,26 @@ TOP_RING_SCAN := $(foreach index,0 1 2 3,u_core.u_cluster$(index)/scan_in[0] sg1
 $(eval $(call top_eco_round,5_15_eco,5_14_eco,roseslug_trk_eco13,ECO_NO_REPAIR=1 \
   ECO_CLOCK_DELAY='$(TOP_RING_CLOCKS)' ECO_PIN_DELAY='$(TOP_RING_SCAN)'))
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_15_eco.odb $(CLUSTER_DIR)/final.gds
+# The fourteenth repairs what the rebuilt top left after the thirteenth
+# (top-rebuild-1, sign-off's slack check on 5_15_eco, paths read with one
+# corner loaded). Five intake registers at the end of the 32-bit subtraction's
+# ripple and est_read_q[24] behind the estimator SRAM missed setup by up to
+# 0.049 ns (slow) with 0.12 to 0.46 ns of hold (fast) at their inputs: each
+# is clocked one sg13g2_buf_4 later (0.11 ns slow, 0.055 ns fast). Two scan
+# links missed hold, read_ptr_sync q[3] into stage1[3] by 0.122 ns (l1_rxclk
+# skew, every corner) and scan_in[4] into the estimator's divisor[2] by
+# 0.072 ns (fast), with 2.2 ns or more of setup: each gets a delay cell at its
+# scan input. The lane 1 capture's reset synchronizers missed shift-mode
+# removal by 0.012 ns (fast) with 0.72 ns left on their functional max delay
+# (slow): their reset gate's input gets sg13g2_dlygate4sd1_1.
+TOP_LATE_CLOCKS := $(foreach flop,u_intake.high_data[26] u_intake.high_data[29] u_intake.high_data[31] \
+  u_intake.low_data[29] u_intake.low_data[31] est_read_q[24],u_core.u_frame_unit.$(flop)$$$$_DFFE_PP_/CLK sg13g2_buf_4)
+TOP_SCAN_DELAY := u_core.u_l1_capture.u_read_ptr_sync.stage1[3]$$$$_DFF_NN0_/SCD sg13g2_dlygate4sd3_1 \
+  u_core.u_frame_unit.u_estimator.divisor[2]$$$$_DFFE_PP_/SCD sg13g2_dlygate4sd3_1
+$(eval $(call top_eco_round,5_16_eco,5_15_eco,roseslug_trk_eco14,ECO_NO_REPAIR=1 \
+  ECO_PIN_DELAY='$(TOP_LATE_CLOCKS) $(TOP_SCAN_DELAY) _22707_/A sg13g2_dlygate4sd1_1'))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_16_eco.odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds
 
 $(TOP_DIR)/reports/6_final.png: flow/top/image.tcl $(TOP_DIR)/6_final.gds

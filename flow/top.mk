@@ -192,10 +192,15 @@ $(eval $(call top_eco_round,5_13_eco,5_12_eco,roseslug_trk_eco11,ECO_SETUP_MARGI
 # top-eco-12), and delays the clock and the data input of the l1_rxclk
 # lockup latch alike: its own inverter drove it alone and clocked it 0.73 ns
 # (slow) before the lane's flops, the whole of that lane's clock skew (make
-# clock-tree).
+# clock-tree). The latch is named by its own clock pin. The recorded round
+# named the input of that inverter, a copy that the tree builder had named
+# _25478__5085; in a top rebuilt from the committed files that name belongs
+# to the inverter of u_read_ptr_sync.stage1[3], whose clock the round then
+# delayed by 0.64 ns, so that l1_rxclk's flat skew read 1.370 ns and the
+# scan link into that flop missed hold by 0.122 ns (top-rebuild-2).
 TOP_INTAKE_CLOCK := u_core.u_frame_unit.u_intake.high_data[27]$$$$_DFFE_PP_/CLK
 $(eval $(call top_eco_round,5_14_eco,5_13_eco,roseslug_trk_eco12,ECO_NO_REPAIR=1 \
-  ECO_PIN_DELAY='$(TOP_INTAKE_CLOCK) sg13g2_buf_4 _25478__5085/A sg13g2_dlygate4sd3_1 scan_lockup_1/D sg13g2_dlygate4sd3_1'))
+  ECO_PIN_DELAY='$(TOP_INTAKE_CLOCK) sg13g2_buf_4 scan_lockup_1/GATE_N sg13g2_dlygate4sd3_1 scan_lockup_1/D sg13g2_dlygate4sd3_1'))
 
 # The thirteenth balances ring_clk against core_clk at the partitions. Each
 # partition's sign-off has both clocks reach its ports at once, and its
@@ -212,23 +217,26 @@ $(eval $(call top_eco_round,5_15_eco,5_14_eco,roseslug_trk_eco13,ECO_NO_REPAIR=1
   ECO_CLOCK_DELAY='$(TOP_RING_CLOCKS)' ECO_PIN_DELAY='$(TOP_RING_SCAN)'))
 
 # The fourteenth repairs what the rebuilt top left after the thirteenth
-# (top-rebuild-1, sign-off's slack check on 5_15_eco, paths read with one
-# corner loaded). Five intake registers at the end of the 32-bit subtraction's
-# ripple and est_read_q[24] behind the estimator SRAM missed setup by up to
-# 0.049 ns (slow) with 0.12 to 0.46 ns of hold (fast) at their inputs: each
-# is clocked one sg13g2_buf_4 later (0.11 ns slow, 0.055 ns fast). Two scan
-# links missed hold, read_ptr_sync q[3] into stage1[3] by 0.122 ns (l1_rxclk
-# skew, every corner) and scan_in[4] into the estimator's divisor[2] by
-# 0.072 ns (fast), with 2.2 ns or more of setup: each gets a delay cell at its
+# (sign-off's slack check on 5_15_eco and flat timing, paths read with one
+# corner loaded; runs/ninth_pass.rst). The intake's 32-bit subtraction ends
+# in a ripple of sg13g2_nand3_1, which has no stronger size, and with the read
+# of the estimator SRAM it missed setup by up to 0.060 ns (slow) at three
+# endpoints, with 0.13 to 0.27 ns of hold at their inputs (fast): six of its
+# registers are each clocked one sg13g2_buf_4 later (0.11 ns slow, 0.055 ns
+# fast). The scan link from scan_in[4] into the estimator's divisor[2] missed
+# hold by 0.072 ns (fast) with 2.2 ns of setup: a delay cell goes in at the
 # scan input. The lane 1 capture's reset synchronizers missed shift-mode
 # removal by 0.012 ns (fast) with 0.72 ns left on their functional max delay
-# (slow): their reset gate's input gets sg13g2_dlygate4sd1_1.
+# (slow): their reset gate's input gets sg13g2_dlygate4sd1_1. In flat timing
+# u_cluster0's result_ready input hangs 0.30 pF of the partition's own wire
+# on the top's buffer, which the view gives as 0.016 pF, and the intake's
+# low_data[4] missed setup there by 0.116 ns (slow): a sg13g2_buf_8 beside the
+# pin takes that load.
 TOP_LATE_CLOCKS := $(foreach flop,u_intake.high_data[26] u_intake.high_data[29] u_intake.high_data[31] \
   u_intake.low_data[29] u_intake.low_data[31] est_read_q[24],u_core.u_frame_unit.$(flop)$$$$_DFFE_PP_/CLK sg13g2_buf_4)
-TOP_SCAN_DELAY := u_core.u_l1_capture.u_read_ptr_sync.stage1[3]$$$$_DFF_NN0_/SCD sg13g2_dlygate4sd3_1 \
-  u_core.u_frame_unit.u_estimator.divisor[2]$$$$_DFFE_PP_/SCD sg13g2_dlygate4sd3_1
 $(eval $(call top_eco_round,5_16_eco,5_15_eco,roseslug_trk_eco14,ECO_NO_REPAIR=1 \
-  ECO_PIN_DELAY='$(TOP_LATE_CLOCKS) $(TOP_SCAN_DELAY) _22707_/A sg13g2_dlygate4sd1_1'))
+  ECO_PIN_DELAY='$(TOP_LATE_CLOCKS) u_core.u_frame_unit.u_estimator.divisor[2]$$$$_DFFE_PP_/SCD sg13g2_dlygate4sd3_1 \
+  _22707_/A sg13g2_dlygate4sd1_1 u_core.u_cluster0/result_ready sg13g2_buf_8'))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_16_eco.odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds

@@ -507,3 +507,23 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0 (router)
      -
      - eighth_pass.rst
+   * - top-rebuild-2
+     - top
+     - top-rebuild-1 and a first fourteenth ECO round (2e8c642, five delay and skew edits, a delay cell on the scan link that round 5_14_eco had broken); full sign-off (recorded), OPEN on routing (tool:), levels; failed make clock-tree (l1_rxclk skew 1.370 ns) and make flat-timing (-0.109 ns); replaced
+     - +0.036 (sign-off, worst register)
+     -
+     - +0.047 (shift removal, fast)
+     -
+     - 0
+     - 389,940 (sign-off's cell area)
+     - ninth_pass.rst
+   * - top-rebuild-3
+     - top
+     - round 5_14_eco names the lockup latch by its own pin, rounds 5_14_eco to 5_16_eco run again (e7f1c24); full sign-off (recorded), OPEN on routing (tool:), levels
+     - +0.032 (sign-off, worst register)
+     -
+     - +0.050 (shift removal, fast)
+     -
+     - 0
+     - 389,953 (sign-off's cell area)
+     - ninth_pass.rst

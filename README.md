@@ -105,7 +105,11 @@ must also fail on flow settings that route above Metal5.
 - The whole-chip `core_clk` skew is 2.076 ns against 0.7 ns (slow, `top-rebuild-3`). The flops inside the four
   partitions alone spread over 0.836 ns in flat timing (4.148 to 4.984 ns from the pad, measured on `top-eco-14`
   with `cluster-eco-8`, whose rebuild matched it through routing; not measured again), and the top adds its estimator SRAM, clocked early for its read path (3.500 ns),
-  and the lockup latches in front of the partitions' chains (up to 5.576 ns).
+  and the lockup latches in front of the partitions' chains (up to 5.576 ns). On the branch `clock-balance` the tree
+  builder's gated branches are balanced by delay chains and the partition is sized for its measured growth: its own
+  registers spread over 0.268 ns instead of 0.565 ns (slow) and it reaches 53.0% (run `cluster-balance-1`, one setup
+  miss of 0.013 ns left after seven rounds), and a trial of the top's tree put every top sink within 0.33 ns of the
+  partitions' registers. The branch is merged once a top closes on it (`runs/tenth_pass.rst`).
 - The top's ECO rounds name the pins they act on. A name that the tree builder or the repairs give (such as an
   inverter's copy) can belong to another cell in another build, as happened to round `5_14_eco`
   (`runs/ninth_pass.rst`); the rounds now name register, latch and synthesized cells' pins, which a rebuild from the
@@ -119,14 +123,15 @@ must also fail on flow settings that route above Metal5.
   buffer adds up to 0.17 pF; the top's drivers into the partitions were made `sg13g2_buf_8` for that reason
   (`runs/sixth_pass.rst`).
 - Sign-off's top-layer item counts the 54 ports on the bond pads' TopMetal2 as signal wiring above TopMetal1. This is
-  a `tool:` row in `signoff/pending`, tried again with signoff 1.6d on `top-eco-6`, `top-eco-13`, `top-eco-14` and `top-rebuild-3` with the same result; `make signal-layers` checks
+  a `tool:` row in `signoff/pending`, tried again with signoff 1.6d on `top-eco-6`, `top-eco-13`, `top-eco-14` and `top-rebuild-3` (twice) with the same result; `make signal-layers` checks
   instead that no router wire lies above TopMetal1 and that every port shape lies inside a bond pad, and
   `make signal-layers-bad` shows it failing.
 - Partition size: 72,188 cells against at most 51,000 locked and 17,000 planned; the locked planned sizes (34,000 and
   28,000) are twice the requirements' figures. `CHANNELS` stays at 7. After three attempts the best mapping gives
   63,251 cells; every channel has a full datapath for the satellite and another for the tone, and sharing them is an
   architecture change that has not been made (`runs/eighth_pass.rst`).
-- Utilization: the own check reads 55.9% in the partition and 29.7% at the top against 53% within 2 points.
+- Utilization: the own check reads 55.9% in the partition and 29.7% at the top against 53% within 2 points; the
+  partition on the branch `clock-balance` reads 53.0%.
 - Metal4 and Metal5 global density stand at 56% and 58% against a 60% ceiling since the fill was made denser (the
   kit's density deck on the top built just before `top-eco-6`).
 - Mutants: four survivors and three control survivors remain, explained in `runs/fourth_pass.rst` and the earlier

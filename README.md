@@ -107,8 +107,8 @@ must also fail on flow settings that route above Metal5.
   with `cluster-eco-8`, whose rebuild matched it through routing; not measured again), and the top adds its estimator SRAM, clocked early for its read path (3.500 ns),
   and the lockup latches in front of the partitions' chains (up to 5.576 ns). On the branch `clock-balance` the tree
   builder's gated branches are balanced by delay chains and the partition is sized for its measured growth: its own
-  registers spread over 0.268 ns instead of 0.565 ns (slow) and it reaches 53.0% (run `cluster-balance-1`, one setup
-  miss of 0.013 ns left after seven rounds), and a trial of the top's tree put every top sink within 0.33 ns of the
+  registers spread over 0.268 ns instead of 0.565 ns (slow) and it reaches 53.0% (run `cluster-balance-1`, signed OPEN on
+  its size alone after eight ECO rounds), and a trial of the top's tree put every top sink within 0.33 ns of the
   partitions' registers. The branch is merged once a top closes on it (`runs/tenth_pass.rst`).
 - The top's ECO rounds name the pins they act on. A name that the tree builder or the repairs give (such as an
   inverter's copy) can belong to another cell in another build, as happened to round `5_14_eco`

@@ -56,10 +56,11 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AREA
-# Clock tree, repair and hold buffers add about 15% to the cells, so the core
-# is sized for 53% once they are in.
+# Clock tree, repair, hold and ECO buffers added 22% to the cells of the
+# routed partition (cluster-rebuild-1), and the tree's balance chains add
+# about 0.5% more, so the core is sized for 53% once they are in.
 set target_utilization 0.53
-set growth 1.15
+set growth 1.23
 set final_cell_area [expr {($cell_area + $scan_growth) * $growth}]
 set core_area [expr {($final_cell_area + $macro_area) / $target_utilization}]
 

@@ -120,3 +120,111 @@ proc split_clock_fanout {buffer_master max_fanout} {
   }
   puts "clock fanout: $split buffers inserted"
 }
+
+# CLOCK TREE BALANCE
+# The tree builder balances each gated branch on its own, so the registers
+# behind clock gates arrived up to 0.59 ns after the rest (slow corner,
+# placement estimate). Each branch that arrives early as a whole gets a chain
+# of delay buffers at its root, computed from the top of the tree down, so
+# that one chain serves as many registers as possible.
+proc clock_tree_node {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    return [list A X 0]
+  }
+  if {[string match sg13g2_inv_* $master]} {
+    return [list A Y 1]
+  }
+  if {[string match sg13g2_slgcp_* $master]} {
+    return [list CLK GCLK 0]
+  }
+  if {$master eq "sg13g2_IOPadIn"} {
+    return [list pad p2c 0]
+  }
+  return {}
+}
+
+# Latest arrival below each load pin, from the clock edge that launched it:
+# the falling one for registers behind an inverter and for latches that
+# open on a falling gate, the rising one for latches behind an inverter.
+proc branch_latest {net inverted half_period} {
+  global sink_arrival sink_falling branch_arrival
+  set latest -1e30
+  foreach iterm [$net getITerms] {
+    set value -1e30
+    set node [clock_tree_node [$iterm getInst]]
+    if {[llength $node] > 0} {
+      lassign $node input output inverts
+      if {[[$iterm getMTerm] getName] ne $input} continue
+      set child [[[$iterm getInst] findITerm $output] getNet]
+      if {$child ne "NULL"} {
+        set value [branch_latest $child [expr {$inverted ^ $inverts}] $half_period]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[info exists sink_arrival($iterm)]} {
+      set value [expr {$sink_arrival($iterm) - ([info exists sink_falling($iterm)] ^ $inverted) * $half_period}]
+    }
+    set branch_arrival($iterm) $value
+    set latest [expr {max($latest, $value)}]
+  }
+  return $latest
+}
+
+proc delay_branches {net target step buffer} {
+  global branch_arrival
+  set inserted 0
+  foreach iterm [$net getITerms] {
+    if {![info exists branch_arrival($iterm)] || $branch_arrival($iterm) < -1e29} continue
+    set count [expr {int(($target - $branch_arrival($iterm)) / $step)}]
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set count 0
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name clock_balance -net_name clock_balance_net \
+        -location [pin_location $pin]
+      [$iterm getNet] setSigType CLOCK
+      incr inserted
+    }
+    set node [clock_tree_node [$iterm getInst]]
+    if {[llength $node] > 0 && [[$iterm getMTerm] getName] eq [lindex $node 0]} {
+      set child [[[$iterm getInst] findITerm [lindex $node 1]] getNet]
+      incr inserted [delay_branches $child [expr {$target - $count * $step}] $step $buffer]
+    }
+  }
+  return $inserted
+}
+
+# One pass at the slow corner; a second pass takes up what the first
+# misjudged, since each chain also changes the load of the stage above it.
+# A hardened block's clock pin counts with its own tree's latency, given by
+# master in internal_latency.
+proc balance_clock_tree {clock step buffer {internal_latency {}}} {
+  global sink_arrival sink_falling branch_arrival
+  array unset sink_arrival
+  array unset sink_falling
+  array unset branch_arrival
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set transition rise
+    if {[get_property $pin lib_pin_name] eq "GATE_N"} {
+      set transition fall
+      set sink_falling($iterm) 1
+    }
+    set arrival [get_property $pin arrival_max_$transition]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[dict exists $internal_latency $master]} {
+      set arrival [expr {$arrival + [dict get $internal_latency $master]}]
+    }
+    set sink_arrival($iterm) $arrival
+  }
+  set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  set root [[[ord::get_db_block] findBTerm $clock] getNet]
+  set latest [branch_latest $root 0 $half_period]
+  set inserted [delay_branches $root $latest $step $buffer]
+  puts [format "clock balance: %s latest register at %.3f ns, %d %s inserted" $clock $latest $inserted $buffer]
+}

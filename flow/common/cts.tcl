@@ -20,6 +20,17 @@ split_clock_fanout sg13g2_buf_16 8
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {500 100}
 
+# BALANCE
+# A sg13g2_buf_4 adds about 0.12 ns at the slow corner in these chains.
+if {[info exists ::env(CTS_BALANCE_CLOCKS)]} {
+  foreach clock $::env(CTS_BALANCE_CLOCKS) {
+    for {set pass 0} {$pass < 2} {incr pass} {
+      balance_clock_tree $clock 0.12 sg13g2_buf_4 [expr {[info exists ::env(CTS_BLOCK_LATENCY)] ? $::env(CTS_BLOCK_LATENCY) : {}}]
+      detailed_placement -max_displacement {500 100}
+    }
+  }
+}
+
 # TIMING REPAIR
 reread_constraints_after_tree
 estimate_parasitics -placement

@@ -40,5 +40,6 @@ $(CLUSTER_DIR)/views/trk_cluster.lef: flow/cluster/views.tcl $(CLUSTER_VIEW_SOUR
 	    openroad -exit -no_splash flow/cluster/views.tcl > $(CLUSTER_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 
-$(CLUSTER_DIR)/views/trk_cluster_slow.lib $(CLUSTER_DIR)/views/trk_cluster_typ.lib $(CLUSTER_DIR)/views/trk_cluster_fast.lib: \
+$(CLUSTER_DIR)/views/trk_cluster_slow.lib $(CLUSTER_DIR)/views/trk_cluster_typ.lib $(CLUSTER_DIR)/views/trk_cluster_fast.lib \
+  $(CLUSTER_DIR)/views/trk_cluster_latency.txt: \
   $(CLUSTER_DIR)/views/trk_cluster.lef

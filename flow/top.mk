@@ -5,7 +5,7 @@ TOP_DIR := $(BUILD)/roseslug_trk
 TOP_SDC ?= $(CURDIR)/constraints/roseslug_trk_func.sdc
 CLUSTER_VIEWS ?= $(CLUSTER_DIR)/views
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/cluster/*.sv))
-CLUSTER_VIEW_FILES := $(CLUSTER_VIEWS)/trk_cluster.lef \
+CLUSTER_VIEW_FILES := $(CLUSTER_VIEWS)/trk_cluster.lef $(CLUSTER_VIEWS)/trk_cluster_latency.txt \
   $(foreach corner,slow typ fast,$(CLUSTER_VIEWS)/trk_cluster_$(corner).lib)
 TOP_FLOW = $(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS)
 TOP_INPUTS := flow/top/config.mk flow/common/stage.tcl $(TOP_SDC) $(CLUSTER_VIEW_FILES)

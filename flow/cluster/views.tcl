@@ -53,3 +53,19 @@ write_timing_model -library_name trk_cluster_$corner $::env(VIEW_DIR)/trk_cluste
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/trk_cluster.lef
 }
+
+# CLOCK LATENCY
+# The Liberty view has no insertion delay for the top's tree builder, so the
+# mean core_clk arrival at the registers is written beside it, for the top's
+# tree to meet the partition's registers where its own are. Without a tree
+# the arrival is zero.
+if {$corner eq "slow"} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} { lappend arrivals $arrival }
+  }
+  set latency [open $::env(VIEW_DIR)/trk_cluster_latency.txt w]
+  puts $latency [format "trk_cluster %.3f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  close $latency
+}

@@ -21,11 +21,18 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {500 100}
 
 # BALANCE
-# A sg13g2_buf_4 adds about 0.12 ns at the slow corner in these chains.
+# A sg13g2_buf_4 adds about 0.12 ns at the slow corner in these chains. The
+# partitions' own latency comes from the file their views are written with.
+set block_latency {}
+if {[info exists ::env(CTS_BLOCK_LATENCY_FILE)]} {
+  set latency_file [open $::env(CTS_BLOCK_LATENCY_FILE)]
+  set block_latency [string trim [read $latency_file]]
+  close $latency_file
+}
 if {[info exists ::env(CTS_BALANCE_CLOCKS)]} {
   foreach clock $::env(CTS_BALANCE_CLOCKS) {
     for {set pass 0} {$pass < 2} {incr pass} {
-      balance_clock_tree $clock 0.12 sg13g2_buf_4 [expr {[info exists ::env(CTS_BLOCK_LATENCY)] ? $::env(CTS_BLOCK_LATENCY) : {}}]
+      balance_clock_tree $clock 0.12 sg13g2_buf_4 $block_latency
       detailed_placement -max_displacement {500 100}
     }
   }

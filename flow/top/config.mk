@@ -75,6 +75,12 @@ export ADDITIONAL_SLOW_LIBS += $(CLUSTER_VIEWS)/trk_cluster_slow.lib
 export ADDITIONAL_TYP_LIBS += $(CLUSTER_VIEWS)/trk_cluster_typ.lib
 export ADDITIONAL_FAST_LIBS += $(CLUSTER_VIEWS)/trk_cluster_fast.lib
 
+# CLOCK TREE
+# The top's own registers are balanced against the partitions' registers,
+# whose latency behind the clock pin comes with the views.
+export CTS_BALANCE_CLOCKS = core_clk
+export CTS_BLOCK_LATENCY_FILE = $(CLUSTER_VIEWS)/trk_cluster_latency.txt
+
 # SYNTHESIS HOOKS
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/top/synth_canonicalize.tcl
 

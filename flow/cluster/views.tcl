@@ -58,14 +58,18 @@ if {$corner eq "slow"} {
 # The Liberty view has no insertion delay for the top's tree builder, so the
 # mean core_clk arrival at the registers is written beside it, for the top's
 # tree to meet the partition's registers where its own are. Without a tree
-# the arrival is zero.
+# the clock is ideal and the latency zero.
 if {$corner eq "slow"} {
-  set arrivals {}
-  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} { lappend arrivals $arrival }
+  set mean 0.0
+  if {$has_tree} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF"} { lappend arrivals $arrival }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   }
   set latency [open $::env(VIEW_DIR)/trk_cluster_latency.txt w]
-  puts $latency [format "trk_cluster %.3f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  puts $latency [format "trk_cluster %.3f" $mean]
   close $latency
 }

@@ -81,8 +81,8 @@ $(CLUSTER_DIR)/5_2_route.odb: flow/common/detail.tcl $(CLUSTER_DIR)/5_1_grt.odb 
 # Each round reads sign-off's parasitics of its source database, which
 # make writes when they are missing. The slack check fails on the misses
 # that the round is for, so only the parasitics it wrote are judged here.
-# Arguments: the round's stage, its source stage, sign-off's out folder and
-# the round's own settings.
+# Arguments: the round's stage, its source stage, sign-off's out folder, the
+# round's own settings and any file it reads besides.
 define eco_round
 $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef: $(CLUSTER_DIR)/$(2).odb
 	$(CLUSTER_FLOW) do-6_report
@@ -90,8 +90,18 @@ $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef: $(CLUSTER_DIR)/$(2).odb
 	test -s $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
 	test -s $(BUILD)/signoff/$(3)/parasitics/fast_1p32V_m40C.spef
 
-$(CLUSTER_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
+$(CLUSTER_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef $(5)
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics $(4) $$(call cluster_stage,$$<,$(1))
+endef
+
+# Every shift-mode hold miss of a round's source, where sign-off's report
+# lists five a clock group. Arguments: the source stage and sign-off's out folder.
+define shift_hold_misses
+$(BUILD)/signoff/$(2)/shift_hold_misses.rpt: flow/common/shift_hold_report.tcl \
+  $(BUILD)/signoff/$(2)/parasitics/slow_1p08V_125C.spef $(CLUSTER_SHIFT_SDC)
+	ECO_SOURCE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(2)/parasitics SHIFT_HOLD_REPORT=$$@ \
+	  $$(call orfs_level,cluster,$(CLUSTER_DIR)) SDC_FILE=$(CLUSTER_SHIFT_SDC) \
+	  run RUN_SCRIPT=$(CURDIR)/$$< RUN_LOG_NAME_STEM=$(1)_shift_hold
 endef
 
 # The first round works on the routed database, the second on the first's.
@@ -100,8 +110,13 @@ endef
 # margin, since the rerouted nets had taken the second round's last 0.02 ns.
 $(eval $(call eco_round,5_3_eco,5_2_route,trk_cluster_routed))
 $(eval $(call eco_round,5_4_eco,5_3_eco,trk_cluster_eco))
+# With the balanced tree the core_clk registers stand 0.4 ns after the ring
+# node's, and eleven endpoints from the ring node missed shift-mode hold
+# (cluster-balance-1), more than sign-off's report lists.
+$(eval $(call shift_hold_misses,5_4_eco,trk_cluster_eco2))
 $(eval $(call eco_round,5_5_eco,5_4_eco,trk_cluster_eco2,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
-  ECO_SHIFT_HOLD=$(BUILD)/signoff/trk_cluster_eco2/timing/shift/fast_1p32V_m40C/hold.rpt))
+  ECO_SHIFT_HOLD=$(BUILD)/signoff/trk_cluster_eco2/shift_hold_misses.rpt ECO_SHIFT_HOLD_PATHS=100000, \
+  $(BUILD)/signoff/trk_cluster_eco2/shift_hold_misses.rpt))
 # The fourth takes the slow drivers on the last failing paths, a
 # sg13g2_nor2_2 driving 201 fF at a 1.31 ns slew behind sg13g2_buf_1 fanout
 # chains at 0.5 to 0.65 ns (cluster-eco-4), and sizes to 0.1 ns of margin:
@@ -121,8 +136,10 @@ $(eval $(call eco_round,5_8_eco,5_7_eco,trk_cluster_eco5,ECO_CLOCK_PORTS='core_c
 # The seventh delays the two endpoints of the sixth's shift-mode hold misses,
 # ring node registers into the register map, by 0.004 ns at most
 # (cluster-eco-7, slack only). Their functional setup had 2.18 ns or more.
+$(eval $(call shift_hold_misses,5_8_eco,trk_cluster_eco6))
 $(eval $(call eco_round,5_9_eco,5_8_eco,trk_cluster_eco6,ECO_NO_REPAIR=1 \
-  ECO_SHIFT_HOLD=$(BUILD)/signoff/trk_cluster_eco6/timing/shift/fast_1p32V_m40C/hold.rpt))
+  ECO_SHIFT_HOLD=$(BUILD)/signoff/trk_cluster_eco6/shift_hold_misses.rpt ECO_SHIFT_HOLD_PATHS=100000, \
+  $(BUILD)/signoff/trk_cluster_eco6/shift_hold_misses.rpt))
 
 # The flow's own final report extracts the parasitics and writes the netlist,
 # and its GDS step merges the SRAMs' layouts.

@@ -362,12 +362,15 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
 
 # SHIFT-MODE HOLD
 # This session holds the functional constraints only, so the shift-mode hold
-# misses come from sign-off's shift report. The report lists five paths a
-# clock group, and each endpoint named there with a negative slack gets a
-# delay cell at its pin. The longest delay cell is used: with the shortest,
-# the SRAM's hold time rose with the sharper slew and took most of its delay. A group whose five paths all miss may hold more, so
-# the round stops then.
+# misses come from a shift-mode report: sign-off's, which lists five paths a
+# clock group, or the flow's list of every miss (ECO_SHIFT_HOLD_PATHS gives
+# the paths a group lists). Each endpoint named there with a negative slack
+# gets a delay cell at its pin. The longest delay cell is used: with the
+# shortest, the SRAM's hold time rose with the sharper slew and took most of
+# its delay. A group whose listed paths all miss may hold more, so the round
+# stops then.
 if {[info exists ::env(ECO_SHIFT_HOLD)]} {
+  set listed_paths [expr {[info exists ::env(ECO_SHIFT_HOLD_PATHS)] ? $::env(ECO_SHIFT_HOLD_PATHS) : 5}]
   set file [open $::env(ECO_SHIFT_HOLD)]
   set text [read $file]
   close $file
@@ -384,8 +387,8 @@ if {[info exists ::env(ECO_SHIFT_HOLD)]} {
     } elseif {[regexp {^\s+(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $line -> slack state]} {
       if {$state eq "VIOLATED"} {
         dict incr group_misses $group
-        if {[dict get $group_misses $group] >= 5} {
-          error "shift-mode hold: five or more misses in group $group, the report may not hold them all"
+        if {[dict get $group_misses $group] >= $listed_paths} {
+          error "shift-mode hold: $listed_paths or more misses in group $group, the report may not hold them all"
         }
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $endpoint] \
           -buffer_name ${prefix}_hold_$delayed -net_name ${prefix}_hold_net_$delayed

@@ -325,9 +325,11 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
   report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 \
     -fields {fanout cap slew} -digits 3 > $path_report
   set file [open $path_report]
+  set text [read $file]
+  close $file
   set slow {}
   set lines 0
-  foreach line [split [read $file] "\n"] {
+  foreach line [split $text "\n"] {
     if {[regexp {^\s+[0-9]+\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+) \((\S+)\)$} $line -> cap slew name master]} {
       incr lines
       if {$slew > $limit && ![string match *IOPad* $master] && ![string match RM_* $master] &&
@@ -336,8 +338,8 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
       }
     }
   }
-  close $file
-  if {$lines == 0} {
+  # Where setup has no miss left the report says so, and the step does nothing.
+  if {$lines == 0 && ![string match "*No paths found.*" $text]} {
     error "slow drivers: no output pin read from $path_report"
   }
   set upsized 0

@@ -141,9 +141,14 @@ $(eval $(call eco_round,5_9_eco,5_8_eco,trk_cluster_eco6,ECO_NO_REPAIR=1 \
   ECO_SHIFT_HOLD=$(BUILD)/signoff/trk_cluster_eco6/shift_hold_misses.rpt ECO_SHIFT_HOLD_PATHS=100000, \
   $(BUILD)/signoff/trk_cluster_eco6/shift_hold_misses.rpt))
 
+# The eighth sizes for setup alone: the seventh's delay cell at the slot
+# table's B_WEN took a ring node crossing 0.013 ns past its 7.299 ns bound
+# (cluster-balance-1).
+$(eval $(call eco_round,5_10_eco,5_9_eco,trk_cluster_eco7,ECO_SETUP_MARGIN=0.05))
+
 # The flow's own final report extracts the parasitics and writes the netlist,
 # and its GDS step merges the SRAMs' layouts.
-$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_9_eco.odb
+$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_10_eco.odb
 	$(CLUSTER_FLOW) do-6_report do-gds
 
 clean-cluster:

@@ -320,6 +320,10 @@ The derivation with the measured areas of runs ``cluster-synth-2`` and ``top-syn
      - 2,116.32 x 1,379.70 um
      - core 4,389.6 x 2,948.4 um, die 5,070 x 3,629 um (1.397 to 1)
 
+The routed partition grew by 22% rather than 15% and ended at 55.9% (``cluster-rebuild-1``), so the partition is now
+sized for 23% growth, the extra point for the clock tree's balance chains. That gives an outline of
+2,217.12 x 1,451.52 um (``cluster-balance-1``).
+
 At 53% the top's own logic would need a spine of 147 um, less than an SRAM (118.78 um) with its keep-outs, so the spine
 is 189 um and the top reaches only about 37% once the tree is in. The west column is 119.5 um. Because the partition is
 more than four times the planned cell count, the die is larger than the plan's 3.98 x 2.84 mm estimate.
@@ -371,6 +375,14 @@ enables come from the sample and reset ports, so we split every gate by location
 before the tree is built. The copies share the enable, test enable and clock nets, and the tree reaches them about
 0.8 ns before the registers' mean. In the partition's first clock tree run this took the gating misses from -2.7 ns to
 -1.5 ns, and a core reset budget of 2.5 ns outside the partition closed the rest (``constraints/budgets.rst``).
+
+The tree builder balances each gated branch on its own, so the registers behind the gate copies arrived up to 0.6 ns
+after the rest of the partition (slow corner). Once the tree is built, the flow walks it from the root and puts a chain
+of ``sg13g2_buf_4`` cells at the root of every branch that arrives early as a whole, one cell for each 0.12 ns it
+lacks, and a second pass takes up what the first misjudged. In the partition this took the spread of its registers
+from 0.556 to 0.261 ns at global route (slow) and added 0.3 ns of insertion. The partition's views carry the mean
+latency behind its clock pin, and the top's flow balances its own tree against the partitions' registers with it. No
+routed top has been built with it yet (``runs/tenth_pass.rst``).
 
 The SDC is read again once the tree is built, so that port budgets count from its mean arrival, and timing is repaired
 after that. Shift-mode hold is repaired in a session of its own with the shift constraints.

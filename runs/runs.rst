@@ -527,3 +527,33 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      - 389,953 (sign-off's cell area)
      - ninth_pass.rst
+   * - cluster-balance-trials
+     - partition
+     - the clock tree of cluster-rebuild-1's placement with balance chains added, no repair (placement estimates)
+     -
+     -
+     -
+     -
+     -
+     -
+     - tenth_pass.rst
+   * - cluster-balance-1
+     - partition
+     - rebuilt from synthesis with the balanced tree and the outline for 53% (branch clock-balance), routed, seven ECO rounds; full sign-off on 5_9_eco: FAIL on one setup miss, OPEN on size
+     - -0.013 (sign-off; -0.357 flow's estimate after routing)
+     -
+     - +0.019 (sign-off)
+     - 0
+     - 0
+     - 1,483,301 (53.0%)
+     - tenth_pass.rst
+   * - top-balance-trial-1
+     - top
+     - top-rebuild-3's stitched placement, tree built with balance chains against a 2.80 ns partition latency, through the tree's repair; not routed
+     - -6.452 (flow's report, both corners in one session; -5.274 for top-rebuild-3's tree)
+     - -64.79
+     - -6.057
+     -
+     -
+     - 878,116 (flow's report)
+     - tenth_pass.rst

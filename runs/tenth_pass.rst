@@ -102,8 +102,8 @@ core 4,555 um wide.
 The rebuilt partition
 ---------------------
 
-The partition was built from synthesis at commit ``0a8891d`` with the Makefile's four threads. Its synthesized
-netlist is the same as before.
+The partition was built from synthesis with the Makefile's four threads, the tree and outline of commit ``0a8891d``
+and the ECO rounds as committed at ``f6e9f27``. Its synthesized netlist is the same as before.
 
 .. list-table::
    :header-rows: 1

@@ -278,6 +278,13 @@ already carried eight delay cells from the tree's shift-mode hold repair, and ro
 The spreads come from one-corner STA sessions on the final database with sign-off's parasitics and the functional
 constraints, which give the clock port its driving cell; the views leave that cell out, so their latency is lower.
 
+The routing row
+---------------
+
+Sign-off's ``tool:`` routing row was tried again on ``top-rebuild-3`` (``signoff run --only routing``, signoff 1.6d).
+Its top-layer item still counts the 54 ports on the bond pads' TopMetal2 as signal wiring above TopMetal1, so the row
+stays as it was.
+
 What is left
 ------------
 

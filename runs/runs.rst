@@ -539,10 +539,10 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - tenth_pass.rst
    * - cluster-balance-1
      - partition
-     - rebuilt from synthesis with the balanced tree and the outline for 53% (branch clock-balance), routed, seven ECO rounds; full sign-off on 5_9_eco: FAIL on one setup miss, OPEN on size
-     - -0.013 (sign-off; -0.357 flow's estimate after routing)
+     - rebuilt from synthesis with the balanced tree and the outline for 53% (branch clock-balance), routed, eight ECO rounds; full sign-off: OPEN on size alone (on 5_9_eco: FAIL on one 0.013 ns setup miss)
+     - +0.077 (sign-off; -0.357 flow's estimate after routing)
      -
-     - +0.019 (sign-off)
+     - +0.016 (sign-off)
      - 0
      - 0
      - 1,483,301 (53.0%)

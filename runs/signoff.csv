@@ -18,16 +18,16 @@ roseslug_trk,timed_endpoints,12445
 roseslug_trk,wire_length_um,2.31956e+06
 trk_cluster,bench_frame_cycles,2850
 trk_cluster,bench_latency_cycles,8
-trk_cluster,cell_area_um2,1.47409e+06
-trk_cluster,core_area_um2,2.97527e+06
-trk_cluster,die_area_um2,3.03461e+06
-trk_cluster,excepted_endpoints,208
+trk_cluster,cell_area_um2,1.48328e+06
+trk_cluster,core_area_um2,3.15709e+06
+trk_cluster,die_area_um2,3.21819e+06
+trk_cluster,excepted_endpoints,204
 trk_cluster,exceptions,18
-trk_cluster,hold_slack_ns,0.003379
+trk_cluster,hold_slack_ns,0.015735
 trk_cluster,max_delays_ns,7.299
 trk_cluster,period_ns,7.299
-trk_cluster,power_mw,94.1158
-trk_cluster,setup_slack_ns,0.090696
+trk_cluster,power_mw,96.8225
+trk_cluster,setup_slack_ns,0.076677
 trk_cluster,synth_cells,76637
-trk_cluster,timed_endpoints,51218
-trk_cluster,wire_length_um,4.98659e+06
+trk_cluster,timed_endpoints,51216
+trk_cluster,wire_length_um,4.96449e+06

@@ -244,6 +244,17 @@ already carried eight delay cells from the tree's shift-mode hold repair, and ro
 ``B_WEN``. Every other check passed, LVS, DRC and IR drop among them. An eighth round that sizes for setup alone
 (``5_10_eco``) was added for it.
 
+Round ``5_10_eco`` resized two cells and swapped the pins of one on that path, and rerouted four nets. Sign-off on
+it::
+
+    PASS  slack        42 of 42 items passed, 145 s
+    PASS  drc          3 of 3 items passed, 769 s
+    PASS  lvs          11 of 11 items passed, 779 s
+    PASS  ir           2 of 2 items passed, 831 s
+    SIGNOFF OPEN trk_cluster (not signed off): 27 passed; open: size
+
+Setup is +0.077 ns and hold +0.016 ns, so the partition is open on its size alone, as ``cluster-rebuild-1`` was.
+
 .. list-table::
    :header-rows: 1
 

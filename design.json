@@ -25,6 +25,7 @@
     "rtl/cluster/trk_channel.sv",
     "rtl/cluster/trk_cluster.sv",
     "rtl/top/bias_writer.sv",
+    "rtl/top/carry_select_subtractor.sv",
     "rtl/top/epoch_timer.sv",
     "rtl/top/frame_serializer.sv",
     "rtl/top/frame_unit.sv",

@@ -53,6 +53,7 @@
     "top": "roseslug_trk_tb",
     "files": [
       "rtl/top/bias_writer.sv",
+      "rtl/top/carry_select_subtractor.sv",
       "rtl/top/epoch_timer.sv",
       "rtl/top/frame_serializer.sv",
       "rtl/top/frame_unit.sv",

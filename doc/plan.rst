@@ -69,6 +69,10 @@ Top level:
   estimate every 41 cycles, with the write-back of one estimate overlapping the start of the next.
 * Bias applier and frame builder. Result words of the four partitions are packed two a write into the frame SRAM
   (256 x 64). Records are corrected by the estimates applied during the epoch and sent with the new estimates.
+* SRAM read registers. Each top SRAM's output goes straight into a 64-bit register that a clock gate opens in the
+  cycle after a read. The slow corner's read takes 5.47 ns of the 7.299 ns period, which leaves no room for an enable
+  multiplexer and a long output wire. The result intake subtracts an estimate in one cycle with a carry-select adder
+  (two 16-bit halves), because a 32-bit ripple after that register missed setup by up to 0.06 ns.
 * Measurement port. A 2-bit divider and the data registers on ``core_clk``, all ten outputs from one leaf clock buffer
   in one placement group at the east pads.
 * Ring. Entry and exit registers on the rising edge at the ring pads, the top node with the top registers, and a

@@ -38,6 +38,13 @@ if {[info exists ::env(CTS_BALANCE_CLOCKS)]} {
   }
 }
 
+# A level's own steps on the built tree, ahead of timing repair.
+if {[info exists ::env(CTS_FINISH_TCL)]} {
+  reread_constraints_after_tree
+  estimate_parasitics -placement
+  source $::env(CTS_FINISH_TCL)
+}
+
 # TIMING REPAIR
 reread_constraints_after_tree
 estimate_parasitics -placement

@@ -80,6 +80,8 @@ export ADDITIONAL_FAST_LIBS += $(CLUSTER_VIEWS)/trk_cluster_fast.lib
 # whose latency behind the clock pin comes with the views.
 export CTS_BALANCE_CLOCKS = core_clk
 export CTS_BLOCK_LATENCY_FILE = $(CLUSTER_VIEWS)/trk_cluster_latency.txt
+# The partitions' ring_clk pins and the scan inputs are set before repair.
+export CTS_FINISH_TCL = $(PROJECT_ROOT)/flow/top/cts_finish.tcl
 
 # SYNTHESIS HOOKS
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/top/synth_canonicalize.tcl

@@ -323,13 +323,31 @@ module frame_unit (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (est_read_pending) begin
-      est_read_q <= est_read_data;
-    end
-    if (frame_read_pending) begin
-      frame_read_q <= frame_read_data;
-    end
+  // The SRAMs' read takes most of the cycle, so the read registers are clock-gated rather than
+  // given an enable multiplexer on the data path.
+  logic est_read_clk;
+  logic frame_read_clk;
+
+  clock_gate u_gate_est_read (
+    .clk         (core_clk),
+    .enable      (est_read_pending),
+    .test_enable (test_mode),
+    .gated_clk   (est_read_clk)
+  );
+
+  clock_gate u_gate_frame_read (
+    .clk         (core_clk),
+    .enable      (frame_read_pending),
+    .test_enable (test_mode),
+    .gated_clk   (frame_read_clk)
+  );
+
+  always_ff @(posedge est_read_clk) begin
+    est_read_q <= est_read_data;
+  end
+
+  always_ff @(posedge frame_read_clk) begin
+    frame_read_q <= frame_read_data;
   end
 
   // CHECKS

@@ -301,18 +301,33 @@ module result_intake (
   assign busy = active;
 
   // DATA
+  logic [31:0] low_difference;
+  logic [31:0] high_difference;
+
+  carry_select_subtractor u_low_subtractor (
+    .minuend    (low_data),
+    .subtrahend (est_read_q[31:0]),
+    .difference (low_difference)
+  );
+
+  carry_select_subtractor u_high_subtractor (
+    .minuend    (high_data),
+    .subtrahend (est_read_q[31:0]),
+    .difference (high_difference)
+  );
+
   always_ff @(posedge clk) begin
     if (low_take) begin
       low_data <= low_in;
     end else if (read_stage2 && !read_high2) begin
-      low_data <= low_data - est_read_q[31:0];
+      low_data <= low_difference;
     end else if (pop && low_ended) begin
       low_data <= '0;
     end
     if (high_take) begin
       high_data <= high_in;
     end else if (read_stage2 && read_high2) begin
-      high_data <= high_data - est_read_q[31:0];
+      high_data <= high_difference;
     end else if (pop && high_ended) begin
       high_data <= '0;
     end

@@ -127,7 +127,33 @@ $(eval $(call top_eco_round,5_3_eco,5_2_route,roseslug_trk_routed,ECO_BUFFER_WEA
 # The second round reads the shift-mode constraints and repairs hold alone.
 $(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco))
 
-TOP_LAST_ROUND := 5_4_eco
+# The third round repeats the first's repairs on the second's database. A
+# hold delay cell behind the bias writer's est_request register took 0.68 ns
+# of the worst setup path (-0.568 ns into the estimator's select_a[2]), and
+# takes the shortest delay cell (eco.tcl tells why).
+TOP_REQUEST := u_core.u_frame_unit.u_bias_writer.est_request$$$$_DFF_PN0_/Q
+$(eval $(call top_window,5_5_eco,5_4_eco,roseslug_trk_eco2))
+$(eval $(call top_eco_round,5_5_eco,5_4_eco,roseslug_trk_eco2,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
+  ECO_SLOW_SLEW=1.0 ECO_PORT_WINDOW=$(TOP_DIR)/reports/5_5_eco_port_window.txt \
+  ECO_DELAY_RESIZE='$(TOP_REQUEST) sg13g2_dlygate4sd1_1'))
+
+# The fourth sizes the last four setup misses, up to 0.033 ns, in the
+# intake's subtraction and ready logic and the estimator's divider load, with
+# more margin.
+$(eval $(call top_eco_round,5_6_eco,5_5_eco,roseslug_trk_eco3,ECO_SETUP_MARGIN=0.1 ECO_SLOW_SLEW=1.0))
+
+# The fifth splits the drivers over a 0.5 ns slew on the two paths that the
+# fourth left short: the read register est_read_q[0] drove 205 fF at 0.55 ns
+# into the intake's subtraction (-0.019 ns), and the estimator's select_a[2]
+# missed by 0.007 ns (slow, sign-off's slack check on 5_6_eco).
+$(eval $(call top_eco_round,5_7_eco,5_6_eco,roseslug_trk_eco4,ECO_SETUP_MARGIN=0.1 ECO_SLOW_SLEW=0.5))
+
+# The sixth sizes the estimator SRAM's read into est_read_q[36], 0.0007 ns
+# short after the fifth's buffer at the SRAM's output (slow, sign-off's slack
+# check on 5_7_eco), with more margin.
+$(eval $(call top_eco_round,5_8_eco,5_7_eco,roseslug_trk_eco5,ECO_SETUP_MARGIN=0.15 ECO_SLOW_SLEW=0.5))
+
+TOP_LAST_ROUND := 5_8_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds

@@ -266,6 +266,32 @@ if {[info exists ::env(ECO_PIN_DELAY)]} {
   }
 }
 
+# DELAY CELL SIZE
+# The flow's hold repair can put a delay cell on a driver's whole net, where
+# it delays every setup path from that driver too. At the top a
+# sg13g2_dlygate4sd3_1 behind the bias writer's est_request register took
+# 0.68 ns of a path that missed setup by 0.57 ns, while the hold path that it
+# served, into the estimator SRAM's A_MEN, had 0.23 ns to spare (fast,
+# top-balance-eco2). Each driver pin named in ECO_DELAY_RESIZE has the delay
+# cells on its net take the cell given with it, and the hold repair below
+# takes up what the shorter cell leaves.
+if {[info exists ::env(ECO_DELAY_RESIZE)]} {
+  foreach {name cell} $::env(ECO_DELAY_RESIZE) {
+    set resized 0
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
+      set inst [get_cells -of_objects $load]
+      if {[string match sg13g2_dlygate* [get_property $inst ref_name]]} {
+        replace_cell $inst $cell
+        incr resized
+      }
+    }
+    if {$resized == 0} {
+      error "ECO_DELAY_RESIZE: no delay cell on the net of $name"
+    }
+    puts "eco: $resized delay cells behind $name now $cell"
+  }
+}
+
 # OUTPUT WINDOW
 # The measurement port's data must change within 1.0 ns of its forwarded
 # clock at the pads, on both edges. The clock leaves through its divider

@@ -153,7 +153,15 @@ $(eval $(call top_eco_round,5_7_eco,5_6_eco,roseslug_trk_eco4,ECO_SETUP_MARGIN=0
 # check on 5_7_eco), with more margin.
 $(eval $(call top_eco_round,5_8_eco,5_7_eco,roseslug_trk_eco5,ECO_SETUP_MARGIN=0.15 ECO_SLOW_SLEW=0.5))
 
-TOP_LAST_ROUND := 5_8_eco
+# The seventh gives the ring_out register's clock pin two repeaters. The
+# register stands by its pad, 1.24 mm from its leaf buffer, and its clock
+# slew read 273 ps against 150 ps (typical, sign-off's clocks check on
+# 5_8_eco).
+TOP_RING_OUT_CLOCK := u_core.u_ring_node.ring_out$$$$_DFF_PN0_/CLK
+$(eval $(call top_eco_round,5_9_eco,5_8_eco,roseslug_trk_eco6,ECO_SETUP_MARGIN=0.15 \
+  ECO_CLOCK_REPEATERS='$(TOP_RING_OUT_CLOCK) 2'))
+
+TOP_LAST_ROUND := 5_9_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds

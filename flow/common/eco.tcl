@@ -292,6 +292,40 @@ if {[info exists ::env(ECO_DELAY_RESIZE)]} {
   }
 }
 
+# CLOCK REPEATERS
+# A register far from its leaf buffer gets the leaf's slew degraded by the
+# wire. The top's ring_out register stands by its pad, 1.24 mm from the ring
+# node's leaf buffer that the tree builder gave it, and its clock pin read
+# 273 ps against the 150 ps limit (typical corner, top-balance-1). Each pin
+# named in ECO_CLOCK_REPEATERS, with a count, gets that many sg13g2_buf_8
+# cells spaced evenly on the way from its driver, the last driving the pin
+# alone.
+if {[info exists ::env(ECO_CLOCK_REPEATERS)]} {
+  foreach {name count} $::env(ECO_CLOCK_REPEATERS) {
+    set pin [get_pins $name]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "ECO_CLOCK_REPEATERS: $name has [llength $driver] drivers"
+    }
+    lassign [pin_location $driver] x0 y0
+    lassign [pin_location $pin] x1 y1
+    set load $pin
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+      set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+      set tag ${prefix}_repeater_[incr ::clock_repeaters]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load -buffer_name $tag -net_name ${tag}_net \
+        -location [list $x $y]
+      [[sta::sta_to_db_pin $load] getNet] setSigType CLOCK
+      set load [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] \
+        -filter "direction == output"]] -filter "direction == input"]
+    }
+    [[sta::sta_to_db_pin $load] getNet] setSigType CLOCK
+    puts "eco: $count clock repeaters to $name"
+  }
+}
+
 # OUTPUT WINDOW
 # The measurement port's data must change within 1.0 ns of its forwarded
 # clock at the pads, on both edges. The clock leaves through its divider

@@ -161,7 +161,33 @@ TOP_RING_OUT_CLOCK := u_core.u_ring_node.ring_out$$$$_DFF_PN0_/CLK
 $(eval $(call top_eco_round,5_9_eco,5_8_eco,roseslug_trk_eco6,ECO_SETUP_MARGIN=0.15 \
   ECO_CLOCK_REPEATERS='$(TOP_RING_OUT_CLOCK) 2'))
 
-TOP_LAST_ROUND := 5_9_eco
+# The eighth lines the top's sinks up with the partitions' registers. The
+# views carry the partitions' mean latency without a driving cell on the
+# clock port, and the top's tree was balanced on placement estimates, so in
+# flat timing (make clock-tree on 5_9_eco, slow) the top's registers stood at
+# 4.355 to 4.737 ns from the pad, its SRAMs at 4.579 and 4.750 ns and the
+# partitions' registers at 4.888 to 5.288 ns: 0.934 ns of skew. The register
+# tree's root is delayed by 0.45 ns, and the SRAMs and the read registers'
+# clock gates, which hang on the partitions' branch, by 0.3 ns. The l1_rxclk
+# lockup latch, which its own inverter clocks 0.74 ns before the lane's flops,
+# gets a delay cell on its clock and its data alike. In flat timing u_cluster3's
+# result_valid output drove 0.77 pF into the intake and missed setup by 0.661 ns
+# at 17 endpoints, and u_cluster2's at one: each gets a sg13g2_buf_8 beside
+# the partition's pin.
+TOP_READ_GATES := $(foreach gate,est_read.u_cell est_read.u_cell_clone_1 frame_read.u_cell frame_read.u_cell_clone_1,\
+  u_core.u_frame_unit.u_gate_$(gate)/CLK 0.3)
+TOP_SRAM_CLOCKS := $(foreach memory,frame estimator,u_core.u_frame_unit.u_$(memory)_memory.u_macro/A_CLK 0.3)
+$(eval $(call top_eco_round,5_10_eco,5_9_eco,roseslug_trk_eco7,ECO_SETUP_MARGIN=0.1 \
+  ECO_CLOCK_DELAY='clkbuf_regs_0_core_clk/A 0.45 $(TOP_SRAM_CLOCKS) $(TOP_READ_GATES)' \
+  ECO_PIN_DELAY='scan_lockup_1/GATE_N sg13g2_dlygate4sd3_1 scan_lockup_1/D sg13g2_dlygate4sd3_1' \
+  ECO_DRIVER_BUFFER='u_core.u_cluster3/result_valid sg13g2_buf_8 u_core.u_cluster2/result_valid sg13g2_buf_8'))
+
+# The ninth repairs hold under the shift-mode constraints: the later register
+# tree left the reset synchronizers short of removal by up to 0.124 ns at
+# seven endpoints (slow, sign-off's slack check on 5_10_eco).
+$(eval $(call top_shift_round,5_11_eco,5_10_eco,roseslug_trk_eco8))
+
+TOP_LAST_ROUND := 5_11_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds

@@ -326,6 +326,24 @@ if {[info exists ::env(ECO_CLOCK_REPEATERS)]} {
   }
 }
 
+# DRIVER BUFFERS
+# A partition's output drives the top's wire from its own output buffer,
+# which the partition's view times with a light load. In flat timing
+# u_cluster3's result_valid drove 0.77 pF from that buffer, and the intake's
+# first gate behind it took 1.19 ns at the slow corner (top-balance-1). Each
+# driver pin named in ECO_DRIVER_BUFFER gets the cell given with it beside
+# the pin, which takes over the whole net.
+if {[info exists ::env(ECO_DRIVER_BUFFER)]} {
+  set driven 0
+  foreach {name cell} $::env(ECO_DRIVER_BUFFER) {
+    set pin [get_pins $name]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -buffer_name ${prefix}_driver_$driven \
+      -net_name ${prefix}_driver_net_$driven -location [pin_location $pin]
+    puts "eco: $cell beside $name"
+    incr driven
+  }
+}
+
 # OUTPUT WINDOW
 # The measurement port's data must change within 1.0 ns of its forwarded
 # clock at the pads, on both edges. The clock leaves through its divider

@@ -187,6 +187,24 @@ $(eval $(call top_eco_round,5_10_eco,5_9_eco,roseslug_trk_eco7,ECO_SETUP_MARGIN=
 # seven endpoints (slow, sign-off's slack check on 5_10_eco).
 $(eval $(call top_shift_round,5_11_eco,5_10_eco,roseslug_trk_eco8))
 
+# The tenth answers make checks on 5_11_eco. Flat shift-mode hold inside the
+# partitions, from the ring node's ring_clk registers into the slot table,
+# the dump memory and the register map, missed by up to 0.145 ns (fast) at
+# about 100 endpoints, since core_clk reaches the partitions' pins later than
+# the tree stage's estimate: each partition's ring_clk pin is delayed by
+# 0.3 ns more (slow). Seven l1 lane pins rose at their flops 0.95 to 1.16 ns
+# ahead of the lane clock against 1.0 ns (slow), and get a delay cell after
+# the pad. The buffer beside u_cluster3's result_valid, which drove 0.56 pF
+# while flat setup still missed by 0.213 ns, takes sg13g2_buf_16.
+TOP_RING_CLOCKS := $(foreach index,0 1 2 3,u_core.u_cluster$(index)/ring_clk 0.3)
+$(eval $(call top_eco_round,5_12_eco,5_11_eco,roseslug_trk_eco9,ECO_SETUP_MARGIN=0.15 \
+  ECO_CLOCK_DELAY='$(TOP_RING_CLOCKS)' \
+  ECO_LANE_DELAY='$(foreach bit,0 1 2 3 4 5 6,l1_data[$(bit)])' \
+  ECO_BUFFER_RESIZE='u_core.u_cluster3/result_valid sg13g2_buf_16'))
+
+# The eleventh repairs shift-mode hold after the tenth's ring_clk delays.
+$(eval $(call top_shift_round,5_13_eco,5_12_eco,roseslug_trk_eco10))
+
 TOP_LAST_ROUND := 5_11_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds

@@ -292,6 +292,25 @@ if {[info exists ::env(ECO_DELAY_RESIZE)]} {
   }
 }
 
+# ECO_BUFFER_RESIZE does the same for the buffers on a driver's net, such as
+# one that an earlier round put beside a partition's output pin.
+if {[info exists ::env(ECO_BUFFER_RESIZE)]} {
+  foreach {name cell} $::env(ECO_BUFFER_RESIZE) {
+    set resized 0
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
+      set inst [get_cells -of_objects $load]
+      if {[string match sg13g2_buf_* [get_property $inst ref_name]]} {
+        replace_cell $inst $cell
+        incr resized
+      }
+    }
+    if {$resized == 0} {
+      error "ECO_BUFFER_RESIZE: no buffer on the net of $name"
+    }
+    puts "eco: $resized buffers behind $name now $cell"
+  }
+}
+
 # CLOCK REPEATERS
 # A register far from its leaf buffer gets the leaf's slew degraded by the
 # wire. The top's ring_out register stands by its pad, 1.24 mm from the ring

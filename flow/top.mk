@@ -202,10 +202,7 @@ $(eval $(call top_eco_round,5_12_eco,5_11_eco,roseslug_trk_eco9,ECO_SETUP_MARGIN
   ECO_LANE_DELAY='$(foreach bit,0 1 2 3 4 5 6,l1_data[$(bit)])' \
   ECO_BUFFER_RESIZE='u_core.u_cluster3/result_valid sg13g2_buf_16'))
 
-# The eleventh repairs shift-mode hold after the tenth's ring_clk delays.
-$(eval $(call top_shift_round,5_13_eco,5_12_eco,roseslug_trk_eco10))
-
-TOP_LAST_ROUND := 5_11_eco
+TOP_LAST_ROUND := 5_12_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds

@@ -272,42 +272,26 @@ if {[info exists ::env(ECO_PIN_DELAY)]} {
 # sg13g2_dlygate4sd3_1 behind the bias writer's est_request register took
 # 0.68 ns of a path that missed setup by 0.57 ns, while the hold path that it
 # served, into the estimator SRAM's A_MEN, had 0.23 ns to spare (fast,
-# top-balance-eco2). Each driver pin named in ECO_DELAY_RESIZE has the delay
+# 5_4_eco of top-balance-1). Each driver pin named in ECO_DELAY_RESIZE has the delay
 # cells on its net take the cell given with it, and the hold repair below
 # takes up what the shorter cell leaves.
-if {[info exists ::env(ECO_DELAY_RESIZE)]} {
-  foreach {name cell} $::env(ECO_DELAY_RESIZE) {
-    set resized 0
-    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
-      set inst [get_cells -of_objects $load]
-      if {[string match sg13g2_dlygate* [get_property $inst ref_name]]} {
-        replace_cell $inst $cell
-        incr resized
-      }
-    }
-    if {$resized == 0} {
-      error "ECO_DELAY_RESIZE: no delay cell on the net of $name"
-    }
-    puts "eco: $resized delay cells behind $name now $cell"
-  }
-}
-
 # ECO_BUFFER_RESIZE does the same for the buffers on a driver's net, such as
 # one that an earlier round put beside a partition's output pin.
-if {[info exists ::env(ECO_BUFFER_RESIZE)]} {
-  foreach {name cell} $::env(ECO_BUFFER_RESIZE) {
+foreach {setting pattern} {ECO_DELAY_RESIZE sg13g2_dlygate* ECO_BUFFER_RESIZE sg13g2_buf_*} {
+  if {![info exists ::env($setting)]} continue
+  foreach {name cell} $::env($setting) {
     set resized 0
     foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
       set inst [get_cells -of_objects $load]
-      if {[string match sg13g2_buf_* [get_property $inst ref_name]]} {
+      if {[string match $pattern [get_property $inst ref_name]]} {
         replace_cell $inst $cell
         incr resized
       }
     }
     if {$resized == 0} {
-      error "ECO_BUFFER_RESIZE: no buffer on the net of $name"
+      error "$setting: no $pattern cell on the net of $name"
     }
-    puts "eco: $resized buffers behind $name now $cell"
+    puts "eco: $resized $pattern cells behind $name now $cell"
   }
 }
 

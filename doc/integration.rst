@@ -2,30 +2,25 @@ Roseslug-TRK integration notes
 ==============================
 
 We hand off the chip top ``roseslug_trk`` with its pad ring, and the hardened partition ``trk_cluster``, which the top
-places four times. Both levels are built by ``make signoff`` from the committed files, routed to GDS and have been through every
-sign-off check, the partition as run ``cluster-rebuild-1`` and the top as run ``top-rebuild-3``, which was placed and
-closed on its views. The design is not signed
-off. Both sign-off runs end OPEN, and the README (Open items) and sign-off's pending list keep these items open:
+places four times. Both levels are built by ``make signoff`` from the committed files, routed to GDS and have been
+through every sign-off check, the partition as run ``cluster-balance-1`` and the top as run ``top-balance-1``, which
+was placed, balanced and closed on the partition's views. The design is not signed off. Both sign-off runs end OPEN,
+and the README (Open items) and sign-off's pending list keep these items open:
 
-- The figures in this note are those of ``cluster-rebuild-1`` and ``top-rebuild-3``, the pair that was signed and
-  checked together, unless a line names another run. ``cluster-rebuild-1`` has the LEF and timing arcs of the earlier
-  ``cluster-eco-8``; its Liberty views differ only in the cell area line.
-- The partition's size is 72,188 cells by sign-off's count against at most 51,000 (``cluster-rebuild-1``), and its
-  sign-off is OPEN on that alone. The best synthesis mapping tried gives 63,251 cells by our own count, which reads
-  72,250 on the recorded netlist (``cluster-synth-map-2`` and ``-1``). The locked planned counts (34,000 and 28,000)
-  are twice the requirements' 17,000 and 14,000.
-- The top is OPEN on the partition's level and on sign-off's top-layer routing item, which counts the 54 ports on the
-  bond pads' TopMetal2 as signal wiring above TopMetal1. This is a ``tool:`` row, unchanged with signoff 1.6d on
-  ``top-eco-6``, ``top-eco-13``, ``top-eco-14`` and ``top-rebuild-3``, and ``make signal-layers`` checks the layers
-  instead.
-- The whole-chip ``core_clk`` skew is 2.076 ns against 0.7 ns at the slow corner. The flops inside the four
-  partitions alone spread over 0.836 ns (measured on ``top-eco-14`` with ``cluster-eco-8``).
-- Utilization is 55.9% in the partition and 29.7% at the top against 53%.
+- The figures in this note are those of ``cluster-balance-1`` and ``top-balance-1``, the pair that was signed and
+  checked together, unless a line names another run.
+- The partition's size is 72,188 cells by sign-off's count against at most 51,000, and its sign-off is OPEN on that
+  alone. The best synthesis mapping tried gives 63,251 cells by our own count (``cluster-synth-map-2``). The locked
+  planned counts (34,000 and 28,000) are twice the requirements' 17,000 and 14,000.
+- The top is OPEN on the partition's level and on sign-off's top-layer routing item, which counts the 54 ports on
+  the bond pads' TopMetal2 as signal wiring above TopMetal1. This is a ``tool:`` row, unchanged with signoff 1.6d on
+  every top since ``top-eco-6``, ``top-balance-1`` included, and ``make signal-layers`` checks the layers instead.
+- Flat timing over both levels misses by 0.080 ns (functional setup, slow, from ``u_cluster3``'s ``result_valid``
+  into the intake) and by 0.031 ns (shift-mode hold, fast, inside ``u_cluster0`` from the ring node into the
+  register map). The whole-chip ``core_clk`` tree meets its targets (5.302 ns and 0.555 ns, slow).
+- Utilization is 53.0% in the partition and 29.2% at the top against 53%.
 - The placed-stage timing of both levels stays on the pending list.
-- Metal4 and Metal5 global density stand at 56% and 58% against a 60% ceiling (the kit's density deck on the top
-  built just before ``top-eco-6``).
-- Four mutants and three control mutants survive. The bench's five runs took 31.0 s in the sign-off of
-  ``top-rebuild-3``, and 41.3 s against 40 s in that of ``top-eco-14``, on a loaded machine.
+- Four mutants and three control mutants survive.
 - A ``P_INIT`` write caught by a core reset before its acknowledge returns may be performed although it returns the
   error status. The code loop is integral only, so group-delay estimates settle too slowly for a short bench run.
 
@@ -33,7 +28,7 @@ Hand-off files
 --------------
 
 ``make handoff`` writes ``build/trk_cluster/handoff/`` and ``build/roseslug_trk/handoff/`` from each level's final
-database and last sign-off run, now ``cluster-rebuild-1`` and ``top-rebuild-3``. Below, ``LEVEL`` is ``trk_cluster`` or
+database and last sign-off run, now ``cluster-balance-1`` and ``top-balance-1``. Below, ``LEVEL`` is ``trk_cluster`` or
 ``roseslug_trk``, ``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow``, ``typ`` or ``fast``.
 
 =======================================  =========  ====================================================================
@@ -63,20 +58,20 @@ partition's SPEF is read once for each of ``u_core.u_cluster0`` to ``u_core.u_cl
 The partition as a macro
 ------------------------
 
-The abstract (``cluster-rebuild-1``) is a ``CLASS BLOCK`` of 2,158.08 x 1,406.16 um. All 105 signal pins lie on Metal4
+The abstract (``cluster-balance-1``) is a ``CLASS BLOCK`` of 2,217.12 x 1,451.52 um. All 105 signal pins lie on Metal4
 on its south edge, 0.2 x 1.0 um each, from x = 19.58 um to x = 564.38 um, so within the west 600 um. The partition's
 floorplan places them by query at a 5 um pitch in groups 10 um apart, from west to east: scan, ring, bias, result,
 sample, and then the clocks and resets (``core_clk`` at x = 549.5 um).
 
 - Supply. ``VDD`` and ``VSS`` are vertical TopMetal1 straps over the whole height, 2.2 um wide at a 50.16 um pitch
-  (42 of ``VDD`` and 43 of ``VSS``). The Metal1 rails join them directly, and Metal5 stripes over the SRAMs join their
+  (44 of each). The Metal1 rails join them directly, and Metal5 stripes over the SRAMs join their
   Metal4 supply pins. The top crosses the straps with its horizontal TopMetal2 straps (10 um wide, 50 um pitch) and
   joins them by vias at the crossings.
-- Obstructions. The abstract blocks Metal1 to TopMetal1 over the outline from x = 8.975 um to x = 2,148.625 um. The
+- Obstructions. The abstract blocks Metal1 to TopMetal1 over the outline from x = 9.6 um to x = 2,207.52 um. The
   top adds a TopMetal1 obstruction over the whole outline, so no top signal or strap crosses a partition on TopMetal1.
   An abstract without its TopMetal1 obstruction would let the top's TopMetal1 straps short the two grids.
 - Routing inside. Signals route on Metal2 to Metal5, and Metal1 carries the cells' pins and rails. Sign-off measured
-  no signal wire on Metal1 or TopMetal1 (``cluster-rebuild-1``). TopMetal2 is left to the top. The partition carries its
+  no signal wire on Metal1 or TopMetal1 (``cluster-balance-1``). TopMetal2 is left to the top. The partition carries its
   own fill, because the top fills none of Metal1 to Metal5 over a macro.
 - Antennas. Each level repairs its own nets with ``sg13g2_antennanp`` diodes after global routing and again after
   detailed routing. The abstract gives its pins no antenna areas, so neither level's check sees the top's wire and the
@@ -87,12 +82,12 @@ the south row MX, so every pin edge faces the spine. The plain channel between t
 39.84 um, and rows and placement keep 10 um off every partition.
 
 =====================  ============================  ===========
-instance               origin (um, top-rebuild-3)    orientation
+instance               origin (um, top-balance-1)    orientation
 =====================  ============================  ===========
-``u_core.u_cluster0``  553.92, 2,010.96              R0
-``u_core.u_cluster1``  2,751.84, 2,010.96            R0
-``u_core.u_cluster2``  2,751.84, 340.20              MX
-``u_core.u_cluster3``  553.92, 340.20                MX
+``u_core.u_cluster0``  562.56, 2,052.54              R0
+``u_core.u_cluster1``  2,819.52, 2,052.54            R0
+``u_core.u_cluster2``  2,819.52, 340.20              MX
+``u_core.u_cluster3``  562.56, 340.20                MX
 =====================  ============================  ===========
 
 Clocks and modes
@@ -130,30 +125,30 @@ What the integrator must keep
 -----------------------------
 
 - ``ring_clk`` must reach each partition's ``ring_clk`` pin at or after its ``core_clk`` pin. The partition is
-  signed with both clocks at its ports at once and keeps only 0.014 ns of shift-mode hold from the ring node into the
-  register map and port B of the slot table (``cluster-eco-8``; the rebuilt partition's worst shift-mode hold is
-  0.003 ns). The top's ``core_clk`` reached a partition's tree
-  about 0.18 ns after its ``ring_clk`` at the fast corner, and flat shift-mode hold missed by 0.160 ns at 56
-  endpoints (``top-eco-13``). Round ``5_15_eco`` delays each partition's ``ring_clk`` pin by 0.42 ns (slow) and
-  its ``scan_in[0]`` by a delay cell, and flat shift-mode hold then passes with +0.193 and +0.020 ns (slow, fast,
-  ``top-rebuild-3``; see "Seventh pass", Flat timing and the partitions' two clocks).
+  signed with both clocks at its ports at once and keeps little shift-mode hold from the ring node into the register
+  map and port B of the slot table. The top's balanced ``core_clk`` reached the partitions' pins 0.59 to 0.74 ns after
+  ``ring_clk`` (slow), so before timing repair the top's flow delays each partition's ``ring_clk`` pin with
+  ``sg13g2_buf_4`` cells until the two are within 0.06 ns (``flow/top/pad_inputs.tcl``, ``top-balance-1``).
+- The partitions' registers sit on average 2.325 ns behind the ``core_clk`` pin (slow), the figure that the views are
+  written with (``trk_cluster_latency.txt``). The top's tree is balanced against that figure, and the whole-chip skew
+  target of 0.7 ns holds only if the top's own registers are clocked within about 0.4 ns of it.
 - Each partition data input must be driven strongly, as the top does with ``sg13g2_buf_8`` up to four stages back
-  (round ``5_11_eco``). The views give an input pin its cell's capacitance only (16 fF on ``core_rst_n``), while the
+  (round ``5_3_eco``). The views give an input pin its cell's capacitance only (16 fF on ``core_rst_n``), while the
   partition's wire to its input buffer adds up to 0.17 pF. Behind ``sg13g2_buf_1`` drivers that looked adequate to
-  sign-off, flat timing found the core reset into the partitions' clock gates about 2.2 ns short (``top-eco-9``,
-  see "Sixth pass", Partition inputs). Where the top's buffer also feeds its own logic, the partition's wire slows
-  that logic too: ``u_cluster0/result_ready`` has a buffer of its own beside the pin for that reason (round
-  ``5_16_eco``, see "Ninth pass").
+  sign-off, flat timing once found the core reset into the partitions' clock gates about 2.2 ns short (``top-eco-9``,
+  see "Sixth pass", Partition inputs).
 - Each Liberty view holds for its own corner only. It was written in a session with that corner alone, from the
   routed partition with its clock tree propagated and the functional SDC, whose driving cell on the clock ports is
   set to zero so that it counts into no arc. The scan arcs stay, since the top's own case analysis holds ``scan_en``
   and ``test_mode``. Clock-to-output times and the clock tree latency therefore differ per corner.
-  In the views (``cluster-rebuild-1``, the arcs of ``cluster-eco-8``) the ``core_clk`` tree takes 1.961 to 2.558 ns (slow), 1.249 to 1.648 ns (typ) and
-  0.861 to 1.112 ns (fast), and the ``ring_clk`` tree 0.738 to 0.825 ns, 0.469 to 0.533 ns and 0.324 to 0.360 ns.
-- Static IR drop is 3% a rail in all, shared as 1.5% at the top and 1.5% in the partition. The top drops 1.337% on
-  ``VDD`` and 0.885% on ``VSS``, fed at 19 core supply pad pairs. The partition drops 0.083% and 0.064% with its grid
-  fed from every TopMetal1 pin, which makes 1.420% and 0.949% in all. The top's runs load each partition's supply
-  pins with the current of the partition's power report (94.12 mW on the workload).
+  The views of ``cluster-balance-1`` put the registers' mean ``core_clk`` latency at 2.325 ns behind the pin (slow,
+  ``trk_cluster_latency.txt``). With the clock port driven as the functional SDC drives it, the median is 2.891 ns
+  and the registers spread over 0.268 ns (slow) and 0.107 ns (fast), so the top's tree must allow for about 0.57 ns
+  more than the views give (see "Eleventh pass").
+- Static IR drop is 3% a rail in all, shared as 1.5% at the top and 1.5% in the partition. The top drops 1.393% on
+  ``VDD`` and 1.091% on ``VSS``, fed at 19 core supply pad pairs. The partition drops 0.069% and 0.065% with its grid
+  fed from every TopMetal1 pin, which makes 1.462% and 1.155% in all. The top's runs load each partition's supply
+  pins with the current of the partition's power report (96.82 mW on the workload).
 - Scan has eight chains at the top, ``scan_in[k]`` to ``scan_out[k]``. Chains ``2p`` and ``2p + 1`` pass through
   partition ``p``, which has two chains of its own, the first starting on ``ring_clk`` in the ring node. A chain
   changes clock only through a lockup latch, and every link into a partition passes one. The top's stitching reads
@@ -166,8 +161,8 @@ What the integrator must keep
   accesses return the error status until the memories are initialized (about 170 cycles at the top, 256 in each
   partition).
 - Flat timing over both levels must apply the partition SDC's path exceptions (ring node crossings and scan links)
-  to every instance, as ``make flat-timing`` does. On ``top-rebuild-3`` with ``cluster-rebuild-1`` it passes in both
-  modes at both corners.
+  to every instance, as ``make flat-timing`` does. On ``top-balance-1`` with ``cluster-balance-1`` it misses by
+  0.080 ns (functional setup, slow) and 0.031 ns (shift-mode hold, fast), as listed above.
 
 Rebuilding and checking
 -----------------------
@@ -182,27 +177,28 @@ the views from the placed database unless ``CLUSTER_VIEW_SOURCE`` names the fina
 ===========================================  ======================================  ==================================
 own check                                    result                                  run
 ===========================================  ======================================  ==================================
-``make flat-timing``                         pass, both modes, slow and fast         ``top-rebuild-3``,
-                                                                                     ``cluster-rebuild-1``
-``make clock-tree``                          ``core_clk`` fails (5.576 ns            ``top-rebuild-3``,
-                                             insertion, 2.076 ns skew, slow).        ``cluster-rebuild-1``
-                                             ``l1_rxclk`` (1.555 and 0.149 ns) and
-                                             ``l2_rxclk`` (1.707 and 0.068 ns)
-                                             pass.
-``make lane-skew``                           pass, worst ``l1_data[7]`` rising       ``top-rebuild-3``
-                                             -0.874 ns (slow)
-``make utilization``                         fails, 55.9% and 29.7%                  ``cluster-rebuild-1``,
-                                                                                     ``top-rebuild-3``
-``make channel-width``                       pass, 39.84 um                          ``top-rebuild-3``
-``make signal-layers``                       pass                                    ``top-rebuild-3``
-``make electromigration``                    pass                                    ``top-rebuild-3``,
-                                                                                     ``cluster-rebuild-1``
-``make ir-share``                            pass, 1.420% on ``VDD``, 0.949% on      ``top-rebuild-3``,
-                                             ``VSS``                                 ``cluster-rebuild-1``
-``make scan-sim-cluster``, ``scan-sim-top``  every chain flushes (2 and 8)           ``cluster-rebuild-1``,
-                                                                                     ``top-rebuild-3``
-``make xsim-cluster``, ``xsim-top``          no unknown control output after reset   ``cluster-rebuild-1``,
-                                                                                     ``top-rebuild-3``
+``make flat-timing``                         fails: functional setup -0.080 ns       ``top-balance-1``,
+                                             (slow), shift-mode hold -0.031 ns       ``cluster-balance-1``
+                                             (fast); the other two sessions pass
+``make clock-tree``                          pass: ``core_clk`` 5.302 ns insertion,  ``top-balance-1``,
+                                             0.555 ns skew (slow), 2.399 and         ``cluster-balance-1``
+                                             0.337 ns (fast); ``l1_rxclk`` (1.540
+                                             and 0.154 ns) and ``l2_rxclk`` (1.629
+                                             and 0.056 ns)
+``make lane-skew``                           pass, worst ``l2_data[5]`` rising       ``top-balance-1``
+                                             -0.836 ns (slow)
+``make utilization``                         53.0% passes, 29.2% at the top fails    ``cluster-balance-1``,
+                                                                                     ``top-balance-1``
+``make channel-width``                       pass, 39.84 um                          ``top-balance-1``
+``make signal-layers``                       pass                                    ``top-balance-1``
+``make electromigration``                    pass                                    ``top-balance-1``,
+                                                                                     ``cluster-balance-1``
+``make ir-share``                            pass, 1.462% on ``VDD``, 1.155% on      ``top-balance-1``,
+                                             ``VSS``                                 ``cluster-balance-1``
+``make scan-sim-cluster``, ``scan-sim-top``  every chain flushes (2 and 8)           ``cluster-balance-1``,
+                                                                                     ``top-balance-1``
+``make xsim-cluster``, ``xsim-top``          no unknown control output after reset   ``cluster-balance-1``,
+                                                                                     ``top-balance-1``
 ===========================================  ======================================  ==================================
 
 ``make checks-bad`` and the ``-broken`` and ``-bad`` twins show each check failing on a damaged input. The flow's own

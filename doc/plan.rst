@@ -385,23 +385,30 @@ after the rest of the partition (slow corner). Once the tree is built, the flow 
 of ``sg13g2_buf_4`` cells at the root of every branch that arrives early as a whole, one cell for each 0.12 ns it
 lacks, and a second pass takes up what the first misjudged. In the partition this took the spread of its registers
 from 0.556 to 0.261 ns at global route (slow) and added 0.3 ns of insertion. The partition's views carry the mean
-latency behind its clock pin, and the top's flow balances its own tree against the partitions' registers with it. No
-routed top has been built with it yet (``runs/tenth_pass.rst``).
+latency behind its clock pin (2.325 ns, slow), and the top's flow balances its own tree against the partitions'
+registers with it. That figure leaves out the clock port's driving cell (sign-off reads 2.757 ns with it), and the
+top's tree is balanced on placement estimates, so in flat timing the top's registers stood 0.5 ns ahead of the
+partitions'. An ECO round delays the root of the top's register tree by 0.405 ns and the top's SRAMs and read
+registers by 0.3 ns, and the flat ``core_clk`` tree then has 5.302 ns of insertion and 0.555 ns of skew (slow,
+``runs/eleventh_pass.rst``).
 
 The SDC is read again once the tree is built, so that port budgets count from its mean arrival, and timing is repaired
-after that. Shift-mode hold is repaired in a session of its own with the shift constraints.
-
-The tree builder balanced the top's register tree against the partitions' clock pins, not against the registers
-behind them, and flat timing found the partitions' flops 1.5 ns after the top's. The top's routed database therefore
-has 1.48 ns of ``sg13g2_buf_8`` cells in front of its register tree and both SRAMs' clock pins. The partition drives
-each clock port's 1.3 mm wire from a ``sg13g2_buf_16`` at the pin, so that its views give the pin the load that the
-top actually drives (``runs/sixth_pass.rst``).
+after that. Shift-mode hold is repaired in a session of its own with the shift constraints. The partition drives each
+clock port's 1.3 mm wire from a ``sg13g2_buf_16`` at the pin, so that its views give the pin the load that the top
+actually drives (``runs/sixth_pass.rst``).
 
 In shift mode one tester clock drives both the ``core_clk`` and the ``ring_clk`` pad, and the partition is signed with
-both clocks at its ports at once; its hold from the ring node into the register map and the slot table's port B then
-has 0.014 ns to spare. The top's ``core_clk`` reaches a partition's tree about 0.18 ns after its ``ring_clk`` at the fast
-corner, so the top delays each partition's ``ring_clk`` pin by 0.42 ns (slow) and the scan input of the chain that
-starts on ``ring_clk`` by a delay cell (``runs/seventh_pass.rst``).
+both clocks at its ports at once. Its hold from the ring node into the register map and the slot table's port B has
+little to spare, so ``ring_clk`` must not reach a partition before ``core_clk``. The balanced ``core_clk`` reaches the
+partitions' pins about 0.6 ns after ``ring_clk`` (slow), and before timing repair the top's flow delays each
+partition's ``ring_clk`` pin with ``sg13g2_buf_4`` cells until the two are within 0.06 ns. Flat timing after routing
+still found ``core_clk`` later, and an ECO round adds 0.3 ns more at each ``ring_clk`` pin.
+
+The scan inputs, and in shift mode the reset pins, may change at the clock's edge at the pins, while the registers
+they reach are clocked about 2.5 ns later (fast corner). Each of these inputs therefore gets ``sg13g2_dlygate4sd3_1``
+cells beside its pad, behind a ``sg13g2_buf_8`` that drives the long net, added one at a time until hold has 0.05 ns.
+Left to the flow's hold repair, the delay cells landed on the long nets and the functional reset then took 9.24 ns
+against its 7.299 ns bound.
 
 Scan
 ----
@@ -443,6 +450,13 @@ Changes after the freeze:
        1,451 estimator points)
    * - 15 more core supply pairs in the pad ring (``u_pad_vdd_EDGE_extra``, ``u_pad_vss_EDGE_extra``)
      - the top dropped 3.11% on VDD in ``top-route-2`` against its 1.5% share
+   * - the estimator and frame SRAMs' read registers are opened by clock gates (``u_gate_est_read``,
+       ``u_gate_frame_read``) in place of an enable multiplexer, and the intake subtracts with a carry-select
+       subtractor (``carry_select_subtractor``)
+     - with the top's tree balanced (``top-balance-trial-1``) the estimator SRAM is no longer clocked early, and its
+       read (5.47 ns at the slow corner) and the intake's 32-bit ripple had closed before only by clocking registers
+       early or late; the function is unchanged (the bench passes, and a SAT miter proves the subtractor equal to a
+       32-bit subtraction)
 
 Verification plan
 -----------------

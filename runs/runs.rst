@@ -557,3 +557,23 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      -
      - 878,116 (flow's report)
      - tenth_pass.rst
+   * - top-balance-1
+     - top
+     - rebuilt from synthesis on cluster-balance-1's views (branch clock-balance): clock-gated SRAM read registers, carry-select intake subtraction, tree balanced against the partitions' registers; routed
+     - -2.106 (sign-off's slack check; -5.7 flow's report, corners mixed)
+     -
+     - +0.008 (sign-off)
+     - 0
+     - 0
+     - 877,616 (flow's report)
+     - eleventh_pass.rst
+   * - top-balance-1 final
+     - top
+     - ten ECO rounds to 5_12_eco; full sign-off: 28 checks pass, routing open (tool:), FAIL on levels and record (the partition's report and the recorded figures older than the top's change)
+     - 0 (met, sign-off)
+     -
+     - +0.053 (sign-off)
+     - 0
+     - 0
+     - 884,995 (flow's report)
+     - eleventh_pass.rst

@@ -69,6 +69,10 @@ Top level:
   estimate every 41 cycles, with the write-back of one estimate overlapping the start of the next.
 * Bias applier and frame builder. Result words of the four partitions are packed two a write into the frame SRAM
   (256 x 64). Records are corrected by the estimates applied during the epoch and sent with the new estimates.
+* SRAM read registers. Each top SRAM's output goes straight into a 64-bit register that a clock gate opens in the
+  cycle after a read. The slow corner's read takes 5.47 ns of the 7.299 ns period, which leaves no room for an enable
+  multiplexer and a long output wire. The result intake subtracts an estimate in one cycle with a carry-select adder
+  (two 16-bit halves), because a 32-bit ripple after that register missed setup by up to 0.06 ns.
 * Measurement port. A 2-bit divider and the data registers on ``core_clk``, all ten outputs from one leaf clock buffer
   in one placement group at the east pads.
 * Ring. Entry and exit registers on the rising edge at the ring pads, the top node with the top registers, and a
@@ -320,6 +324,10 @@ The derivation with the measured areas of runs ``cluster-synth-2`` and ``top-syn
      - 2,116.32 x 1,379.70 um
      - core 4,389.6 x 2,948.4 um, die 5,070 x 3,629 um (1.397 to 1)
 
+The routed partition grew by 22% rather than 15% and ended at 55.9% (``cluster-rebuild-1``), so the partition is now
+sized for 23% growth, the extra point for the clock tree's balance chains. That gives an outline of
+2,217.12 x 1,451.52 um (``cluster-balance-1``).
+
 At 53% the top's own logic would need a spine of 147 um, less than an SRAM (118.78 um) with its keep-outs, so the spine
 is 189 um and the top reaches only about 37% once the tree is in. The west column is 119.5 um. Because the partition is
 more than four times the planned cell count, the die is larger than the plan's 3.98 x 2.84 mm estimate.
@@ -372,20 +380,35 @@ before the tree is built. The copies share the enable, test enable and clock net
 0.8 ns before the registers' mean. In the partition's first clock tree run this took the gating misses from -2.7 ns to
 -1.5 ns, and a core reset budget of 2.5 ns outside the partition closed the rest (``constraints/budgets.rst``).
 
-The SDC is read again once the tree is built, so that port budgets count from its mean arrival, and timing is repaired
-after that. Shift-mode hold is repaired in a session of its own with the shift constraints.
+The tree builder balances each gated branch on its own, so the registers behind the gate copies arrived up to 0.6 ns
+after the rest of the partition (slow corner). Once the tree is built, the flow walks it from the root and puts a chain
+of ``sg13g2_buf_4`` cells at the root of every branch that arrives early as a whole, one cell for each 0.12 ns it
+lacks, and a second pass takes up what the first misjudged. In the partition this took the spread of its registers
+from 0.556 to 0.261 ns at global route (slow) and added 0.3 ns of insertion. The partition's views carry the mean
+latency behind its clock pin (2.325 ns, slow), and the top's flow balances its own tree against the partitions'
+registers with it. That figure leaves out the clock port's driving cell (sign-off reads 2.757 ns with it), and the
+top's tree is balanced on placement estimates, so in flat timing the top's registers stood 0.5 ns ahead of the
+partitions'. An ECO round delays the root of the top's register tree by 0.405 ns and the top's SRAMs and read
+registers by 0.3 ns, and the flat ``core_clk`` tree then has 5.302 ns of insertion and 0.555 ns of skew (slow,
+``runs/eleventh_pass.rst``).
 
-The tree builder balanced the top's register tree against the partitions' clock pins, not against the registers
-behind them, and flat timing found the partitions' flops 1.5 ns after the top's. The top's routed database therefore
-has 1.48 ns of ``sg13g2_buf_8`` cells in front of its register tree and both SRAMs' clock pins. The partition drives
-each clock port's 1.3 mm wire from a ``sg13g2_buf_16`` at the pin, so that its views give the pin the load that the
-top actually drives (``runs/sixth_pass.rst``).
+The SDC is read again once the tree is built, so that port budgets count from its mean arrival, and timing is repaired
+after that. Shift-mode hold is repaired in a session of its own with the shift constraints. The partition drives each
+clock port's 1.3 mm wire from a ``sg13g2_buf_16`` at the pin, so that its views give the pin the load that the top
+actually drives (``runs/sixth_pass.rst``).
 
 In shift mode one tester clock drives both the ``core_clk`` and the ``ring_clk`` pad, and the partition is signed with
-both clocks at its ports at once; its hold from the ring node into the register map and the slot table's port B then
-has 0.014 ns to spare. The top's ``core_clk`` reaches a partition's tree about 0.18 ns after its ``ring_clk`` at the fast
-corner, so the top delays each partition's ``ring_clk`` pin by 0.42 ns (slow) and the scan input of the chain that
-starts on ``ring_clk`` by a delay cell (``runs/seventh_pass.rst``).
+both clocks at its ports at once. Its hold from the ring node into the register map and the slot table's port B has
+little to spare, so ``ring_clk`` must not reach a partition before ``core_clk``. The balanced ``core_clk`` reaches the
+partitions' pins about 0.6 ns after ``ring_clk`` (slow), and before timing repair the top's flow delays each
+partition's ``ring_clk`` pin with ``sg13g2_buf_4`` cells until the two are within 0.06 ns. Flat timing after routing
+still found ``core_clk`` later, and an ECO round adds 0.3 ns more at each ``ring_clk`` pin.
+
+The scan inputs, and in shift mode the reset pins, may change at the clock's edge at the pins, while the registers
+they reach are clocked about 2.5 ns later (fast corner). Each of these inputs therefore gets ``sg13g2_dlygate4sd3_1``
+cells beside its pad, behind a ``sg13g2_buf_8`` that drives the long net, added one at a time until hold has 0.05 ns.
+Left to the flow's hold repair, the delay cells landed on the long nets and the functional reset then took 9.24 ns
+against its 7.299 ns bound.
 
 Scan
 ----
@@ -427,6 +450,13 @@ Changes after the freeze:
        1,451 estimator points)
    * - 15 more core supply pairs in the pad ring (``u_pad_vdd_EDGE_extra``, ``u_pad_vss_EDGE_extra``)
      - the top dropped 3.11% on VDD in ``top-route-2`` against its 1.5% share
+   * - the estimator and frame SRAMs' read registers are opened by clock gates (``u_gate_est_read``,
+       ``u_gate_frame_read``) in place of an enable multiplexer, and the intake subtracts with a carry-select
+       subtractor (``carry_select_subtractor``)
+     - with the top's tree balanced (``top-balance-trial-1``) the estimator SRAM is no longer clocked early, and its
+       read (5.47 ns at the slow corner) and the intake's 32-bit ripple had closed before only by clocking registers
+       early or late; the function is unchanged (the bench passes, and a SAT miter proves the subtractor equal to a
+       32-bit subtraction)
 
 Verification plan
 -----------------

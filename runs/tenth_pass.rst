@@ -6,10 +6,6 @@ on ``top-rebuild-3`` and ``cluster-rebuild-1``). This pass took the tree apart b
 partition's tree in the flow, sized the partition for the growth that its routed database had shown, and rebuilt the
 partition to sign-off (run ``cluster-balance-1``). The top was not rebuilt in this pass.
 
-This work is on the branch ``clock-balance`` (commits ``a8d1518`` to ``5970d52``), which is not merged: the recorded
-top (``top-rebuild-3``) and the hand-off rest on ``cluster-rebuild-1``, and a partition with a larger outline and a
-later tree would leave them without a top that fits. It is merged once a top is closed on it.
-
 Where the skew came from
 ------------------------
 
@@ -106,8 +102,8 @@ core 4,555 um wide.
 The rebuilt partition
 ---------------------
 
-The partition was built from synthesis on the branch with the Makefile's four threads, the tree and outline of commit
-``0a8891d`` and the ECO rounds as committed at ``f6e9f27``. Its synthesized netlist is the same as before.
+The partition was built from synthesis with the Makefile's four threads, the tree and outline of commit ``0a8891d``
+and the ECO rounds as committed at ``f6e9f27``. Its synthesized netlist is the same as before.
 
 .. list-table::
    :header-rows: 1

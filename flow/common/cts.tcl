@@ -20,6 +20,31 @@ split_clock_fanout sg13g2_buf_16 8
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {500 100}
 
+# BALANCE
+# A sg13g2_buf_4 adds about 0.12 ns at the slow corner in these chains. The
+# partitions' own latency comes from the file their views are written with.
+set block_latency {}
+if {[info exists ::env(CTS_BLOCK_LATENCY_FILE)]} {
+  set latency_file [open $::env(CTS_BLOCK_LATENCY_FILE)]
+  set block_latency [string trim [read $latency_file]]
+  close $latency_file
+}
+if {[info exists ::env(CTS_BALANCE_CLOCKS)]} {
+  foreach clock $::env(CTS_BALANCE_CLOCKS) {
+    for {set pass 0} {$pass < 2} {incr pass} {
+      balance_clock_tree $clock 0.12 sg13g2_buf_4 $block_latency
+      detailed_placement -max_displacement {500 100}
+    }
+  }
+}
+
+# A level's own steps on the built tree, ahead of timing repair.
+if {[info exists ::env(CTS_FINISH_TCL)]} {
+  reread_constraints_after_tree
+  estimate_parasitics -placement
+  source $::env(CTS_FINISH_TCL)
+}
+
 # TIMING REPAIR
 reread_constraints_after_tree
 estimate_parasitics -placement

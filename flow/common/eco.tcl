@@ -266,6 +266,87 @@ if {[info exists ::env(ECO_PIN_DELAY)]} {
   }
 }
 
+# DELAY CELL SIZE
+# The flow's hold repair can put a delay cell on a driver's whole net, where
+# it delays every setup path from that driver too. At the top a
+# sg13g2_dlygate4sd3_1 behind the bias writer's est_request register took
+# 0.68 ns of a path that missed setup by 0.57 ns, while the hold path that it
+# served, into the estimator SRAM's A_MEN, had 0.23 ns to spare (fast,
+# 5_4_eco of top-balance-1). Each driver pin named in ECO_DELAY_RESIZE has the delay
+# cells on its net take the cell given with it, and the hold repair below
+# takes up what the shorter cell leaves.
+# ECO_BUFFER_RESIZE does the same for the buffers on a driver's net, such as
+# one that an earlier round put beside a partition's output pin.
+foreach {setting pattern} {ECO_DELAY_RESIZE sg13g2_dlygate* ECO_BUFFER_RESIZE sg13g2_buf_*} {
+  if {![info exists ::env($setting)]} continue
+  foreach {name cell} $::env($setting) {
+    set resized 0
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
+      set inst [get_cells -of_objects $load]
+      if {[string match $pattern [get_property $inst ref_name]]} {
+        replace_cell $inst $cell
+        incr resized
+      }
+    }
+    if {$resized == 0} {
+      error "$setting: no $pattern cell on the net of $name"
+    }
+    puts "eco: $resized $pattern cells behind $name now $cell"
+  }
+}
+
+# CLOCK REPEATERS
+# A register far from its leaf buffer gets the leaf's slew degraded by the
+# wire. The top's ring_out register stands by its pad, 1.24 mm from the ring
+# node's leaf buffer that the tree builder gave it, and its clock pin read
+# 273 ps against the 150 ps limit (typical corner, top-balance-1). Each pin
+# named in ECO_CLOCK_REPEATERS, with a count, gets that many sg13g2_buf_8
+# cells spaced evenly on the way from its driver, the last driving the pin
+# alone.
+if {[info exists ::env(ECO_CLOCK_REPEATERS)]} {
+  foreach {name count} $::env(ECO_CLOCK_REPEATERS) {
+    set pin [get_pins $name]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "ECO_CLOCK_REPEATERS: $name has [llength $driver] drivers"
+    }
+    lassign [pin_location $driver] x0 y0
+    lassign [pin_location $pin] x1 y1
+    set load $pin
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+      set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+      set tag ${prefix}_repeater_[incr ::clock_repeaters]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load -buffer_name $tag -net_name ${tag}_net \
+        -location [list $x $y]
+      [[sta::sta_to_db_pin $load] getNet] setSigType CLOCK
+      set load [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] \
+        -filter "direction == output"]] -filter "direction == input"]
+    }
+    [[sta::sta_to_db_pin $load] getNet] setSigType CLOCK
+    puts "eco: $count clock repeaters to $name"
+  }
+}
+
+# DRIVER BUFFERS
+# A partition's output drives the top's wire from its own output buffer,
+# which the partition's view times with a light load. In flat timing
+# u_cluster3's result_valid drove 0.77 pF from that buffer, and the intake's
+# first gate behind it took 1.19 ns at the slow corner (top-balance-1). Each
+# driver pin named in ECO_DRIVER_BUFFER gets the cell given with it beside
+# the pin, which takes over the whole net.
+if {[info exists ::env(ECO_DRIVER_BUFFER)]} {
+  set driven 0
+  foreach {name cell} $::env(ECO_DRIVER_BUFFER) {
+    set pin [get_pins $name]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -buffer_name ${prefix}_driver_$driven \
+      -net_name ${prefix}_driver_net_$driven -location [pin_location $pin]
+    puts "eco: $cell beside $name"
+    incr driven
+  }
+}
+
 # OUTPUT WINDOW
 # The measurement port's data must change within 1.0 ns of its forwarded
 # clock at the pads, on both edges. The clock leaves through its divider
@@ -325,9 +406,11 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
   report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 \
     -fields {fanout cap slew} -digits 3 > $path_report
   set file [open $path_report]
+  set text [read $file]
+  close $file
   set slow {}
   set lines 0
-  foreach line [split [read $file] "\n"] {
+  foreach line [split $text "\n"] {
     if {[regexp {^\s+[0-9]+\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+) \((\S+)\)$} $line -> cap slew name master]} {
       incr lines
       if {$slew > $limit && ![string match *IOPad* $master] && ![string match RM_* $master] &&
@@ -336,8 +419,8 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
       }
     }
   }
-  close $file
-  if {$lines == 0} {
+  # Where setup has no miss left the report says so, and the step does nothing.
+  if {$lines == 0 && ![string match "*No paths found.*" $text]} {
     error "slow drivers: no output pin read from $path_report"
   }
   set upsized 0
@@ -362,12 +445,15 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
 
 # SHIFT-MODE HOLD
 # This session holds the functional constraints only, so the shift-mode hold
-# misses come from sign-off's shift report. The report lists five paths a
-# clock group, and each endpoint named there with a negative slack gets a
-# delay cell at its pin. The longest delay cell is used: with the shortest,
-# the SRAM's hold time rose with the sharper slew and took most of its delay. A group whose five paths all miss may hold more, so
-# the round stops then.
+# misses come from a shift-mode report: sign-off's, which lists five paths a
+# clock group, or the flow's list of every miss (ECO_SHIFT_HOLD_PATHS gives
+# the paths a group lists). Each endpoint named there with a negative slack
+# gets a delay cell at its pin. The longest delay cell is used: with the
+# shortest, the SRAM's hold time rose with the sharper slew and took most of
+# its delay. A group whose listed paths all miss may hold more, so the round
+# stops then.
 if {[info exists ::env(ECO_SHIFT_HOLD)]} {
+  set listed_paths [expr {[info exists ::env(ECO_SHIFT_HOLD_PATHS)] ? $::env(ECO_SHIFT_HOLD_PATHS) : 5}]
   set file [open $::env(ECO_SHIFT_HOLD)]
   set text [read $file]
   close $file
@@ -384,8 +470,8 @@ if {[info exists ::env(ECO_SHIFT_HOLD)]} {
     } elseif {[regexp {^\s+(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $line -> slack state]} {
       if {$state eq "VIOLATED"} {
         dict incr group_misses $group
-        if {[dict get $group_misses $group] >= 5} {
-          error "shift-mode hold: five or more misses in group $group, the report may not hold them all"
+        if {[dict get $group_misses $group] >= $listed_paths} {
+          error "shift-mode hold: $listed_paths or more misses in group $group, the report may not hold them all"
         }
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $endpoint] \
           -buffer_name ${prefix}_hold_$delayed -net_name ${prefix}_hold_net_$delayed

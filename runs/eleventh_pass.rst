@@ -214,7 +214,10 @@ Sign-off
 The first full sign-off of ``5_12_eco`` passed 28 checks and failed two for bookkeeping alone. ``levels`` found the
 partition's report older than the top's RTL (the partition's bench reads the top's files), and ``record`` found the
 figures of ``runs/signoff.csv`` from the earlier top. Both levels were then started again with
-``--record``, which refreshes the partition's report and the recorded figures. Figures of the full run:
+``--record``, which refreshes the partition's report and the recorded figures. The partition's run ended SIGNOFF
+OPEN on its size alone (27 checks pass), with the same figures as recorded for ``cluster-balance-1``. The top's run
+had not ended when this record was written, so ``runs/signoff.csv`` still holds the earlier top's figures.
+Figures of the first full run:
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ run through every `signoff` check, and the runs are recorded in `runs/signoff.cs
 27 checks pass, setup and hold among them, and it has 72,188 cells against the locked 51,000. Three attempts at the
 size, the last a study of the synthesis mapping (63,251 cells at best), have not reached the limit. The top (run
 `top-balance-1`: rebuilt from synthesis on the partition's final views with its tree balanced against the
-partitions' registers, ten ECO rounds, `runs/eleventh_pass.rst`) passes 28 checks in its full sign-off, among them setup and hold in both modes at every corner, DRC with the kit's density rules, LVS, IR drop, slew and load limits, equivalence, crossings, gate-level simulation, bench, coverage and mutants. Sign-off's top-layer item stays open as a `tool:` row (it counts the bond pads' TopMetal2 as signal wiring; `make signal-layers` stands in). That run ended SIGNOFF FAIL on two items of bookkeeping: `levels` found the partition's report older than the top's RTL change, and `record` found the figures recorded for the earlier top. Both levels' sign-off runs were started again with `--record` to refresh the partition's report and the recorded figures (`runs/eleventh_pass.rst`). The whole-chip `core_clk` tree now
+partitions' registers, ten ECO rounds, `runs/eleventh_pass.rst`) passes 28 checks in its full sign-off, among them setup and hold in both modes at every corner, DRC with the kit's density rules, LVS, IR drop, slew and load limits, equivalence, crossings, gate-level simulation, bench, coverage and mutants. Sign-off's top-layer item stays open as a `tool:` row (it counts the bond pads' TopMetal2 as signal wiring; `make signal-layers` stands in). That run ended SIGNOFF FAIL on two items of bookkeeping: `levels` found the partition's report older than the top's RTL change, and `record` found the figures recorded for the earlier top. Both levels' sign-off runs were started again with `--record` to refresh the partition's report and the recorded figures (`runs/eleventh_pass.rst`). The partition's ended OPEN on its size alone (27 checks pass) with its recorded figures unchanged; the top's had not ended when this was written, so `runs/signoff.csv` still holds the earlier top's figures. The whole-chip `core_clk` tree now
 meets its targets in the project's flat check (5.302 ns of insertion and 0.555 ns of skew, slow), as do both lane
 clock trees and the lane pad-to-flop match. Flat timing over both levels still misses by 0.080 ns (functional setup,
 slow) and 0.031 ns (shift-mode hold inside a partition, fast), and utilization stays open. The RTL is frozen;

@@ -202,7 +202,27 @@ $(eval $(call top_eco_round,5_12_eco,5_11_eco,roseslug_trk_eco9,ECO_SETUP_MARGIN
   ECO_LANE_DELAY='$(foreach bit,0 1 2 3 4 5 6,l1_data[$(bit)])' \
   ECO_BUFFER_RESIZE='u_core.u_cluster3/result_valid sg13g2_buf_16'))
 
-TOP_LAST_ROUND := 5_12_eco
+# The eleventh answers flat timing on 5_12_eco (make checks, top-balance-1).
+# Functional setup missed by up to 0.080 ns (slow) at eight of the intake's
+# high_data registers, all behind _28651_, a sg13g2_nor2_2 that drove 0.118 pF
+# at a 0.924 ns slew (0.849 ns), and by 0.054 ns at low_data[2] behind
+# _28848_, a sg13g2_a21oi_2 at 0.656 ns into 0.098 pF: each gets a
+# sg13g2_buf_8 beside its output. Recovery missed by up to 0.068 ns (slow)
+# at six of u_cluster2's registers behind _22183_, the core reset's test-mode
+# gate (sg13g2_a21o_2), which drove 0.307 pF at 0.980 ns: it gets a
+# sg13g2_buf_16, and the removal paths on that net had 0.31 ns or more (fast).
+# Shift-mode hold from the ring node's ring_clk registers into the register
+# map and the dump memory missed by up to 0.031 ns (fast) in u_cluster0 and
+# u_cluster3 and stood within 0.01 ns at a dozen more endpoints: each
+# partition's ring_clk pin is delayed by about 0.2 ns more (slow). The
+# core_clk-to-ring_clk hold paths inside the partitions, which that delay
+# shortens, had 0.68 ns or more (shift, fast).
+TOP_RING_CLOCKS_2 := $(foreach index,0 1 2 3,u_core.u_cluster$(index)/ring_clk 0.2)
+$(eval $(call top_eco_round,5_13_eco,5_12_eco,roseslug_trk_eco10,ECO_SETUP_MARGIN=0.15 \
+  ECO_CLOCK_DELAY='$(TOP_RING_CLOCKS_2)' \
+  ECO_DRIVER_BUFFER='_28651_/Y sg13g2_buf_8 _28848_/Y sg13g2_buf_8 _22183_/X sg13g2_buf_16'))
+
+TOP_LAST_ROUND := 5_13_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds

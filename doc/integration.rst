@@ -3,22 +3,19 @@ Roseslug-TRK integration notes
 
 We hand off the chip top ``roseslug_trk`` with its pad ring, and the hardened partition ``trk_cluster``, which the top
 places four times. Both levels are built by ``make signoff`` from the committed files, routed to GDS and have been
-through every sign-off check, the partition as run ``cluster-balance-1`` and the top as run ``top-balance-1``, which
+through every sign-off check, the partition as run ``cluster-balance-1`` and the top as run ``top-balance-2``, which
 was placed, balanced and closed on the partition's views. The design is not signed off. Both sign-off runs end OPEN,
 and the README (Open items) and sign-off's pending list keep these items open:
 
-- The figures in this note are those of ``cluster-balance-1`` and ``top-balance-1``, the pair that was signed and
+- The figures in this note are those of ``cluster-balance-1`` and ``top-balance-2``, the pair that was signed and
   checked together, unless a line names another run.
 - The partition's size is 72,188 cells by sign-off's count against at most 51,000, and its sign-off is OPEN on that
   alone. The best synthesis mapping tried gives 63,251 cells by our own count (``cluster-synth-map-2``). The locked
   planned counts (34,000 and 28,000) are twice the requirements' 17,000 and 14,000.
 - The top is OPEN on the partition's level and on sign-off's top-layer routing item, which counts the 54 ports on
   the bond pads' TopMetal2 as signal wiring above TopMetal1. This is a ``tool:`` row, unchanged with signoff 1.6d on
-  every top since ``top-eco-6``, ``top-balance-1`` included, and ``make signal-layers`` checks the layers instead.
-- Flat timing over both levels misses by 0.080 ns (functional setup, slow, from ``u_cluster3``'s ``result_valid``
-  into the intake) and by 0.031 ns (shift-mode hold, fast, inside ``u_cluster0`` from the ring node into the
-  register map). The whole-chip ``core_clk`` tree meets its targets (5.302 ns and 0.555 ns, slow).
-- Utilization is 53.0% in the partition and 29.2% at the top against 53%.
+  every top since ``top-eco-6``, ``top-balance-2`` included, and ``make signal-layers`` checks the layers instead.
+- Utilization is 53.0% in the partition and 29.3% at the top against 53%.
 - The placed-stage timing of both levels stays on the pending list.
 - Four mutants and three control mutants survive.
 - A ``P_INIT`` write caught by a core reset before its acknowledge returns may be performed although it returns the
@@ -28,7 +25,7 @@ Hand-off files
 --------------
 
 ``make handoff`` writes ``build/trk_cluster/handoff/`` and ``build/roseslug_trk/handoff/`` from each level's final
-database and last sign-off run, now ``cluster-balance-1`` and ``top-balance-1``. Below, ``LEVEL`` is ``trk_cluster`` or
+database and last sign-off run, now ``cluster-balance-1`` and ``top-balance-2``. Below, ``LEVEL`` is ``trk_cluster`` or
 ``roseslug_trk``, ``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow``, ``typ`` or ``fast``.
 
 =======================================  =========  ====================================================================
@@ -82,7 +79,7 @@ the south row MX, so every pin edge faces the spine. The plain channel between t
 39.84 um, and rows and placement keep 10 um off every partition.
 
 =====================  ============================  ===========
-instance               origin (um, top-balance-1)    orientation
+instance               origin (um, top-balance-2)    orientation
 =====================  ============================  ===========
 ``u_core.u_cluster0``  562.56, 2,052.54              R0
 ``u_core.u_cluster1``  2,819.52, 2,052.54            R0
@@ -128,7 +125,9 @@ What the integrator must keep
   signed with both clocks at its ports at once and keeps little shift-mode hold from the ring node into the register
   map and port B of the slot table. The top's balanced ``core_clk`` reached the partitions' pins 0.59 to 0.74 ns after
   ``ring_clk`` (slow), so before timing repair the top's flow delays each partition's ``ring_clk`` pin with
-  ``sg13g2_buf_4`` cells until the two are within 0.06 ns (``flow/top/pad_inputs.tcl``, ``top-balance-1``).
+  ``sg13g2_buf_4`` cells until the two are within 0.06 ns (``flow/top/pad_inputs.tcl``). Rounds ``5_12_eco`` and
+  ``5_13_eco`` add 0.3 ns and 0.2 ns more (slow), since flat timing over both levels found shift-mode hold from the
+  ring node into the register map short by up to 0.145 ns and then 0.031 ns (fast) with less.
 - The partitions' registers sit on average 2.325 ns behind the ``core_clk`` pin (slow), the figure that the views are
   written with (``trk_cluster_latency.txt``). The top's tree is balanced against that figure, and the whole-chip skew
   target of 0.7 ns holds only if the top's own registers are clocked within about 0.4 ns of it.
@@ -146,7 +145,7 @@ What the integrator must keep
   and the registers spread over 0.268 ns (slow) and 0.107 ns (fast), so the top's tree must allow for about 0.57 ns
   more than the views give (see "Eleventh pass").
 - Static IR drop is 3% a rail in all, shared as 1.5% at the top and 1.5% in the partition. The top drops 1.393% on
-  ``VDD`` and 1.091% on ``VSS``, fed at 19 core supply pad pairs. The partition drops 0.069% and 0.065% with its grid
+  ``VDD`` and 1.090% on ``VSS``, fed at 19 core supply pad pairs. The partition drops 0.069% and 0.065% with its grid
   fed from every TopMetal1 pin, which makes 1.462% and 1.155% in all. The top's runs load each partition's supply
   pins with the current of the partition's power report (96.82 mW on the workload).
 - Scan has eight chains at the top, ``scan_in[k]`` to ``scan_out[k]``. Chains ``2p`` and ``2p + 1`` pass through
@@ -161,8 +160,10 @@ What the integrator must keep
   accesses return the error status until the memories are initialized (about 170 cycles at the top, 256 in each
   partition).
 - Flat timing over both levels must apply the partition SDC's path exceptions (ring node crossings and scan links)
-  to every instance, as ``make flat-timing`` does. On ``top-balance-1`` with ``cluster-balance-1`` it misses by
-  0.080 ns (functional setup, slow) and 0.031 ns (shift-mode hold, fast), as listed above.
+  to every instance, as ``make flat-timing`` does. On ``top-balance-2`` with ``cluster-balance-1`` it passes in both
+  modes at both corners, with 0.044 ns of hold left (shift, fast). The top's own sign-off on the views does not see
+  the partitions' output and input wires or the whole of their clock latency: round ``5_13_eco`` answered paths that
+  only flat timing showed (see "Twelfth pass").
 
 Rebuilding and checking
 -----------------------
@@ -177,28 +178,28 @@ the views from the placed database unless ``CLUSTER_VIEW_SOURCE`` names the fina
 ===========================================  ======================================  ==================================
 own check                                    result                                  run
 ===========================================  ======================================  ==================================
-``make flat-timing``                         fails: functional setup -0.080 ns       ``top-balance-1``,
-                                             (slow), shift-mode hold -0.031 ns       ``cluster-balance-1``
-                                             (fast); the other two sessions pass
-``make clock-tree``                          pass: ``core_clk`` 5.302 ns insertion,  ``top-balance-1``,
+``make flat-timing``                         pass in all four sessions; hold         ``top-balance-2``,
+                                             +0.051 ns (func, fast) and +0.044 ns    ``cluster-balance-1``
+                                             (shift, fast)
+``make clock-tree``                          pass: ``core_clk`` 5.302 ns insertion,  ``top-balance-2``,
                                              0.555 ns skew (slow), 2.399 and         ``cluster-balance-1``
                                              0.337 ns (fast); ``l1_rxclk`` (1.540
                                              and 0.154 ns) and ``l2_rxclk`` (1.629
                                              and 0.056 ns)
-``make lane-skew``                           pass, worst ``l2_data[5]`` rising       ``top-balance-1``
+``make lane-skew``                           pass, worst ``l2_data[5]`` rising       ``top-balance-2``
                                              -0.836 ns (slow)
-``make utilization``                         53.0% passes, 29.2% at the top fails    ``cluster-balance-1``,
-                                                                                     ``top-balance-1``
-``make channel-width``                       pass, 39.84 um                          ``top-balance-1``
-``make signal-layers``                       pass                                    ``top-balance-1``
-``make electromigration``                    pass                                    ``top-balance-1``,
+``make utilization``                         53.0% passes, 29.3% at the top fails    ``cluster-balance-1``,
+                                                                                     ``top-balance-2``
+``make channel-width``                       pass, 39.84 um                          ``top-balance-2``
+``make signal-layers``                       pass                                    ``top-balance-2``
+``make electromigration``                    pass                                    ``top-balance-2``,
                                                                                      ``cluster-balance-1``
-``make ir-share``                            pass, 1.462% on ``VDD``, 1.155% on      ``top-balance-1``,
+``make ir-share``                            pass, 1.462% on ``VDD``, 1.155% on      ``top-balance-2``,
                                              ``VSS``                                 ``cluster-balance-1``
 ``make scan-sim-cluster``, ``scan-sim-top``  every chain flushes (2 and 8)           ``cluster-balance-1``,
-                                                                                     ``top-balance-1``
+                                                                                     ``top-balance-2``
 ``make xsim-cluster``, ``xsim-top``          no unknown control output after reset   ``cluster-balance-1``,
-                                                                                     ``top-balance-1``
+                                                                                     ``top-balance-2``
 ===========================================  ======================================  ==================================
 
 ``make checks-bad`` and the ``-broken`` and ``-bad`` twins show each check failing on a damaged input. The flow's own

@@ -216,7 +216,8 @@ partition's report older than the top's RTL (the partition's bench reads the top
 figures of ``runs/signoff.csv`` from the earlier top. Both levels were then started again with
 ``--record``, which refreshes the partition's report and the recorded figures. The partition's run ended SIGNOFF
 OPEN on its size alone (27 checks pass), with the same figures as recorded for ``cluster-balance-1``. The top's run
-had not ended when this record was written, so ``runs/signoff.csv`` still holds the earlier top's figures.
+had not ended when this record was written; it was still in DRC when the session stopped, and so gave no verdict.
+The twelfth pass recorded the top's figures on its own round (``runs/twelfth_pass.rst``).
 Figures of the first full run:
 
 .. list-table::

@@ -577,3 +577,13 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      - 884,995 (flow's report)
      - eleventh_pass.rst
+   * - top-balance-2
+     - top
+     - top-balance-1 and round 5_13_eco (a774014): buffers beside three slow gates and 0.2 ns more on each partition's ring_clk pin, from flat timing; full sign-off (recorded): OPEN on routing (tool:) and levels (the partition's size); flat timing passes
+     - 0 (met, sign-off)
+     -
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 395,300 (sign-off's cell area)
+     - twelfth_pass.rst

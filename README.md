@@ -6,22 +6,26 @@ in each of 28 channels, estimates each slot's group-delay and phase bias by recu
 from the loop outputs and sends an 800-byte frame each epoch from a DDR measurement port. The chip is a pad ring, a top
 level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels and a loop filter) placed four times.
 
-![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-balance-1)](runs/pictures/roseslug_trk_balance1.png)
+![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-balance-2)](runs/pictures/roseslug_trk_balance2.png)
 
 The design is **not signed off**. Both levels are built by `make signoff` from the committed files, routed to GDS and
 run through every `signoff` check, and the runs are recorded in `runs/signoff.csv`. The partition (run
 `cluster-balance-1`, a balanced clock tree and eight ECO rounds, `runs/tenth_pass.rst`) ends OPEN on its size alone:
 27 checks pass, setup and hold among them, and it has 72,188 cells against the locked 51,000. Three attempts at the
 size, the last a study of the synthesis mapping (63,251 cells at best), have not reached the limit. The top (run
-`top-balance-1`: rebuilt from synthesis on the partition's final views with its tree balanced against the
-partitions' registers, ten ECO rounds, `runs/eleventh_pass.rst`) passes 28 checks in its full sign-off, among them setup and hold in both modes at every corner, DRC with the kit's density rules, LVS, IR drop, slew and load limits, equivalence, crossings, gate-level simulation, bench, coverage and mutants. Sign-off's top-layer item stays open as a `tool:` row (it counts the bond pads' TopMetal2 as signal wiring; `make signal-layers` stands in). That run ended SIGNOFF FAIL on two items of bookkeeping: `levels` found the partition's report older than the top's RTL change, and `record` found the figures recorded for the earlier top. Both levels' sign-off runs were started again with `--record` to refresh the partition's report and the recorded figures (`runs/eleventh_pass.rst`). The partition's ended OPEN on its size alone (27 checks pass) with its recorded figures unchanged; the top's had not ended when this was written, so `runs/signoff.csv` still holds the earlier top's figures. The whole-chip `core_clk` tree now
-meets its targets in the project's flat check (5.302 ns of insertion and 0.555 ns of skew, slow), as do both lane
-clock trees and the lane pad-to-flop match. Flat timing over both levels still misses by 0.080 ns (functional setup,
-slow) and 0.031 ns (shift-mode hold inside a partition, fast), and utilization stays open. The RTL is frozen;
+`top-balance-2`: rebuilt from synthesis on the partition's final views with its tree balanced against the
+partitions' registers, eleven ECO rounds, `runs/eleventh_pass.rst` and `runs/twelfth_pass.rst`) ends OPEN in its
+full sign-off: 28 checks pass, among them setup and hold in both modes at every corner, DRC with the kit's density
+rules, LVS, IR drop, slew and load limits, equivalence, crossings, gate-level simulation, bench, coverage and mutants.
+What stays open there is the partition's level and sign-off's top-layer item, a `tool:` row (it counts the bond
+pads' TopMetal2 as signal wiring; `make signal-layers` stands in). Flat timing over both levels now passes in both
+modes at both corners, as do the whole-chip `core_clk` tree (5.302 ns of insertion and 0.555 ns of skew, slow), both
+lane clock trees and the lane pad-to-flop match. The top's utilization (29.3%) stays open. The RTL is frozen;
 `doc/plan.rst` lists each change made after the freeze with its reason.
 
-The top was built once from the committed files; no second clone has rebuilt it. The hand-off (`make handoff`,
-`doc/integration.rst`) carries sign-off's timing and IR reports with the views.
+The top was built once from the committed files in this checkout; the second clone's rebuild is described in
+`runs/twelfth_pass.rst`. The hand-off (`make handoff`, `doc/integration.rst`) carries sign-off's timing and IR
+reports with the views.
 
 ## Targets and measured results
 
@@ -29,10 +33,10 @@ The top was built once from the committed files; no second clone has rebuilt it.
 |---|---|---|---|
 | sample latency, pads to accumulators | at most 11 core cycles, equal for all channels of a lane | 8 cycles worst, equal in every frame | bench workload and latency (9a09ac8) |
 | frame out after the epoch strobe | at most 4,000 core cycles | 2,850 cycles | bench workload (9a09ac8) |
-| bench runs on the RTL | all pass, under 40 s together | 11 runs pass at both levels; the top's took 31.9 s in the top-balance-1 sign-off; the partition's 34.1 s (cluster-balance-1) | signoff bench check (top-balance-1, 0058ee4; cluster-balance-1) |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 29 of 30 and 20 of 20 | top-balance-1 sign-off (0058ee4), cluster-balance-1 sign-off (059c5c4) |
-| coverage, lines and branches | 90% each | top 99.9% and 98.8%, partition 99.9% and 98.7% | top-balance-1 and cluster-balance-1 sign-off |
-| gate-level simulation | every run from four starts on both netlists | pass at both levels | top-balance-1 sign-off (0058ee4), cluster-balance-1 sign-off (059c5c4) |
+| bench runs on the RTL | all pass, under 40 s together | 11 runs pass at both levels; the top's took 37.3 s in the top-balance-2 sign-off, on a machine running two builds beside it; the partition's 34.1 s (cluster-balance-1) | signoff bench check (top-balance-2, a774014; cluster-balance-1) |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 29 of 30 and 20 of 20 | top-balance-2 sign-off (a774014), cluster-balance-1 sign-off (059c5c4) |
+| coverage, lines and branches | 90% each | top 99.9% and 98.8%, partition 99.9% and 98.7% | top-balance-2 and cluster-balance-1 sign-off |
+| gate-level simulation | every run from four starts on both netlists | pass at both levels | top-balance-2 sign-off (a774014), cluster-balance-1 sign-off (059c5c4) |
 | partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 72,188 cells by sign-off's count, buffers and ties aside; 63,251 at best with Brent-Kung adders (own count, not adopted) | cluster-balance-1 sign-off (059c5c4); cluster-synth-map-2 |
 | partition setup, slow corner, extracted | not negative | +0.077 ns after eight ECO rounds (-0.792 ns before any ECO) | cluster-balance-1 sign-off (059c5c4) |
 | partition hold, fast corner | not negative | met in both modes (shift +0.016 ns, func +0.051 ns) | cluster-balance-1 sign-off (059c5c4) |
@@ -41,23 +45,23 @@ The top was built once from the committed files; no second clone has rebuilt it.
 | partition static IR drop | 1.5% share of 3% | 0.069%; sign-off fed the grid from every TopMetal1 pin, so the figure leaves out the top's share | cluster-balance-1 sign-off (059c5c4) |
 | partition power, workload | | 96.82 mW | cluster-balance-1 sign-off (059c5c4) |
 | partition utilization | 53% | 53.0% by the own check (outline 2,217.12 x 1,451.52 um) | make utilization on cluster-balance-1 (059c5c4) |
-| top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,278 synthesized cells (18,525 logic cells, buffers and ties aside); sign-off's size check passes | top-balance-1 sign-off (0058ee4) |
-| die aspect | 1.4 to 1 | 5,377 x 3,844 um, 1.399 | top-balance-1 (0058ee4) |
-| plain channels between partitions | at most 40 um | 39.84 um, pass by the own check | make channel-width on top-balance-1 (0058ee4) |
-| top utilization | 53% | 29.2% by the own check; the spine is sized for routing | make utilization on top-balance-1 (0058ee4) |
-| top setup, slow corner, extracted | not negative | met at every corner in both modes (worst 0.000 ns); timed against the partitions' Liberty views; -2.106 ns on the routed database before the ten ECO rounds | top-balance-1 sign-off (0058ee4) |
-| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in func (+0.053 ns, fast) and shift (+0.053 ns, fast), reset removal included; the measurement port's window met on both edges (sign-off's slack check) | top-balance-1 sign-off (0058ee4) |
-| top IR drop | 1.5% | 1.393% VDD, 1.091% VSS, fed at 19 core supply pads each | top-balance-1 sign-off (0058ee4) |
-| top routing, LVS, DRC | clean | DRC passes with the kit's density rules; routing and LVS pass but for the bond pads' TopMetal2, a `tool:` row (`make signal-layers` passes) | top-balance-1 sign-off (0058ee4) |
-| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-balance-1 sign-off (0058ee4) |
-| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | pass: 5.302 ns and 0.555 ns (slow), 2.399 ns and 0.337 ns (fast), 40,070 sinks; 2.076 ns of skew on top-rebuild-3 before the tree was balanced | make clock-tree on top-balance-1 and cluster-balance-1 (0058ee4) |
-| lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | pass: l1_rxclk 1.540 ns and 0.154 ns, l2_rxclk 1.629 ns and 0.056 ns (slow) | make clock-tree on top-balance-1 (0058ee4) |
-| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | pass at both corners; worst l2_data[5] rising -0.836 ns (slow); seven l1_data pins have a delay cell after the pad | make lane-skew on top-balance-1 (0058ee4) |
-| IR share, both levels | 1.5% each, 3% in all | VDD 1.393% + 0.069% = 1.462%, VSS 1.091% + 0.065% = 1.155% | make ir-share on top-balance-1 and cluster-balance-1 (0058ee4) |
-| DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-balance-1 and cluster-balance-1 (0058ee4) |
-| flat timing over both levels | not negative | fails: func setup -0.080 ns (slow; met at fast), shift hold -0.031 ns (fast; +0.128 ns at slow); func hold +0.128 and +0.051 ns | make flat-timing on top-balance-1 and cluster-balance-1 (0058ee4) |
-| scan shift | every chain flushes | top 8 chains pass on the routed netlist of top-balance-1, partition 2 chains on that of cluster-balance-1; both broken twins fail | make scan-sim-top, scan-sim-cluster (0058ee4) |
-| four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 353 s); the bad twins fail | make xsim-cluster, xsim-top (cluster-balance-1, top-balance-1; 0058ee4) |
+| top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,278 synthesized cells (18,525 logic cells, buffers and ties aside); sign-off's size check passes | top-balance-2 sign-off (a774014) |
+| die aspect | 1.4 to 1 | 5,377 x 3,844 um, 1.399 | top-balance-2 sign-off (a774014) |
+| plain channels between partitions | at most 40 um | 39.84 um, pass by the own check | make channel-width on top-balance-2 (a774014) |
+| top utilization | 53% | 29.3% by the own check; the spine is sized for routing | make utilization on top-balance-2 (a774014) |
+| top setup, slow corner, extracted | not negative | met at every corner in both modes (worst 0.000 ns); timed against the partitions' Liberty views; -2.106 ns on the routed database before the eleven ECO rounds | top-balance-2 sign-off (a774014) |
+| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in func (+0.051 ns, fast) and shift (+0.051 ns, fast), reset removal included; the measurement port's window met on both edges (sign-off's slack check) | top-balance-2 sign-off (a774014) |
+| top IR drop | 1.5% | 1.393% VDD, 1.090% VSS, fed at 19 core supply pads each | top-balance-2 sign-off (a774014) |
+| top routing, LVS, DRC | clean | DRC passes with the kit's density rules; routing and LVS pass but for the bond pads' TopMetal2, a `tool:` row (`make signal-layers` passes) | top-balance-2 sign-off (a774014) |
+| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-balance-2 sign-off (a774014) |
+| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | pass: 5.302 ns and 0.555 ns (slow), 2.399 ns and 0.337 ns (fast), 40,070 sinks; 2.076 ns of skew on top-rebuild-3 before the tree was balanced | make clock-tree on top-balance-2 and cluster-balance-1 (a774014) |
+| lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | pass: l1_rxclk 1.540 ns and 0.154 ns, l2_rxclk 1.629 ns and 0.056 ns (slow) | make clock-tree on top-balance-2 (a774014) |
+| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | pass at both corners; worst l2_data[5] rising -0.836 ns (slow); seven l1_data pins have a delay cell after the pad | make lane-skew on top-balance-2 (a774014) |
+| IR share, both levels | 1.5% each, 3% in all | VDD 1.393% + 0.069% = 1.462%, VSS 1.090% + 0.065% = 1.155% | make ir-share on top-balance-2 and cluster-balance-1 (a774014) |
+| DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-balance-2 and cluster-balance-1 (a774014) |
+| flat timing over both levels | not negative | pass in both modes at both corners: setup met; hold +0.124 ns (slow) and +0.051 ns (fast) in func, +0.124 ns and +0.044 ns in shift; -0.080 ns of setup and -0.031 ns of shift hold on top-balance-1 before round 5_13_eco | make flat-timing on top-balance-2 and cluster-balance-1 (a774014) |
+| scan shift | every chain flushes | top 8 chains pass on the routed netlist of top-balance-2 (a774014), partition 2 chains on that of cluster-balance-1 (0058ee4); both broken twins fail | make scan-sim-top, scan-sim-cluster |
+| four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 377 s); the bad twins fail | make xsim-cluster (cluster-balance-1, 0058ee4), xsim-top (top-balance-2, a774014) |
 
 Figures from the flow's own stage reports use placement estimates of the wires; sign-off's figures use its own
 extraction.
@@ -98,19 +102,14 @@ must also fail on flow settings that route above Metal5.
 
 ## Open items
 
-- Flat timing over both levels misses by 0.080 ns of functional setup at the slow corner, from `u_cluster3`'s
-  `result_valid` output through the intake's control logic, and by 0.07 ns of recovery from the core reset's
-  test-mode gate into `u_cluster2`. It misses shift-mode hold by 0.031 ns at the fast corner inside `u_cluster0`,
-  from the ring node's `ring_clk` registers into the register map (`top-balance-1`, `runs/eleventh_pass.rst`). The
-  partition's views leave out part of its clock latency and its output and input wires, so the top's own sign-off
-  does not see these paths; the ECO rounds that answer them are named there.
 - The partition's views give the registers' mean `core_clk` latency without a driving cell on the clock port
   (2.325 ns, slow), while sign-off reads 2.757 ns with the port driven. The top's tree was balanced against the
   smaller figure and its registers were lined up with the partitions' afterwards by round `5_10_eco`.
 - The top's ECO rounds name the pins they act on: registers, latches, synthesized cells, the tree's root buffer and
   the partitions' pins. A change anywhere before the ECO rounds calls for the named pins to be read again.
-- The top delays each partition's `ring_clk` pin to its `core_clk` arrival at the tree stage and by 0.3 ns more in
-  round `5_12_eco`. The partition's own sign-off assumes both clocks at its ports at once and keeps little shift-mode
+- The top delays each partition's `ring_clk` pin to its `core_clk` arrival at the tree stage, by 0.3 ns more in
+  round `5_12_eco` and by 0.2 ns more in round `5_13_eco`, the last for shift-mode hold inside the partitions that
+  only flat timing showed (`runs/twelfth_pass.rst`). The partition's own sign-off assumes both clocks at its ports at once and keeps little shift-mode
   hold from the ring node into the register map and port B of the slot table; a top that places it must keep
   `ring_clk` at or after `core_clk` there (`runs/seventh_pass.rst`).
 - The partition's views give input pins their cell's capacitance only, while the partition's wire to its input
@@ -118,17 +117,18 @@ must also fail on flow settings that route above Metal5.
   (`runs/sixth_pass.rst`).
 - Sign-off's top-layer item counts the 54 ports on the bond pads' TopMetal2 as signal wiring above TopMetal1. This is
   a `tool:` row in `signoff/pending`, tried again with signoff 1.6d on every top since `top-eco-6`, `top-balance-1`
-  included, with the same result; `make signal-layers` checks instead that no router wire lies above TopMetal1 and
+  and `top-balance-2` included, with the same result; `make signal-layers` checks instead that no router wire lies above TopMetal1 and
   that every port shape lies inside a bond pad, and `make signal-layers-bad` shows it failing.
 - Partition size: 72,188 cells against at most 51,000 locked and 17,000 planned; the locked planned sizes (34,000 and
   28,000) are twice the requirements' figures. `CHANNELS` stays at 7. After three attempts the best mapping gives
   63,251 cells; every channel has a full datapath for the satellite and another for the tone, and sharing them is an
   architecture change that has not been made (`runs/eighth_pass.rst`).
-- Utilization: the own check reads 53.0% in the partition (pass) and 29.2% at the top against 53% within 2 points.
+- Utilization: the own check reads 53.0% in the partition (pass) and 29.3% at the top against 53% within 2 points.
 - Metal4 and Metal5 global density stand at 56% and 58% against a 60% ceiling since the fill was made denser (the
   kit's density deck on the top built just before `top-eco-6`).
 - Mutants: four survivors and three control survivors remain, explained in `runs/fourth_pass.rst` and the earlier
-  records. The bench's 11 runs took 31.9 s in the top's sign-off of `top-balance-1` and 40 s in CI on a loaded machine, at the 40 s target.
+  records. The bench's 11 runs took 37.3 s in the top's sign-off of `top-balance-2`, with two builds running
+  beside it, and 40 s in CI on a loaded machine, at the 40 s target.
 - A P_INIT write caught by a core reset before its acknowledge returns may be performed although it returns the error
   status; the interface note states it and the bench checks it.
 - The code loop is integral only (`G = GB + DI`), so group-delay estimates settle too slowly for a short bench run.

@@ -1,8 +1,8 @@
 Twelfth pass: flat timing at the top
 ====================================
 
-The eleventh pass left the top (``top-balance-1``, round ``5_12_eco``) signed off at its own level on the partitions'
-Liberty views, but flat timing over both levels (``make flat-timing``) missed in three places. This pass adds one ECO
+The eleventh pass left the top (``top-balance-1``, round ``5_12_eco``) meeting sign-off's timing at its own level on
+the partitions' Liberty views, but flat timing over both levels (``make flat-timing``) missed in three places. This pass adds one ECO
 round, ``5_13_eco``, on that routed database; the result is run ``top-balance-2``. The partition
 (``cluster-balance-1``) is unchanged.
 
@@ -171,3 +171,33 @@ hand-off (unchanged). Every check passes but the top's utilization:
 
 The partition's own simulations (``scan-sim-cluster``, ``xsim-cluster``) were not run again, since the partition did
 not change; their results on ``cluster-balance-1`` are in ``runs/eleventh_pass.rst``.
+
+Second clone
+------------
+
+Two fresh clones of the branch were built beside this work, each with its own build folder, at four threads:
+
+- The top alone, from synthesis through all eleven ECO rounds and the fill (``make finish-top``), at ``a774014``, on a
+  copy of this checkout's partition build. Its ``6_final.odb`` matched the signed one in every instance, master,
+  location and orientation, in its net count and in its routed wire length; the netlists written by the flow are
+  byte for byte the same; and KLayout's layout comparison found the two filled GDS files equal (their bytes differ
+  only in the files' dates). ``5_12_eco`` matched as well, although the ECO settings that it uses were merged into
+  one loop of ``eco.tcl`` after the eleventh pass had built it.
+- Both levels from scratch (``make layouts``). Its partition matched this checkout's ``cluster-balance-1`` at
+  ``5_6_eco`` in the same terms; the rounds after that had not ended when this was written, and this clone's top was
+  not reached.
+
+``.ci/run`` passed on ``c602f20`` in a fresh clone with an empty HOME, in 19 min 45 s while both clones were building.
+
+What was not done
+-----------------
+
+- The partition's size (72,188 cells against 51,000) and the top's utilization (29.3%) stay open
+  (``signoff/pending``).
+- The partition's views still carry the latency without the clock port's driving cell (2.325 ns against sign-off's
+  2.757 ns). The top's tree was lined up with the partitions' registers afterwards by round ``5_10_eco``; writing
+  the views with sign-off's figure would change the top from the tree stage on and call for the ECO rounds to be
+  derived again.
+- Round ``5_13_eco`` names three synthesized gates (``_28651_``, ``_28848_``, ``_22183_``). The second clone gave
+  them the same names, but any change before the ECO rounds calls for the names to be read again.
+- The partition's own simulations were not run again, since the partition did not change.

@@ -183,9 +183,12 @@ Two fresh clones of the branch were built beside this work, each with its own bu
   byte for byte the same; and KLayout's layout comparison found the two filled GDS files equal (their bytes differ
   only in the files' dates). ``5_12_eco`` matched as well, although the ECO settings that it uses were merged into
   one loop of ``eco.tcl`` after the eleventh pass had built it.
-- Both levels from scratch (``make layouts``). Its partition matched this checkout's ``cluster-balance-1`` at
-  ``5_6_eco`` in the same terms; the rounds after that had not ended when this was written, and this clone's top was
-  not reached.
+- Both levels from scratch (``make layouts``), at ``74ed7c6`` for the partition. Its partition matched this
+  checkout's ``cluster-balance-1`` at ``5_6_eco`` and at ``6_final`` in the same terms: every instance, master,
+  location and orientation, the flow's netlist byte for byte, and the filled GDS equal by KLayout's comparison. Its
+  LEF, slow Liberty view and latency file are the same files; the fast and typical views hold the same lines, with
+  two timing groups of one pin in the other order. This clone was stopped in its top's tree stage, since the first
+  clone had already rebuilt the top.
 
 ``.ci/run`` passed on ``c602f20`` in a fresh clone with an empty HOME, in 19 min 45 s while both clones were building.
 

@@ -23,6 +23,10 @@ modes at both corners, as do the whole-chip `core_clk` tree (5.302 ns of inserti
 lane clock trees and the lane pad-to-flop match. The top's utilization (29.3%) stays open. The RTL is frozen;
 `doc/plan.rst` lists each change made after the freeze with its reason.
 
+Branch `shared-datapath` gives every channel one datapath for both codes, which takes the partition to 47,414
+cells; its partition (run `cluster-shared-1`) gives SIGNOFF PASS, and the top is still to be rebuilt on it (the
+branch's README and `runs/thirteenth_pass.rst`).
+
 Second clones rebuilt the partition from scratch and the top from synthesis through every ECO round, and each
 matched the signed layout in every instance and location; KLayout found their GDS files equal to the signed ones
 (`runs/twelfth_pass.rst`). The hand-off (`make handoff`, `doc/integration.rst`) carries sign-off's timing and IR

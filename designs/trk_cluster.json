@@ -2,6 +2,7 @@
   "top": "trk_cluster",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/prefix_adder.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_sp_256x64.sv",
     "rtl/common/sram_tp_256x32.sv",

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL, by readers who had only the requirements and the plan, each finding shown by a
-failing case. The table keeps every finding, the fix that went into the plan and the specification, and what covers it.
+failing case. A third review covered the change to one shared datapath a channel, before its RTL was merged. The table keeps every finding, the fix that went into the plan and the specification, and what covers it.
 "Bench" names a run of the top-level testbench (``tb/roseslug_trk_tb.sv``).
 
 First review
@@ -111,3 +111,48 @@ Second review
      - The top's IR-drop and electromigration runs load each partition's supply pins with the current of that partition's
        power report, and the top's pads and TopMetal2 straps are sized from the total.
      - not built yet: the top's IR-drop run comes with the first full pass
+
+Review of the shared datapath
+-----------------------------
+
+The change gives each channel one mixer and one set of accumulator adders for both codes, reads both lane FIFOs only in
+odd cycles, and replaces the dump writer's word select by a shift chain through the capture registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With the tone a cycle behind, the latency budget's 10.14 cycles leave 6.27 ns, while the lane tree (3.5 ns), a
+       write pointer path bounded only by a core period and 0.7 ns of core skew add up to 11.72 cycles.
+     - moderate
+     - The write pointer's path is held to 1.5 ns, and the budget counts the three delays, at most 10.92 cycles.
+     - the constraint in the top's timing; the lane tree and flat ``core_clk`` skew checks
+   * - The tone's product in ``m + 2`` has no defined sample, and after a lane change in that cycle it would take the new
+       lane's sample.
+     - moderate
+     - The lane-selected sample and the tone's taps are held for the tone's cycle.
+     - bench latency run, whose lanes change every epoch against every phase of the two lanes; the channel unit test
+   * - The dump memory, with the writer, the loop filter and ring reads on one port, is not among the requests that meet,
+       and a ring read of the two halves of a word can straddle an epoch.
+     - moderate
+     - The interface note states the order (writer, loop filter, then ring reads after the result stream), that the
+       halves are separate reads, and that a core reset does not clear the memory.
+     - bench ring run, dump words read back
+   * - Read in the pipeline table's convention, the capture of the sums one cycle after the strobe misses the last sample
+       of the epoch.
+     - minor
+     - The plan gives the load cycles in the interface note's convention: ``n + 1`` for phases and statistics, ``n + 2``
+       for the satellite sums and ``n + 3`` for the tone sums.
+     - bench workload, records compared with the model
+   * - As written, the tone's CORDIC start reads the tone phase after the sample has stepped it, one sample late.
+     - minor
+     - The plan states that both phases are read in the sample's cycle and the tone's is held for a cycle.
+     - bench workload with nonzero tone carrier words
+   * - The floorplan still rests on the old cell count, so the smaller partition would sit near 47% in the old outline.
+     - minor
+     - The outline, the die and the spine are derived again from the new synthesis.
+     - the floorplan script's derivation and the utilization check

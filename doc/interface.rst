@@ -176,9 +176,10 @@ The front end launches ``lN_data`` on the rising edge of ``lN_rxclk``. The data 
 write pointer is Gray-coded and passes two core registers.
 
 A sample written at the falling lane edge at time ``t`` is read at the third rising ``core_clk`` edge after ``t`` unless
-the read rule delays it. The read rule: the core reads whenever the synchronized write pointer differs from the read
-pointer, but never in the cycle right after a read. Reads are in order. So samples leave the FIFO at least two cycles
-apart, and a sample waits at most one extra cycle in steady traffic.
+the read rule delays it. The read rule: the core reads in cycle ``r`` whenever the synchronized write pointer differs
+from the read pointer and ``r`` is odd, for both lanes. Reads are in order. A sample read in cycle ``r`` is on the sample
+bus in cycle ``r + 2``, so samples of either lane are on the bus only in odd cycles, and a sample waits at most one extra
+cycle in steady traffic.
 
 A sample that enters the read register at the edge that begins cycle ``n`` is on the sample bus (``sample_lN_data``
 with ``sample_lN_valid`` high) during cycle ``n + 1``. The bus of each lane goes to all four partitions
@@ -248,8 +249,10 @@ Capture at the epoch.
       none), and ``first_tag``: that sample's raw lane byte (0 if none).
 
 Latency.
-    A sample on the sample bus in cycle ``m`` is in the accumulators from cycle ``m + 3``. Since the pads write the FIFO half
-    a lane period after launch, a sample's latency from the pads is below 10 core cycles; the limit is 11.
+    A sample on the sample bus in cycle ``m`` is in the satellite accumulators from cycle ``m + 3`` and in the tone
+    accumulators from cycle ``m + 4``. Since the pads write the FIFO half a lane period after launch, a sample's latency
+    from the pads is at most 10.92 core cycles with the clock trees and the pointer path within the plan's bounds. The
+    limit is 11.
 
 Dump and loop filter
 --------------------
@@ -301,7 +304,9 @@ slot table word names below:
 * with the loop disabled: ``F = FB``, ``G = GB``, and ``CI``, ``DI`` unchanged.
 
 ``CI`` and ``DI`` are written back to the slot table. The new ``F_k``, ``G_k`` and the lane bit take effect for samples
-of the channel on the sample bus in cycles ``m >= n + 128 + 40 c``. No other state of the channel changes.
+of the channel on the sample bus in cycles ``m >= n + 128 + 40 c``. No other state of the channel changes. The partition
+relies on samples on its sample ports only in odd cycles, counted from its own core reset as in Cycle numbering, and on
+strobes at least 371 cycles apart, which the top's read rule and the minimum ``EPOCH_LEN`` give.
 
 Slot table
 ----------
@@ -581,6 +586,11 @@ Requests that meet
    * - frame memory
      - four result streams
      - partitions 0 and 1 first, packed two words a write, then 2 and 3
+   * - dump memory
+     - dump writer, loop filter and ring reads of ``0x100`` to ``0x17F``
+     - the writer first, in cycles ``n + 4`` to ``n + 38``, then the loop filter; a ring read waits from the strobe until
+       the last result word has left and returns the word as stored. The two halves of a word are separate ring reads and
+       can come from different epochs. A core reset does not clear the dump memory.
    * - estimator memory
      - bias applier and estimator write-back
      - the applier reads each estimate's ``b`` before the estimator writes it back

@@ -59,9 +59,9 @@ Top level:
   north), one ``sg13g2_IOPadOut30mA`` type for every output, and an I/O supply pair and four core supply pairs on
   the east, south and north edges, three on the west (19 ``sg13g2_IOPadVdd`` and 19 ``sg13g2_IOPadVss``).
 * Lane capture, one per lane. An 8-entry FIFO written on the falling edge of the lane clock, in the middle of the data's
-  valid window. Gray pointers cross into ``core_clk``. The core reads whenever the FIFO is not empty and never in the cycle
-  after a read, so samples reach the channels at least two cycles apart and the latency carries no state from before a
-  reset.
+  valid window. Gray pointers cross into ``core_clk``. The core reads only in read slots, every other cycle with one
+  parity for both lanes, so samples of either lane reach a channel in the same cycle or at least two cycles apart, and
+  the latency carries no state from before a reset.
 * Sample distribution. One register stage drives both lanes, their valid strobes and the epoch strobe to all four
   partitions on the same nets. The cycle counter and the epoch timer sit beside it.
 * Estimator. 56 estimates, each a bias and a drift with a 2 by 2 covariance and a forgetting factor, kept in one
@@ -82,10 +82,13 @@ Top level:
 Partition:
 
 * Port registers on every input and output.
-* ``CHANNELS`` channels (7). Each has a satellite and a tone carrier NCO, one CORDIC shared by both carriers on alternate
-  cycles, two mixers, a satellite and a tone code NCO with their code generators and early, prompt and late taps, and
-  twelve 24-bit accumulators with their capture registers. The NCOs run three samples ahead of the mixers, which covers
-  the CORDIC's latency, so the CORDIC adds nothing to the sample latency.
+* ``CHANNELS`` channels (7). Each has a satellite and a tone carrier NCO, a satellite and a tone code NCO with their code
+  generators and early, prompt and late taps, and one datapath shared by the two codes on alternate cycles: the CORDIC,
+  one mixer and six accumulator adders, which write a satellite and a tone bank of twelve 24-bit accumulators in all.
+  The NCOs run three samples ahead of the mixer, which covers the CORDIC's latency, so the CORDIC adds nothing to the
+  sample latency.
+* Capture registers. The five dump words of every channel form one 64-bit shift chain through the channels, and the dump
+  writer writes the head word and shifts the chain once a word.
 * Shared loop filter. At each epoch it writes the captured values to the dump SRAM (256 x 64), runs the carrier and code
   loops of every channel from the dump and the slot table, loads the new NCO words at fixed cycles, and sends the loop
   outputs to the top.
@@ -111,12 +114,33 @@ Channel pipeline
      - port register; NCO phase updates; carrier of this sample taken from the run-ahead queue
    * - M
      - m + 2
-     - mixer products of both codes registered
+     - satellite mixer product registered; the lane-selected sample and the tone's taps held for the tone
    * - A
      - m + 3
-     - code wipe-off with the early, prompt and late chips, sums in the accumulators
+     - satellite code wipe-off with the early, prompt and late chips, sums in the satellite bank; tone mixer product
+       registered
+   * - A'
+     - m + 4
+     - tone code wipe-off, sums in the tone bank
 
-The shared CORDIC starts the satellite phase in the cycle after a sample and the tone phase one cycle later. Its result
+The mixer and the adders serve the tone in the cycle after the satellite, from the held sample, so a lane change in that
+cycle cannot reach the tone's product. This needs samples at least two cycles apart at every channel, also when a channel
+changes lanes, which the read slots give. With the strobe on the partition's pins in cycle ``n``, the capture registers
+are loaded in cycle ``n + 1`` (statistics), ``n + 1`` or ``n + 2`` (NCO phases, ``n + 2`` after a sample in ``n``, when
+the phases are the same), ``n + 2`` (satellite sums) and ``n + 3`` (tone sums). Each bank restarts from its capture cycle
+on, at the first cycle in which the adders are free or serve it, so it is zero before the first term of the new epoch
+is added. The restarts and the adders' bank selects are registered a cycle ahead.
+
+The NCO arithmetic and the code generators take two cycles. Samples are at a channel only in even cycles, the loop filter
+loads a channel's words only in an even cycle (cycle ``M`` or ``M - 1`` of the interface note's load rule, whichever is
+even, which no sample can tell apart), and the phases are captured only in a cycle that follows neither a sample nor,
+within three cycles, a load. A partition register that toggles from the core reset knows the parity, and assertions
+check every premise. The code generators are clocked by the sample clock, and three times the carrier word is formed
+from the channel's own word every cycle. The loop filter's 32-bit sum is a Kogge-Stone adder written out with kept
+nets, because the flow maps every other adder as a ripple chain.
+
+The shared CORDIC starts the satellite phase in the cycle after a sample and the tone phase one cycle later. Both phases
+are read in the first of these cycles, before the sample steps the NCOs, and the tone's is held for a cycle. Its result
 is needed three samples later, at least six cycles on, which fixes its depth at no more than four stages.
 
 Cell budget
@@ -140,9 +164,9 @@ from the interface note:
    * - CORDIC and run-ahead queue
      - 250
      - four stages of about 38 bits, three queue entries of 2 x 8 bits for each carrier
-   * - mixers, accumulators
-     - 340
-     - four 12-bit products, twelve 24-bit sums
+   * - mixer, accumulators
+     - 330
+     - two 13-bit products with their code tag, twelve 24-bit sums
    * - capture
      - 355
      - five 64-bit dump words and the first-sample counters
@@ -168,7 +192,7 @@ same cycle for all of them.
      - 1.14
    * - two synchronizer stages and the wait for the next edge, to the read register
      - 2 to 3
-   * - read rule, a read in the previous cycle
+   * - wait for a read slot
      - 0 to 1
    * - distribution register
      - 1
@@ -176,13 +200,21 @@ same cycle for all of them.
      - 1
    * - mixer register (M)
      - 1
-   * - accumulator (A)
+   * - satellite bank (A)
+     - 1
+   * - tone bank, a cycle after the satellite (A')
      - 1
    * - worst case
-     - 9.14
+     - 10.14
+
+The table counts core edges from the pad's lane edge. Three delays come on top in time: the lane clock's insertion to the
+FIFO (at most 3.5 ns), the write pointer's path to its first synchronizer stage (held to 1.5 ns by the constraints), and
+the core skew between that stage and the accumulators (at most 0.7 ns). Together they add at most 5.7 ns, so the worst
+latency is 10.92 cycles.
 
 All partitions take a sample from one register stage in the same cycle, and the epoch strobe rides with the samples, so the
-partitions' reset release never sets when a channel starts to accumulate. No stage may be added to this path. The lane bus
+partitions' reset release never sets when a channel starts to accumulate. The tone's cycle behind the satellite leaves
+0.86 cycles of margin, so no further stage may be added to this path. The lane bus
 from the distribution register to the farthest partition port is about 2.2 mm and must close in one cycle.
 
 Epoch budget
@@ -342,8 +374,8 @@ Power
 * Static IR drop: 3% a rail in all, shared as 1.5% at the top and 1.5% in the partition, since the drops add. The top's
   drop and electromigration runs load each partition's supply pins with the current of that partition's power report.
 * Core supply pads. With one core pair on each edge, the top dropped 3.11% on VDD (run ``top-route-2``), about half of
-  it between the bond pads and the core ring, where each pad carried near 90 mA. The pad plan now has 19 pairs, placed
-  at fixed fractions of each edge clear of the signal pad groups, so a pad carries under 20 mA and the core ring is fed
+  it between the bond pads and the core ring, where each pad carried near 90 mA. The pad plan now has 19 pairs. On the east, south
+  and north edges two extra pairs stand on each side of the signal pad group, at a third and two thirds of the stretch, so a pad carries under 20 mA and the core ring is fed
   at most about 1 mm from a pad.
 
 Clock trees
@@ -373,8 +405,9 @@ Clock trees
 The IHP fanout limit of 8 binds the trees too, so leaf clusters hold at most 8 sinks and trunk buffers stand at most
 100 um apart.
 
-Each channel has three clock gates and the epoch capture a fourth, each driving a few hundred registers. Built as they
-are, a gate sits near the root, about 1.7 ns ahead of its registers, and the enable's gating check loses that time. The
+Each channel has fourteen clock gates: for the loop words, the sample, the two accumulator banks, the six carrier queue
+entries and the four capture groups. The larger ones drive up to a few hundred registers. Built as they are, a gate sits
+near the root, about 1.7 ns ahead of its registers, and the enable's gating check loses that time. The
 enables come from the sample and reset ports, so we split every gate by location into copies of at most 32 registers
 before the tree is built. The copies share the enable, test enable and clock nets, and the tree reaches them about
 0.8 ns before the registers' mean. In the partition's first clock tree run this took the gating misses from -2.7 ns to
@@ -457,6 +490,11 @@ Changes after the freeze:
        read (5.47 ns at the slow corner) and the intake's 32-bit ripple had closed before only by clocking registers
        early or late; the function is unchanged (the bench passes, and a SAT miter proves the subtractor equal to a
        32-bit subtraction)
+   * - each channel has one mixer and one set of accumulator adders for both codes, the capture registers form a shift
+       chain in place of the dump writer's word select, the carrier queues write their entries through clock gates, both
+       lanes read only in odd cycles, and the partition's adders are Brent-Kung
+     - signoff's size check on ``cluster-balance-1``: 72,188 cells against at most 51,000; the change went through its own
+       review (design review, shared datapath)
 
 Verification plan
 -----------------

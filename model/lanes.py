@@ -74,16 +74,19 @@ def lane_schedule(core, lane, release, byte_count, lane_release=None):
         bad = int(indices[np.argmax(coincide)])
         raise TimingError(f"falling edge of lane byte {bad} coincides with a core_clk edge")
 
-    # third rising edge after the write, then the read rule
+    # third rising edge after the write, then the next read slot
+    # E(p) has edge index edge_one + p - 1. A read at E(p) is made in cycle p - 3 and puts the sample on the bus in
+    # cycle p - 1, so a read in an odd cycle gives an odd bus cycle.
     ready = after + 2
     read_edge = np.empty_like(ready)
     previous = -(1 << 40)
     for position, edge in enumerate(ready.tolist()):
         edge = max(edge, previous + 2)
+        if (edge - edge_one) % 2 == 0:
+            edge += 1
         read_edge[position] = edge
         previous = edge
 
-    # E(p) has edge index edge_one + p - 1; a read at E(p) begins cycle p - 2, so the bus cycle is p - 1
     bus_cycle = read_edge - edge_one
     if np.any(bus_cycle < 1):
         raise TimingError("a sample is read before the core leaves reset")

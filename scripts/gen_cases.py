@@ -130,7 +130,8 @@ def workload(args, write=True):
 
 
 def latency(args):
-    epoch_len = 4096
+    # An odd length puts every other strobe in a read slot, where a sample can share the strobe's cycle.
+    epoch_len = 4097
     frames = 4
     strobes = [FIRST_STROBE + j * epoch_len for j in range(frames)]
     byte_count = lane_bytes_needed(strobes)

@@ -299,14 +299,26 @@ module roseslug_trk_tb;
     return (lane == 0) ? lane1.oldest() : lane2.oldest();
   endfunction
 
-  // Bus cycle of a sample read at the third rising core edge after its falling-edge write
-  function automatic longint predicted_bus_cycle(int lane, longint index);
-    return longint'($floor((lane_write(lane, index) - e1_time) / core_period)) + 3;
+  // Both lanes read only in odd cycles, and a read in cycle n puts the sample on the bus in cycle n + 2, so every sample
+  // is on the bus in an odd cycle.
+  function automatic bit read_slot_cycle(longint n);
+    return n[0];
   endfunction
 
-  // Samples whose predicted bus cycle lies in [first, last)
+  // Bus cycle of a sample that can be read at the third rising core edge after its falling-edge write, or at the next
+  // read slot
+  function automatic longint predicted_bus_cycle(int lane, longint index);
+    longint ready = longint'($floor((lane_write(lane, index) - e1_time) / core_period)) + 3;
+    return read_slot_cycle(ready) ? ready : ready + 1;
+  endfunction
+
+  // Samples whose predicted bus cycle lies in [first, last). A sample ready in the even cycle before an odd bound waits
+  // for the bound, so each bound counts from the even cycle at or below it.
   function automatic longint predicted_count(int lane, longint first, longint last);
-    return lane_first_written_after(lane, cycle_start(last - 4)) - lane_first_written_after(lane, cycle_start(first - 4));
+    longint first_ready = read_slot_cycle(first) ? first - 1 : first;
+    longint last_ready = read_slot_cycle(last) ? last - 1 : last;
+    return lane_first_written_after(lane, cycle_start(last_ready - 4))
+           - lane_first_written_after(lane, cycle_start(first_ready - 4));
   endfunction
 
   // RING ACCESS AND EXPECTED CONTENTS
@@ -981,6 +993,7 @@ module roseslug_trk_tb;
     int epoch = j - 1;
     int reference = -1;
     int counted = -1;
+    bit switched = 1'b0;
     bit disturbed = lane_disturbed(lane, cycle_start(first - 24), cycle_start(last));
     for (int g = 0; g < CHANNELS; g++) begin
       int lane_first = (epoch == 0) ? 0 : lane_at_pass(g, epoch - 1);
@@ -998,6 +1011,8 @@ module roseslug_trk_tb;
         fail($sformatf("frame %0d lane %0d: channel %0d saw no sample but reports first_tag 0x%02h first_offset %0d", j,
                        lane + 1, g, words[g][4][31:24], words[g][4][23:16]));
       if (lane_last == lane) begin
+        if (lane_first != lane)
+          switched = 1'b1;
         if (counted < 0)
           counted = g;
         else if (words[g][4][15:0] != words[counted][4][15:0])
@@ -1011,9 +1026,12 @@ module roseslug_trk_tb;
     if (counted >= 0) begin
       longint count = longint'(words[counted][4][15:0]);
       longint predicted = predicted_count(lane, first, last);
+      longint slack = switched ? 1 : 0;
       if (count != 65535 && header_count != 65535 && (count > header_count + 1 || count + 1 < header_count))
         fail($sformatf("frame %0d lane %0d: channels counted %0d samples, header says %0d", j, lane + 1, count, header_count));
-      if (count != 65535 && (count > predicted + 1 || (!disturbed && count + 1 < predicted)))
+      // A channel that took this lane during the epoch counted the other lane's samples before the change, which
+      // can differ by one.
+      if (count != 65535 && (count > predicted + slack || (!disturbed && count + slack < predicted)))
         fail($sformatf("frame %0d lane %0d: channels counted %0d samples, %0d were launched for cycles %0d to %0d", j, lane + 1,
                        count, predicted, first, last - 1));
     end
@@ -1031,6 +1049,11 @@ module roseslug_trk_tb;
       return;
     end
     m = first + longint'(offset);
+    if (!read_slot_cycle(m))
+      fail($sformatf("frame %0d lane %0d: first sample 0x%02h on the bus in cycle %0d, outside the read slots", j, lane + 1,
+                     tag, m));
+
+    // Candidates are the samples ready for the bus in cycle m - 1 or m.
     low = lane_first_written_after(lane, cycle_start(m - 5));
     high = lane_first_written_after(lane, cycle_start(m - 3));
     if (low < lane_oldest(lane)) begin
@@ -1048,7 +1071,8 @@ module roseslug_trk_tb;
                      j, lane + 1, tag, m, candidates));
       return;
     end
-    latency = (cycle_start(m + 3) - lane_launch(lane, found)) / core_period;
+    // A sample is in the tone bank from cycle m + 4, a cycle after the satellite bank.
+    latency = (cycle_start(m + 4) - lane_launch(lane, found)) / core_period;
     latency_checks = latency_checks + 1;
     if (latency > worst_latency)
       worst_latency = latency;

@@ -139,7 +139,6 @@ def lane_reference(core, lane, release, byte_count):
     fifo = []
     pending = list(writes)
     cycles = []
-    previous_read = -10
     seen = []
     while pending or fifo:
         now = core.phase + edge * core.period
@@ -148,10 +147,10 @@ def lane_reference(core, lane, release, byte_count):
         seen.append(len(fifo))
         # the write is visible at the third edge after it
         ready = [t for t in fifo if core.phase + (edge - 2) * core.period > t]
-        if ready and edge - previous_read >= 2:
+        # reads are made only in odd cycles, and a read in cycle n is on the bus in cycle n + 2
+        if ready and (edge - edge_one) % 2 == 1:
             fifo.pop(0)
             cycles.append(edge - edge_one)
-            previous_read = edge
         edge += 1
     return np.array(cycles)
 

@@ -1,8 +1,10 @@
-// Angle queue that issues the satellite and tone angles to the shared CORDIC one a cycle.
+// Angle register that issues the satellite and tone angles to the shared CORDIC one a cycle.
 module angle_buffer (
   input  logic        clk,
+  input  logic        sample_clk,  // gated, loads with each sample
   input  logic        rst_n,
   input  logic        advance,
+  input  logic        tone_turn,   // a sample in the previous cycle
   input  logic [11:0] angle_sat,
   input  logic [11:0] angle_tone,
   output logic        issue_valid,
@@ -10,51 +12,17 @@ module angle_buffer (
   output logic [11:0] issue_angle
 );
 
-  logic [1:0]  count;
-  logic [11:0] entry0;
-  logic [11:0] entry1;
-  logic        tone_turn;
-
   // ISSUE
-  assign issue_valid = advance | (count != 2'd0);
-  assign issue_angle = (count == 2'd0) ? angle_sat : entry0;
+  // The satellite angle goes out in the sample's cycle and the tone angle, held from it, in the next.
+  logic [11:0] held_tone;
+
+  always_ff @(posedge sample_clk) begin
+    held_tone <= angle_tone;
+  end
+
+  assign issue_valid = advance | tone_turn;
   assign issue_tone = tone_turn;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tone_turn <= 1'b0;
-    end else if (issue_valid) begin
-      tone_turn <= ~tone_turn;
-    end
-  end
-
-  // QUEUE
-  // A lane change can bring two samples one cycle apart, which leaves one angle waiting. A second entry holds it until
-  // the next gap of three cycles.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else begin
-      case (count)
-        2'd0: count <= advance ? 2'd1 : 2'd0;
-        2'd1: count <= advance ? 2'd2 : 2'd0;
-        default: count <= 2'd1;
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (count == 2'd0) begin
-        entry0 <= angle_tone;
-      end else begin
-        entry0 <= angle_sat;
-        entry1 <= angle_tone;
-      end
-    end else if (count == 2'd2) begin
-      entry0 <= entry1;
-    end
-  end
+  assign issue_angle = tone_turn ? held_tone : angle_sat;
 
   // CHECKS
   // Registers, the reset synchronizer's among them, hold arbitrary values until the reset has acted,
@@ -69,7 +37,7 @@ module angle_buffer (
 
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
-      assert (!(advance && count == 2'd2))
+      assert (!(advance && tone_turn))
         else $error("angle buffer: two samples one cycle apart while an angle still waits");
     end
   end

@@ -1,5 +1,6 @@
 // Carrier phase accumulator and its frequency word.
 module carrier_nco (
+  input  logic        clk,
   input  logic        word_clk,
   input  logic        phase_clk,
   input  logic        rst_n,
@@ -10,19 +11,26 @@ module carrier_nco (
 
   logic [31:0] phase;
   logic [31:0] freq;
-  logic [31:0] triple;  // 3 freq
+  logic [31:1] triple;  // 3 freq, whose bit 0 is freq[0]
   logic [31:0] next_phase;
   logic [31:0] lookback;
 
   // FREQUENCY WORD
-  // Three times the word is loaded with it, so the capture path has one subtraction after the phase register.
   always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      freq   <= '0;
+      freq <= '0;
+    end else begin
+      freq <= load_freq;
+    end
+  end
+
+  // Three times the word is formed from the register in every cycle, so the capture path has one subtraction after
+  // the phase register. It is a two-cycle path, since no capture follows a load within three cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       triple <= '0;
     end else begin
-      freq   <= load_freq;
-      triple <= load_freq + {load_freq[30:0], 1'b0};
+      triple <= freq[31:1] + freq[30:0];
     end
   end
 
@@ -40,7 +48,7 @@ module carrier_nco (
   assign angle = phase[31:20];
 
   // Phase of the next carrier out of the CORDIC
-  assign lookback = phase - triple;
+  assign lookback = phase - {triple, freq[0]};
   assign capture_phase = lookback[31:8];
 
 endmodule

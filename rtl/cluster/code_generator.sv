@@ -2,7 +2,7 @@
 module code_generator #(
   parameter int FEEDBACK_TAP = 4
 ) (
-  input  logic       clk,
+  input  logic       sample_clk,  // gated, loads with each sample
   input  logic       rst_n,
   input  logic       half_step,
   output logic       early,
@@ -18,7 +18,7 @@ module code_generator #(
   logic       late_tap;
 
   // TAP DELAY LINE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       prompt_tap <= 1'b1;
       late_tap   <= 1'b1;
@@ -31,7 +31,7 @@ module code_generator #(
   end
 
   // CHIP ADVANCE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= 9'h1FF;
       chip  <= '0;

@@ -4,8 +4,7 @@ module code_nco (
   input  logic        phase_clk,
   input  logic        rst_n,
   input  logic [31:0] load_freq,
-  input  logic        advance,
-  output logic        half_step,
+  output logic        half_step,  // taken by the generator only with a sample
   output logic [13:0] phase_upper
 );
 
@@ -27,7 +26,7 @@ module code_nco (
 
   // PHASE
   assign sum = {1'b0, phase} + {1'b0, freq};
-  assign half_step = advance & sum[32];
+  assign half_step = sum[32];
 
   always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,20 +1,21 @@
-// Writes the five captured words of every channel to the dump memory after each epoch strobe.
+// Writes the five captured words of every channel to the dump memory after each epoch strobe, from the shift chain.
 module dump_writer #(
   parameter int CHANNELS = 7
 ) (
-  input  logic                    core_clk,
-  input  logic                    core_rst_n,
-  input  logic                    epoch,            // strobe as held by the port register
-  input  logic [CHANNELS*320-1:0] capture,
-  output logic                    write_enable,
-  output logic [7:0]              write_addr,
-  output logic [63:0]             write_data
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        epoch,         // strobe as held by the port register
+  input  logic [63:0] chain_head,    // word 0 of channel 0
+  output logic        chain_shift,
+  output logic        write_enable,
+  output logic [7:0]  write_addr,
+  output logic [63:0] write_data
 );
 
   localparam int CHANNEL_BITS = $clog2(CHANNELS);
 
   // START DELAY
-  // The strobe is in the port register in cycle n + 1 and the captures are stable from n + 4.
+  // The strobe is in the port register in cycle n + 1 and the chain holds the captures from n + 4.
   logic [1:0] start_delay;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -54,21 +55,13 @@ module dump_writer #(
     end
   end
 
-  // WORD SELECT
+  // ADDRESS AND DATA
+  // The chain brings the words in address order, so each write shifts the next word to the head.
   logic [CHANNEL_BITS+2:0] index;
 
   assign index = {channel, word};
   assign write_addr = 8'(index);
-
-  always_comb begin
-    write_data = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int w = 0; w < 5; w++) begin
-        if (32'(channel) == c && 32'(word) == w) begin
-          write_data = capture[320*c+64*w +: 64];
-        end
-      end
-    end
-  end
+  assign write_data = chain_head;
+  assign chain_shift = write_enable;
 
 endmodule

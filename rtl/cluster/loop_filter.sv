@@ -5,6 +5,7 @@ module loop_filter #(
   input  logic                core_clk,
   input  logic                core_rst_n,
   input  logic                epoch,               // strobe as held by the port register
+  input  logic                parity,              // 1 in odd cycles
   output logic                dump_read,
   output logic [7:0]          dump_addr,
   input  logic [63:0]         dump_read_data,
@@ -29,7 +30,7 @@ module loop_filter #(
 
   localparam int CHANNEL_BITS = $clog2(CHANNELS);
   localparam logic [6:0] FIRST_WINDOW = 7'd88;  // window of channel 0 starts in cycle n + 89
-  localparam logic [5:0] LAST_STEP = 6'd39;     // the load is in the last step, n + 128 + 40 c
+  localparam logic [5:0] LAST_STEP = 6'd39;     // in cycle n + 128 + 40 c
 
   // RESULT STREAM STATES
   typedef enum logic [3:0] {
@@ -383,8 +384,21 @@ module loop_filter #(
     end
   end
 
-  assign sum = (control.sum_from_table ? table_read_data : accumulator)
-             + (control.sum_with_shift ? shift_result : accumulator);
+  // The sum is a Kogge-Stone adder in a module of its own. Area mapping turns a plain adder into a ripple chain, which
+  // misses the cycle behind the operand multiplexers.
+  logic [31:0] augend;
+  logic [31:0] addend;
+
+  assign augend = control.sum_from_table ? table_read_data : accumulator;
+  assign addend = control.sum_with_shift ? shift_result : accumulator;
+
+  prefix_adder #(
+    .WIDTH (32)
+  ) u_sum_adder (
+    .a   (augend),
+    .b   (addend),
+    .sum (sum)
+  );
 
   always_ff @(posedge core_clk) begin
     if (control.accumulator_load) begin
@@ -407,12 +421,20 @@ module loop_filter #(
     end
   end
 
+  // A channel takes its words at the end of the window's last step when that cycle is even, else a step earlier.
+  // Samples reach a channel only in even cycles, so none comes in the cycle after a load and the NCO sums have two
+  // cycles. The ports cannot tell, since the odd cycle in between brings no sample. The pulse is registered, so it
+  // is set in the odd one of the two cycles before the last step.
+  logic load_step;
+
+  assign load_step = (step == LAST_STEP - 6'd2 || step == LAST_STEP - 6'd1) && parity;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       load <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        load[c] <= window_active && step == LAST_STEP - 6'd1 && 32'(channel) == c;
+        load[c] <= window_active && load_step && 32'(channel) == c;
       end
     end
   end
@@ -506,6 +528,36 @@ module loop_filter #(
     end else if (stream_state == STREAM_READ_TONE) begin
       dump_read = 1'b1;
       dump_addr = 8'({channel, 3'd4});
+    end
+  end
+
+  // CHECKS
+  // Registers, the reset synchronizer's among them, hold arbitrary values until the reset has acted,
+  // so the checks arm at the first clock edge that finds the reset low and judge from the next one on.
+  // The window flag serves only the checks.
+  logic checks_armed = 1'b0;
+  logic window_loaded;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_loaded <= 1'b0;
+    end else if (|load) begin
+      window_loaded <= 1'b1;
+    end else if (window_active && step == '0) begin
+      window_loaded <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (checks_armed && core_rst_n) begin
+      assert (!((|load || window_loaded) && (control.carrier_load || control.code_load || control.config_load)))
+        else $error("loop filter: a word of the channel changes in or after the cycle of its load");
     end
   end
 

@@ -14,7 +14,9 @@ module trk_channel (
   input  logic [31:0]  load_carrier_freq_tone,
   input  logic [31:0]  load_code_freq_tone,
   input  logic         load_lane,
-  output logic [319:0] capture
+  input  logic         dump_shift,
+  input  logic [63:0]  dump_chain_in,  // head of the next channel
+  output logic [63:0]  dump_head
 );
 
   // CLOCK GATES
@@ -23,13 +25,13 @@ module trk_channel (
   // clocked into their reset values even when the reset has no falling edge, as at power-up from time zero.
   logic       word_clk;
   logic       sample_clk;
-  logic       accumulate_clk;
   logic       in_reset;
   logic       lane;  // 1 selects L2
   logic       sample_valid;
   logic [7:0] sample_data;
   logic       valid_m;
   logic       epoch_m;
+  logic       epoch_a;
 
   assign in_reset = ~core_rst_n;
 
@@ -45,13 +47,6 @@ module trk_channel (
     .enable      (sample_valid | in_reset),
     .test_enable (test_mode),
     .gated_clk   (sample_clk)
-  );
-
-  clock_gate u_gate_accumulate (
-    .clk         (core_clk),
-    .enable      (valid_m | epoch_m | in_reset),
-    .test_enable (test_mode),
-    .gated_clk   (accumulate_clk)
   );
 
   // LANE SELECT
@@ -73,6 +68,7 @@ module trk_channel (
   logic [23:0] carrier_phase_tone;
 
   carrier_nco u_carrier_sat (
+    .clk           (core_clk),
     .word_clk      (word_clk),
     .phase_clk     (sample_clk),
     .rst_n         (core_rst_n),
@@ -82,6 +78,7 @@ module trk_channel (
   );
 
   carrier_nco u_carrier_tone (
+    .clk           (core_clk),
     .word_clk      (word_clk),
     .phase_clk     (sample_clk),
     .rst_n         (core_rst_n),
@@ -102,8 +99,10 @@ module trk_channel (
 
   angle_buffer u_angle_buffer (
     .clk         (core_clk),
+    .sample_clk  (sample_clk),
     .rst_n       (core_rst_n),
     .advance     (sample_valid),
+    .tone_turn   (valid_m),
     .angle_sat   (angle_sat),
     .angle_tone  (angle_tone),
     .issue_valid (issue_valid),
@@ -130,6 +129,7 @@ module trk_channel (
   carrier_queue u_queue_sat (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .push       (carrier_valid & ~carrier_tone),
     .push_value ({carrier_cosine, carrier_sine}),
     .pop        (sample_valid),
@@ -139,9 +139,10 @@ module trk_channel (
   carrier_queue u_queue_tone (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .push       (carrier_valid & carrier_tone),
     .push_value ({carrier_cosine, carrier_sine}),
-    .pop        (sample_valid),
+    .pop        (valid_m),
     .head       (carrier_tone_value)
   );
 
@@ -164,7 +165,6 @@ module trk_channel (
     .phase_clk   (sample_clk),
     .rst_n       (core_rst_n),
     .load_freq   (load_code_freq_sat),
-    .advance     (sample_valid),
     .half_step   (half_step_sat),
     .phase_upper (code_nco_sat)
   );
@@ -174,15 +174,16 @@ module trk_channel (
     .phase_clk   (sample_clk),
     .rst_n       (core_rst_n),
     .load_freq   (load_code_freq_tone),
-    .advance     (sample_valid),
     .half_step   (half_step_tone),
     .phase_upper (code_nco_tone)
   );
 
+  // The generators take the sample clock, so they are not clocked in the cycle after a sample or a word load, while
+  // the carry of the code NCO settles on its two-cycle path.
   code_generator #(
     .FEEDBACK_TAP (4)
   ) u_code_sat (
-    .clk        (core_clk),
+    .sample_clk (sample_clk),
     .rst_n      (core_rst_n),
     .half_step  (half_step_sat),
     .early      (early_sat),
@@ -194,7 +195,7 @@ module trk_channel (
   code_generator #(
     .FEEDBACK_TAP (3)
   ) u_code_tone (
-    .clk        (core_clk),
+    .sample_clk (sample_clk),
     .rst_n      (core_rst_n),
     .half_step  (half_step_tone),
     .early      (early_tone),
@@ -204,76 +205,84 @@ module trk_channel (
   );
 
   // MIXER STAGE
-  logic [12:0] mix_i_sat;
-  logic [12:0] mix_q_sat;
-  logic [12:0] mix_i_tone;
-  logic [12:0] mix_q_tone;
+  // The mixer serves the satellite in the sample's cycle and the tone with the same sample in the next.
+  logic [12:0] mix_i;
+  logic [12:0] mix_q;
+  logic        mix_tone;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       valid_m <= 1'b0;
       epoch_m <= 1'b0;
+      epoch_a <= 1'b0;
     end else begin
       valid_m <= sample_valid;
       epoch_m <= epoch;
+      epoch_a <= epoch_m;
     end
   end
 
-  mixer u_mixer_sat (
+  mixer u_mixer (
     .clk          (core_clk),
+    .sample_clk   (sample_clk),
+    .rst_n        (core_rst_n),
     .sample_valid (sample_valid),
+    .tone_turn    (valid_m),
     .sample       (sample_data),
-    .carrier      (carrier_sat),
-    .mix_i        (mix_i_sat),
-    .mix_q        (mix_q_sat)
-  );
-
-  mixer u_mixer_tone (
-    .clk          (core_clk),
-    .sample_valid (sample_valid),
-    .sample       (sample_data),
-    .carrier      (carrier_tone_value),
-    .mix_i        (mix_i_tone),
-    .mix_q        (mix_q_tone)
+    .carrier_sat  (carrier_sat),
+    .carrier_tone (carrier_tone_value),
+    .mix_i        (mix_i),
+    .mix_q        (mix_q),
+    .mix_tone     (mix_tone)
   );
 
   // ACCUMULATOR STAGE
+  // The satellite sums are captured in the cycle after the strobe and the tone sums a cycle later, when the last
+  // term of the ended epoch is in each bank.
   logic [95:0] sums_sat;
   logic [95:0] sums_tone;
 
-  correlator u_correlator_sat (
-    .clk            (core_clk),
-    .accumulate_clk (accumulate_clk),
-    .rst_n          (core_rst_n),
-    .early          (early_sat),
-    .prompt         (prompt_sat),
-    .late           (late_sat),
-    .restart        (epoch_m),
-    .mix_i          (mix_i_sat),
-    .mix_q          (mix_q_sat),
-    .sums           (sums_sat)
-  );
-
-  correlator u_correlator_tone (
-    .clk            (core_clk),
-    .accumulate_clk (accumulate_clk),
-    .rst_n          (core_rst_n),
-    .early          (early_tone),
-    .prompt         (prompt_tone),
-    .late           (late_tone),
-    .restart        (epoch_m),
-    .mix_i          (mix_i_tone),
-    .mix_q          (mix_q_tone),
-    .sums           (sums_tone)
+  correlator u_correlator (
+    .clk          (core_clk),
+    .sample_clk   (sample_clk),
+    .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
+    .early_sat    (early_sat),
+    .prompt_sat   (prompt_sat),
+    .late_sat     (late_sat),
+    .early_tone   (early_tone),
+    .prompt_tone  (prompt_tone),
+    .late_tone    (late_tone),
+    .sample_valid (sample_valid),
+    .tone_turn    (valid_m),
+    .epoch        (epoch),
+    .capture_sat  (epoch_m),
+    .capture_tone (epoch_a),
+    .mix_i        (mix_i),
+    .mix_q        (mix_q),
+    .mix_tone     (mix_tone),
+    .sums_sat     (sums_sat),
+    .sums_tone    (sums_tone)
   );
 
   // EPOCH CAPTURE
+  // The phases are captured two cycles or more after the last sample, so the paths from the NCO registers have two
+  // cycles. When a sample came in the cycle before the strobe, they are captured a cycle later, which the mixer's
+  // tone tag marks. No sample can come in the strobe's cycle then, so the phases are the same.
+  logic capture_phase;
+
+  assign capture_phase = (epoch & ~valid_m) | (epoch_m & mix_tone);
+
   epoch_capture u_capture (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
     .epoch              (epoch),
-    .epoch_m            (epoch_m),
+    .capture_phase      (capture_phase),
+    .capture_sat        (epoch_m),
+    .capture_tone       (epoch_a),
+    .shift              (dump_shift),
+    .chain_in           (dump_chain_in),
     .sample_valid       (sample_valid),
     .sample_data        (sample_data),
     .carrier_phase_sat  (carrier_phase_sat),
@@ -282,7 +291,45 @@ module trk_channel (
     .code_phase_tone    ({chip_phase_tone, code_nco_tone}),
     .sums_sat           (sums_sat),
     .sums_tone          (sums_tone),
-    .capture            (capture)
+    .head               (dump_head)
   );
+
+  // CHECKS
+  // Registers, the reset synchronizer's among them, hold arbitrary values until the reset has acted,
+  // so the checks arm at the first clock edge that finds the reset low and judge from the next one on.
+  // The load history serves only the checks.
+  logic       checks_armed = 1'b0;
+  logic [2:0] load_history;  // bit i: a word load i + 1 cycles ago
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      load_history <= '0;
+    end else begin
+      load_history <= {load_history[1:0], load};
+    end
+  end
+
+  // The paths from the NCO phase, frequency and triple registers to the phase, triple, generator and captured phase
+  // registers are timed over two cycles. A sample a cycle after a sample or a word load, or a phase capture a cycle
+  // after a sample, would take the sums a cycle early. The triple registers settle two cycles after a load, so a
+  // phase capture needs three cycles from it.
+  always_ff @(posedge core_clk) begin
+    if (checks_armed && core_rst_n) begin
+      assert (!(sample_valid && valid_m))
+        else $error("channel: a sample in the cycle after a sample, while the datapath serves the tone");
+      assert (!(sample_valid && load_history[0]))
+        else $error("channel: a sample in the cycle after a word load");
+      assert (!(capture_phase && valid_m))
+        else $error("channel: a phase capture in the cycle after a sample");
+      assert (!(capture_phase && |load_history))
+        else $error("channel: a phase capture within three cycles after a word load");
+    end
+  end
 
 endmodule

@@ -52,6 +52,18 @@ module trk_cluster #(
     end
   end
 
+  // CYCLE PARITY
+  // Cycle 0 is the first cycle after the core reset, and the top puts samples on the pins only in odd cycles.
+  logic parity;  // 1 in odd cycles
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      parity <= 1'b0;
+    end else begin
+      parity <= ~parity;
+    end
+  end
+
   // BIAS PORT REGISTERS
   logic        bias_write;
   logic [5:0]  bias_index;
@@ -70,13 +82,17 @@ module trk_cluster #(
   end
 
   // CHANNELS
+  // The dump chain runs from the last channel to channel 0, whose word 0 is the head.
   logic [CHANNELS-1:0]     load;
   logic [31:0]             load_carrier_freq_sat;
   logic [31:0]             load_code_freq_sat;
   logic [31:0]             load_carrier_freq_tone;
   logic [31:0]             load_code_freq_tone;
   logic                    load_lane;
-  logic [CHANNELS*320-1:0] capture;
+  logic                    dump_shift;
+  logic [CHANNELS:0][63:0] dump_chain;
+
+  assign dump_chain[CHANNELS] = '0;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     trk_channel u_channel (
@@ -94,7 +110,9 @@ module trk_cluster #(
       .load_carrier_freq_tone (load_carrier_freq_tone),
       .load_code_freq_tone    (load_code_freq_tone),
       .load_lane              (load_lane),
-      .capture                (capture[320*c +: 320])
+      .dump_shift             (dump_shift),
+      .dump_chain_in          (dump_chain[c + 1]),
+      .dump_head              (dump_chain[c])
     );
   end
 
@@ -116,7 +134,8 @@ module trk_cluster #(
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .epoch        (epoch),
-    .capture      (capture),
+    .chain_head   (dump_chain[0]),
+    .chain_shift  (dump_shift),
     .write_enable (writer_enable),
     .write_addr   (writer_addr),
     .write_data   (writer_data)
@@ -155,6 +174,7 @@ module trk_cluster #(
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n),
     .epoch                  (epoch),
+    .parity                 (parity),
     .dump_read              (filter_dump_read),
     .dump_addr              (filter_dump_addr),
     .dump_read_data         (dump_read_data),
@@ -271,5 +291,24 @@ module trk_cluster #(
     .dump_grant       (ring_dump_grant),
     .dump_read_data   (dump_read_data)
   );
+
+  // CHECKS
+  // Registers, the reset synchronizer's among them, hold arbitrary values until the reset has acted,
+  // so the checks arm at the first clock edge that finds the reset low and judge from the next one on.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The NCO paths in the channels have two cycles only if samples keep to the odd cycles.
+  always_ff @(posedge core_clk) begin
+    if (checks_armed && core_rst_n) begin
+      assert (!((sample_l1_valid || sample_l2_valid) && !parity))
+        else $error("partition: a sample on the pins in an even cycle");
+    end
+  end
 
 endmodule

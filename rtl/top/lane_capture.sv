@@ -7,6 +7,7 @@ module lane_capture (
   input  logic       core_rst_pin_n,   // core reset pin
   input  logic       core_rst_n,       // synchronized core reset
   input  logic       test_mode,
+  input  logic       read_slot,        // alternate core cycles, shared by both lanes
   output logic       read_valid,
   output logic [7:0] read_data
 );
@@ -89,7 +90,6 @@ module lane_capture (
   );
 
   // READ SIDE
-  // A read is never made in the cycle right after a read, so samples leave at least two cycles apart.
   logic       read_enable;
   logic [3:0] read_binary;
 
@@ -103,7 +103,7 @@ module lane_capture (
   );
 
   assign read_binary = gray_to_binary(read_ptr);
-  assign read_enable = (write_ptr_core != read_ptr) && !read_valid;
+  assign read_enable = (write_ptr_core != read_ptr) && read_slot;
 
   always_ff @(posedge core_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin

@@ -52,6 +52,20 @@ module trk_core (
     .rst_out_n (p_init_rst_n)
   );
 
+  // READ SLOTS
+  // Both lanes read only in alternate cycles of one parity. Samples of the two lanes then reach a channel in the same
+  // cycle or at least two cycles apart, also across a lane change, and the channel's one datapath serves the satellite
+  // in a sample's cycle and the tone in the next.
+  logic read_slot;
+
+  always_ff @(posedge core_clk or negedge core_sync_rst_n) begin
+    if (!core_sync_rst_n) begin
+      read_slot <= 1'b0;
+    end else begin
+      read_slot <= ~read_slot;
+    end
+  end
+
   // LANE CAPTURE
   logic       l1_read_valid;
   logic [7:0] l1_read_data;
@@ -66,6 +80,7 @@ module trk_core (
     .core_rst_pin_n  (core_rst_n),
     .core_rst_n      (core_sync_rst_n),
     .test_mode       (test_mode),
+    .read_slot       (read_slot),
     .read_valid      (l1_read_valid),
     .read_data       (l1_read_data)
   );
@@ -78,6 +93,7 @@ module trk_core (
     .core_rst_pin_n  (core_rst_n),
     .core_rst_n      (core_sync_rst_n),
     .test_mode       (test_mode),
+    .read_slot       (read_slot),
     .read_valid      (l2_read_valid),
     .read_data       (l2_read_data)
   );

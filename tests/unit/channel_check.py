@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import bisect
 import os
 import random
 import subprocess
@@ -28,23 +27,24 @@ CASES = {
 }
 
 
-def lane_times(rnd, cycles, pattern):
-    """Bus cycles of one lane's samples, never closer than two cycles."""
+def lane_times(rnd, cycles, pattern, start):
+    """Cycles of one lane's samples, never closer than two cycles."""
     times = []
     if pattern == 'lanes':
-        # 60 MHz lane through the read rule of the lane FIFO
+        # 60 MHz lane through the read slots of the lane FIFO, which are the odd cycles
         period = 137.0 / 60.0
         phase = rnd.random() * period
-        t = 2
+        t = 3
         n = 0
         while True:
             t = max(int(phase + n * period) + 2, t)
+            t += 1 - t % 2
             n += 1
             if t >= cycles:
                 return times
             times.append(t)
             t += 2
-    t = rnd.randint(2, 5)
+    t = start
     n = 0
     while t < cycles:
         times.append(t)
@@ -66,9 +66,15 @@ def lane_times(rnd, cycles, pattern):
 def stimulus(seed, cycles, pattern, lane_changes):
     rnd = random.Random(seed)
     valid = [[0] * cycles for _ in range(2)]
+    start = rnd.randint(2, 5)
     for lane in range(2):
-        for t in lane_times(rnd, cycles, pattern):
+        for t in lane_times(rnd, cycles, pattern, start if pattern == 'saturation' else rnd.randint(2, 5)):
             valid[lane][t] = 1
+
+    # Samples of the two lanes come in the same cycle or at least two cycles apart, also across a lane change.
+    for t in range(1, cycles - 1):
+        if valid[1][t] and (valid[0][t - 1] or valid[0][t + 1]):
+            valid[1][t] = 0
 
     # strobes, with one epoch without samples and one whose first sample comes after 255 cycles
     if pattern == 'saturation':
@@ -86,11 +92,27 @@ def stimulus(seed, cycles, pattern, lane_changes):
         strobes.add(quiet + 20)
         strobes.add(quiet + 320)
 
-    # word loads, some of them in the cycle before, of or after a strobe
+    # word loads, some of them as close to a strobe as the channel allows: no sample in the cycle after a load and no
+    # phase capture in the three cycles after it, the capture being a cycle after the strobe when a sample of either
+    # lane came just before the strobe
+    def allowed(c):
+        if c + 1 < cycles and (valid[0][c + 1] or valid[1][c + 1]):
+            return False
+        for s in range(c, c + 4):
+            if s in strobes:
+                captures = {s, s + 1} if valid[0][s - 1] or valid[1][s - 1] else {s}
+                if captures & {c + 1, c + 2, c + 3}:
+                    return False
+        return True
+
     loads = {}
     lane = 0
     c = rnd.randint(50, 400)
     while c < cycles:
+        while not allowed(c):
+            c += 1
+        if c >= cycles:
+            break
         if lane_changes and rnd.random() < 0.5:
             lane ^= 1
         loads[c] = (rnd.getrandbits(32), rnd.getrandbits(32) >> rnd.randint(0, 6), rnd.getrandbits(32),
@@ -98,14 +120,29 @@ def stimulus(seed, cycles, pattern, lane_changes):
         step = rnd.randint(30, 700)
         near = [s for s in strobes if c + 30 < s < c + 700]
         if near and rnd.random() < 0.3:
-            step = rnd.choice(near) - c + rnd.choice([-1, 0, 1])
+            step = rnd.choice(near) - c + rnd.choice([-4, 0, 1])
         c += step
+
+    # chain reads: ten shifts from three cycles after a strobe on, with gaps, so the five words of the epoch come out
+    # and then five words from the chain input
+    shifts = set()
+    ordered = sorted(strobes) + [cycles]
+    for strobe, following in zip(ordered, ordered[1:]):
+        if rnd.random() < 0.15:
+            continue
+        c = strobe + 3 + rnd.choice([0, 0, rnd.randint(1, 20)])
+        for _ in range(10):
+            if c >= following:
+                break
+            shifts.add(c)
+            c += 1 + rnd.choice([0, 0, 0, 1, 3])
 
     rows = []
     for c in range(cycles):
         l1 = (valid[0][c], rnd.randrange(256) if valid[0][c] else 0)
         l2 = (valid[1][c], rnd.randrange(256) if valid[1][c] else 0)
-        rows.append((l1, l2, 1 if c in strobes else 0, loads.get(c)))
+        chain = (1, rnd.getrandbits(64)) if c in shifts else (0, rnd.getrandbits(64))
+        rows.append((l1, l2, 1 if c in strobes else 0, loads.get(c), chain))
     return rows
 
 
@@ -121,53 +158,55 @@ def pack(capture):
 
 
 def expected(rows):
-    """Captures of the model, keyed by the channel cycle of the strobe (bus cycle plus one)."""
+    """Head of the dump chain in every shift cycle, from the captures of the model."""
     channel = Channel()
-    captures = []
-    for c, (l1, l2, strobe, load) in enumerate(rows):
+    heads = []
+    chain = None
+    captures = 0
+    for c, (l1, l2, strobe, load, (shift, chain_in)) in enumerate(rows):
         bus_cycle = c - 1
         if strobe:
-            captures.append((c, pack(channel.capture())))
+            words = pack(channel.capture())
+            chain = [(words >> 64 * w) & (2 ** 64 - 1) for w in range(5)]
+            captures += 1
             channel.start_epoch(bus_cycle)
+        if shift:
+            heads.append((c, chain[0] if chain else None))
+            chain = chain[1:] + [chain_in] if chain else None
         valid, data = l2 if channel.lane else l1
         if valid:
             channel.process([data], [bus_cycle])
         if load:
             channel.load([load[0], load[2]], [load[1], load[3]], load[4])
-    return captures
+    return heads, captures
 
 
 def write_stimulus(rows, path):
     with open(path, 'w') as out:
-        for l1, l2, strobe, load in rows:
+        for l1, l2, strobe, load, (shift, chain_in) in rows:
             fs, gs, ft, gt, lane = load if load else (0, 0, 0, 0, 0)
-            word = (lane << 148) | ((1 if load else 0) << 147) | (strobe << 146) | (l2[0] << 145) | (l2[1] << 137) \
-                | (l1[0] << 136) | (l1[1] << 128) | (fs << 96) | (gs << 64) | (ft << 32) | gt
-            out.write('%040x\n' % word)
+            word = (chain_in << 150) | (shift << 149) | (lane << 148) | ((1 if load else 0) << 147) | (strobe << 146) \
+                | (l2[0] << 145) | (l2[1] << 137) | (l1[0] << 136) | (l1[1] << 128) | (fs << 96) | (gs << 64) \
+                | (ft << 32) | gt
+            out.write('%056x\n' % word)
 
 
-def compare(captures, trace_path, cycles):
-    """Every capture must hold from strobe + 3 up to the next strobe's cycle."""
-    trace = []
+def compare(heads, trace_path):
+    """The head of the chain in every shift cycle, the epoch's five words and then the chain input."""
+    seen = {}
     with open(trace_path) as lines:
         for line in lines:
             cycle, value = line.split()
-            trace.append((int(cycle), None if 'x' in value else int(value, 16)))
-    changes = [cycle for cycle, _ in trace]
+            seen[int(cycle)] = None if 'x' in value.lower() else int(value, 16)
     errors = 0
-    for index, (strobe, value) in enumerate(captures):
-        last = captures[index + 1][0] if index + 1 < len(captures) else cycles - 1
-        for cycle in range(strobe + 3, min(last, cycles - 1) + 1):
-            position = bisect.bisect_right(changes, cycle)
-            seen = trace[position - 1][1] if position else None
-            if seen != value:
-                errors += 1
-                print('  capture of strobe cycle %d wrong at cycle %d' % (strobe, cycle))
-                for word in range(5):
-                    want = (value >> 64 * word) & (2 ** 64 - 1)
-                    got = '-' if seen is None else '%016x' % ((seen >> 64 * word) & (2 ** 64 - 1))
-                    print('    word %d expected %016x got %s' % (word, want, got))
-                break
+    for cycle, want in heads:
+        if want is None:
+            continue
+        got = seen.get(cycle)
+        if got != want:
+            errors += 1
+            if errors <= 5:
+                print('  head in cycle %d: expected %016x got %s' % (cycle, want, '-' if got is None else '%016x' % got))
     return errors
 
 
@@ -199,19 +238,20 @@ def main():
             stimulus_path = os.path.join(args.build, '%s_%d.hex' % (name, seed))
             trace_path = os.path.join(args.build, '%s_%d.trace' % (name, seed))
             write_stimulus(rows, stimulus_path)
-            captures = expected(rows)
+            heads, captures = expected(rows)
             run = subprocess.run([binary, '+cycles=%d' % cycles, '+stimulus=' + stimulus_path, '+trace=' + trace_path],
                                  capture_output=True, text=True)
-            errors = 1 if run.returncode != 0 or 'Assertion failed' in run.stdout + run.stderr else 0
+            errors = 1 if run.returncode != 0 or '%Error' in run.stdout + run.stderr else 0
             if errors:
                 print((run.stdout + run.stderr)[-2000:])
             else:
-                errors = compare(captures, trace_path, cycles)
-            checked += len(captures)
-            status = 'ok' if errors == 0 and captures else 'FAIL'
+                errors = compare(heads, trace_path)
+            words = sum(1 for _, want in heads if want is not None)
+            checked += words
+            status = 'ok' if errors == 0 and words else 'FAIL'
             failures += status != 'ok'
-            print('%-10s seed %d: %d captures %s' % (name, seed, len(captures), status))
-    print('%s: %d captures checked, %d failing runs' % ('PASS' if failures == 0 else 'FAIL', checked, failures))
+            print('%-10s seed %d: %d captures, %d chain words %s' % (name, seed, captures, words, status))
+    print('%s: %d chain words checked, %d failing runs' % ('PASS' if failures == 0 else 'FAIL', checked, failures))
     return 1 if failures else 0
 
 

@@ -1,4 +1,4 @@
-// Channel testbench that replays a stimulus file and records every change of the capture word.
+// Channel testbench that replays a stimulus file and records the head of the dump chain at every shift.
 `timescale 1ns/1ps
 module channel_tb;
 
@@ -17,9 +17,10 @@ module channel_tb;
   logic [31:0]  code_sat = '0;
   logic [31:0]  carrier_tone = '0;
   logic [31:0]  code_tone = '0;
-  logic [319:0] capture;
-  logic [319:0] previous;
-  logic [159:0] stimulus [MaxCycles];
+  logic         dump_shift = 1'b0;
+  logic [63:0]  dump_chain_in = '0;
+  logic [63:0]  dump_head;
+  logic [223:0] stimulus [MaxCycles];
   int           cycles;
   int           trace;
   string        stimulus_file;
@@ -40,7 +41,9 @@ module channel_tb;
     .load_carrier_freq_tone (carrier_tone),
     .load_code_freq_tone    (code_tone),
     .load_lane              (load_lane),
-    .capture                (capture)
+    .dump_shift             (dump_shift),
+    .dump_chain_in          (dump_chain_in),
+    .dump_head              (dump_head)
   );
 
   always #3.6495 clk = ~clk;
@@ -65,14 +68,13 @@ module channel_tb;
     repeat (3) @(posedge clk);
     #0.5 rst_n = 1'b1;
 
-    previous = 'x;
     for (int c = 0; c < cycles; c++) begin
+      {dump_chain_in, dump_shift} = stimulus[c][213:149];
       {load_lane, load, epoch, l2_valid, l2_data, l1_valid, l1_data} = stimulus[c][148:128];
       {carrier_sat, code_sat, carrier_tone, code_tone} = stimulus[c][127:0];
       @(negedge clk);
-      if (capture !== previous) begin
-        $fwrite(trace, "%0d %h\n", c, capture);
-        previous = capture;
+      if (dump_shift) begin
+        $fwrite(trace, "%0d %h\n", c, dump_head);
       end
       @(posedge clk);
       #0.5;

@@ -1,4 +1,4 @@
-// Lane FIFO timing, read rule and resets over random clock phases and lane rates.
+// Lane FIFO timing, read slots and resets over random clock phases and lane rates.
 `timescale 1ns / 1ps
 
 module lane_capture_tb;
@@ -30,6 +30,7 @@ module lane_capture_tb;
   logic       core_rst_pin_n;
   logic       core_rst_n;
   logic [7:0] lane_data = 8'd0;
+  logic       read_slot;
   logic       read_valid;
   logic [7:0] read_data;
 
@@ -40,6 +41,14 @@ module lane_capture_tb;
     .rst_out_n (core_rst_n)
   );
 
+  // Read slots in odd cycles, as the top drives them. Cycle 0 begins at the edge that releases the synchronized reset.
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      read_slot <= 1'b0;
+    else
+      read_slot <= ~read_slot;
+  end
+
   lane_capture dut (
     .lane_clk       (lane_clk),
     .lane_rst_pin_n (lane_rst_pin_n),
@@ -48,6 +57,7 @@ module lane_capture_tb;
     .core_rst_pin_n (core_rst_pin_n),
     .core_rst_n     (core_rst_n),
     .test_mode      (1'b0),
+    .read_slot      (read_slot),
     .read_valid     (read_valid),
     .read_data      (read_data)
   );
@@ -78,11 +88,13 @@ module lane_capture_tb;
   int   delayed_reads = 0;
   int   full_cycles = 0;
   int   occupancy_at_reset [0:8];
+  bit   slot_at_edge [0:255];   // read_slot just before each edge, by edge index mod 256
 
   // A write in the same time step as a core edge may be taken by that edge or the next one.
   always @(posedge core_clk) begin
     core_edges = core_edges + 1;
     last_core_edge = $realtime;
+    slot_at_edge[core_edges % 256] = (read_slot === 1'b1);
     if (queue_time.size() > 0 && queue_time[queue_time.size() - 1] == $realtime) begin
       queue_tie[queue_tie.size() - 1] = 1;
     end
@@ -109,16 +121,29 @@ module lane_capture_tb;
     queue_time.delete();
   end
 
+  // First edge from the given one, up to the present, whose cycle was a read slot
+  function automatic int next_slot_edge(int from);
+    for (int edge_index = from; edge_index <= core_edges; edge_index++)
+      if (edge_index > core_edges - 256 && slot_at_edge[edge_index % 256])
+        return edge_index;
+    return core_edges + 1;
+  endfunction
+
   // READ CHECK
   // The read is decided from the values just before the edge, so a reset right after the edge
   // cannot take the sample from the reference first.
   always @(posedge core_clk) begin
     int         expected;
+    int         earliest;
     logic       take;
     logic [7:0] expected_data;
     int         expected_ready;
     int         expected_tie;
     take = (dut.read_enable === 1'b1);
+    if (take && read_slot !== 1'b1) begin
+      $display("ERROR %0t: read enable outside a read slot", $realtime);
+      errors++;
+    end
     if (take) begin
       if (queue_data.size() == 0) begin
         $display("ERROR %0t: read with nothing written", $realtime);
@@ -138,21 +163,25 @@ module lane_capture_tb;
     end
     if (read_valid === 1'b1) begin
       reads++;
+      if (!slot_at_edge[core_edges % 256]) begin
+        $display("ERROR %0t: read of %0d outside a read slot", $realtime, read_data);
+        errors++;
+      end
       if (!take) begin
         $display("ERROR %0t: unexpected read of %0d", $realtime, read_data);
         errors++;
       end else begin
-        expected = expected_ready;
-        if (last_read + 2 > expected) begin
-          expected = last_read + 2;
+        // the first read slot at or after the sample is visible, behind the previous read
+        earliest = (expected_ready > last_read + 1) ? expected_ready : last_read + 1;
+        expected = next_slot_edge(earliest);
+        if (expected > expected_ready)
           delayed_reads++;
-        end
         if (read_data !== expected_data) begin
           $display("ERROR %0t: read %0d, expected %0d", $realtime, read_data, expected_data);
           errors++;
         end
-        if (core_edges != expected && !(expected_tie && (core_edges == expected - 1 ||
-            core_edges == expected + 1))) begin
+        if (core_edges != expected && !(expected_tie && (core_edges == next_slot_edge(earliest - 1) ||
+            core_edges == next_slot_edge(earliest + 1)))) begin
           $display("ERROR %0t: sample %0d read at edge %0d, expected %0d", $realtime, read_data,
                    core_edges, expected);
           errors++;
@@ -256,13 +285,13 @@ module lane_capture_tb;
       drain();
     end
 
-    $display("reads %0d, delayed by the read rule %0d, lane cycles with the FIFO full %0d", reads,
+    $display("reads %0d, delayed to a read slot %0d, lane cycles with the FIFO full %0d", reads,
              delayed_reads, full_cycles);
     $write("occupancy at reset:");
     for (int i = 0; i <= 8; i++) $write(" %0d", occupancy_at_reset[i]);
     $write("\n");
     if (reads < runs * 100 || delayed_reads == 0 || full_cycles == 0) begin
-      $display("ERROR: traffic too thin to check the read rule and the full FIFO");
+      $display("ERROR: traffic too thin to check the read slots and the full FIFO");
       errors++;
     end
     if (errors == 0) $display("PASS lane_capture_tb seed %0d", start_seed);

@@ -17,7 +17,7 @@ done
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --assert \
   --top-module trk_cluster_tb -Mdir "$build/obj" -o trk_cluster_tb \
   "$build/kit_models.vlt" "$root"/rtl/common/sync_2ff.sv "$root"/rtl/common/sram_sp_256x64.sv \
-  "$root"/rtl/common/sram_tp_256x32.sv $cluster_rtl \
+  "$root"/rtl/common/sram_tp_256x32.sv "$root"/rtl/common/prefix_adder.sv $cluster_rtl \
   "$root/tests/unit/channel_stand_in.sv" "$root/tests/unit/trk_cluster_tb.sv" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \

@@ -116,6 +116,17 @@ module trk_cluster_tb;
     cycle <= cycle + 1;
   end
 
+  // The partition numbers its cycles from the second edge after the core reset rises, cycle 0 first.
+  longint partition_cycle = -2;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      partition_cycle <= -2;
+    end else begin
+      partition_cycle <= partition_cycle + 1;
+    end
+  end
+
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
     #1;
@@ -233,6 +244,8 @@ module trk_cluster_tb;
   endtask
 
   // LOAD MONITOR
+  // The window of channel c ends in cycle n + 128 + 40 c, and its load is there when that cycle is even in the
+  // partition's numbering, else a cycle earlier.
   int     epoch_index = -1;
   longint epoch_cycle = 0;
   int     loads_seen = 0;
@@ -240,8 +253,9 @@ module trk_cluster_tb;
 
   always @(posedge core_clk) begin
     if (|dut.load) begin
-      int channel;
-      int base;
+      int     channel;
+      int     base;
+      longint window_end;
       channel = -1;
       for (int c = 0; c < CHANNELS; c++) begin
         if (dut.load[c]) begin
@@ -250,8 +264,10 @@ module trk_cluster_tb;
         end
       end
       base = (epoch_index * CHANNELS + channel) * 5;
-      check(cycle == epoch_cycle + 128 + 40 * channel,
-            $sformatf("load of channel %0d in cycle n + %0d", channel, cycle - epoch_cycle));
+      window_end = epoch_cycle + 128 + 40 * channel;
+      check(cycle == window_end - ((window_end - cycle + partition_cycle) & 1),
+            $sformatf("load of channel %0d in cycle n + %0d, partition cycle %0d", channel, cycle - epoch_cycle,
+                      partition_cycle));
       check(!check_load_words || dut.load_carrier_freq_sat == loads[base] && dut.load_code_freq_sat == loads[base + 1] &&
             dut.load_carrier_freq_tone == loads[base + 2] && dut.load_code_freq_tone == loads[base + 3] &&
             dut.load_lane == loads[base + 4][0],
@@ -260,6 +276,29 @@ module trk_cluster_tb;
                       dut.load_carrier_freq_tone, dut.load_code_freq_tone, dut.load_lane, loads[base],
                       loads[base + 1], loads[base + 2], loads[base + 3], loads[base + 4][0]));
       loads_seen++;
+    end
+  end
+
+  // DUMP WRITE MONITOR
+  // The words of channel c go to addresses 8 c to 8 c + 4 in cycles n + 4 to n + 38, in address order.
+  int dump_writes = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.writer_enable) begin
+      longint offset;
+      int     word;
+      offset = cycle - epoch_cycle - 4;
+      word = int'(offset);
+      dump_writes++;
+      if (offset < 0 || offset >= WORDS) begin
+        check(0, $sformatf("dump write in cycle n + %0d", cycle - epoch_cycle));
+      end else begin
+        check(dut.writer_addr == 8'((word / 5) * 8 + word % 5) &&
+              dut.writer_data == captures[epoch_index * WORDS + word],
+              $sformatf("epoch %0d dump write in n + %0d: address %0d data %016h, expected %0d %016h", epoch_index,
+                        cycle - epoch_cycle, dut.writer_addr, dut.writer_data, (word / 5) * 8 + word % 5,
+                        captures[epoch_index * WORDS + word]));
+      end
     end
   end
 
@@ -324,6 +363,7 @@ module trk_cluster_tb;
     epoch_cycle = cycle;
     loads_seen = 0;
     results_seen = 0;
+    dump_writes = 0;
     sample_epoch = 1'b1;
     @(posedge core_clk);
     #1;
@@ -337,6 +377,7 @@ module trk_cluster_tb;
       waited++;
     end
     check(loads_seen == CHANNELS, $sformatf("%s: %0d loads", label, loads_seen));
+    check(dump_writes == WORDS, $sformatf("%s: %0d dump writes", label, dump_writes));
     check(results_seen == WORDS, $sformatf("%s: %0d result words", label, results_seen));
     core_cycles(10);
   endtask

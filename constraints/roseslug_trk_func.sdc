@@ -103,8 +103,10 @@ set_false_path -hold -from $reset_pins
 foreach lane {l1 l2} {
   set capture u_core.u_${lane}_capture
 
-  # The Gray write pointer changes one bit per write, so its skew only has to stay within a core period.
-  set_max_delay 7.299 -ignore_clock_latency -from [get_clocks ${lane}_rxclk] \
+  # The Gray write pointer changes one bit per write, so a core period would do for its skew. Its path
+  # adds to the sample latency, though, which has only 6.27 ns beyond the plan's 10.14 cycles for this
+  # path, the lane tree (3.5 ns) and the core skew (0.7 ns), so it is held to 1.5 ns.
+  set_max_delay 1.5 -ignore_clock_latency -from [get_clocks ${lane}_rxclk] \
     -to [get_cells $capture.u_write_ptr_sync.stage1*]
 
   # Hold is not checked between the unrelated lane and core clocks on the write pointer.

@@ -188,7 +188,9 @@ set pin_groups [list \
   result       [get_ports result_*] \
   sample       [get_ports sample_*] \
   clock_reset  [get_ports {core_clk ring_clk core_rst_n ring_rst_n}]]
-set pin_pitch 5.0
+# Seven Metal4 tracks from pin to pin keep the 105 pins within the west 450 um,
+# so that the top's two SRAMs fit in a row beside an east partition's pins.
+set pin_pitch 3.36
 set group_gap 10.0
 set placed_ports 0
 set x [expr {$core_lx + $group_gap}]

@@ -232,6 +232,7 @@ set meas [concat [pads_of [bits meas_data 0 3]] [pad_of meas_clk] \
 set spine_middle [expr {$core_ly + $partition_rows + $spine_height / 2}]
 set y [expr {round($spine_middle - $pad_pitch * ([llength $meas] - 1) / 2.0)}]
 set east_supply [supply_pads east]
+set east_group [list [expr {$y - 2 * $pad_pitch}]]
 foreach pad [lrange $east_supply 0 1] offset {-2 -1} {
   place_pad -row IO_EAST -location [expr {$y + $offset * $pad_pitch}] $pad
 }
@@ -243,6 +244,7 @@ foreach pad [lrange $east_supply 2 3] {
   place_pad -row IO_EAST -location $y $pad
   set y [expr {$y + $pad_pitch}]
 }
+lappend east_group $y
 
 # South: core_clk in the middle of the edge, below the south channel that
 # leads it to the spine, with the ring pads beside it.
@@ -254,6 +256,7 @@ set south [list \
 foreach {slot pad} $south {
   place_pad -row IO_SOUTH -location [expr {$middle + $slot * $pad_pitch}] $pad
 }
+set south_group [list [expr {$middle - 3 * $pad_pitch}] [expr {$middle + 5 * $pad_pitch}]]
 
 # North: the partitions cover the core's whole north edge, so every north
 # signal reaches the spine down the channel between them. Spread over the
@@ -269,28 +272,42 @@ lappend north {*}[lrange [supply_pads north] 2 3]
 foreach chain {2 3 4 5} { lappend north [pad_of scan_in\[$chain\]] [pad_of scan_out\[$chain\]] }
 set channel_middle [expr {$core_lx + $west_width + $partition_span + $channel_sites / 2.0}]
 set x [expr {round($channel_middle - $pad_pitch * ([llength $north] - 1) / 2.0)}]
+set north_group [list $x]
 foreach pad $north {
   place_pad -row IO_NORTH -location $x $pad
   set x [expr {$x + $pad_pitch}]
 }
+lappend north_group $x
 
 # EXTRA SUPPLY PAIRS
-# East, south and north place their extra core pairs at fixed fractions of the
-# edge, clear of the signal pad groups, which lie around the edges' middles.
+# East, south and north have a signal pad group around the middle of the edge,
+# which ends at the second value of its extent, one pitch past its last pad.
+# Two extra core pairs stand in the stretch below the group and two above it,
+# each at a third and two thirds of its stretch, so that no point of the core
+# ring is far from a supply pad.
 proc place_pairs {row pairs locations} {
   foreach pair $pairs location $locations {
     place_pad -row $row -location [expr {round($location)}] [lindex $pair 0]
     place_pad -row $row -location [expr {round($location) + 90}] [lindex $pair 1]
   }
 }
-set fractions {east {0.14 0.28 0.68 0.82} south {0.14 0.28 0.68 0.82} north {0.10 0.24 0.76 0.90}}
-foreach {row edge length} [list IO_EAST east $die_height IO_SOUTH south $die_width IO_NORTH north $die_width] {
+set pair_span [expr {2 * $pad_pitch}]
+foreach {row edge length group} [list IO_EAST east $die_height $east_group IO_SOUTH south $die_width $south_group \
+                                   IO_NORTH north $die_width $north_group] {
   set pairs [extra_supply_pairs $edge]
-  set edge_fractions [dict get $fractions $edge]
-  if {[llength $pairs] != [llength $edge_fractions]} {
-    error "the $edge edge needs [llength $edge_fractions] extra supply pairs"
+  if {[llength $pairs] != 4} {
+    error "the $edge edge needs four extra supply pairs"
   }
-  place_pairs $row $pairs [lmap fraction $edge_fractions { expr {$fraction * $length} }]
+  lassign $group group_start group_end
+  set locations {}
+  foreach {low high} [list $ring_depth $group_start $group_end [expr {$length - $ring_depth}]] {
+    set free [expr {$high - $low - 2 * $pair_span}]
+    if {$free < 0} {
+      error "the $edge edge has no room for two supply pairs between $low and $high um"
+    }
+    lappend locations [expr {$low + $free / 3.0}] [expr {$low + $pair_span + 2 * $free / 3.0}]
+  }
+  place_pairs $row $pairs $locations
 }
 
 place_corners sg13g2_Corner

@@ -87,14 +87,8 @@ set_max_delay 7.299 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # NCO TWO-CYCLE PATHS
-# Samples reach a channel only in even cycles, so at least two cycles apart, and
-# the loop filter loads a channel's words only in an even cycle. The NCO phases
-# and the code generators are clocked only by a sample, and the captured phase
-# fields only in a cycle that follows neither a sample nor, within three cycles,
-# a word load. Their inputs from the NCO registers therefore hold for two cycles
-# before each capture. Assertions in the channel check each premise in every
-# simulation: no sample in the cycle after a sample or a word load, no phase
-# capture in the cycle after a sample or within three cycles after a load.
+# The NCO phase, word and triple registers, and what they feed that is clocked
+# only by a sample or at a phase capture.
 set nco_starts [get_cells {
   g_channel*/u_carrier_*/phase* g_channel*/u_carrier_*/freq* g_channel*/u_carrier_*/triple*
   g_channel*/u_code_nco_*/phase* g_channel*/u_code_nco_*/freq*
@@ -107,7 +101,18 @@ set nco_ends [get_cells {
   g_channel*/u_code_tone/prompt* g_channel*/u_code_tone/late*
   g_channel*/u_capture/word3_phases* g_channel*/u_capture/word4_phases*
 }]
+
+# Samples reach a channel only in even cycles, so at least two cycles apart, and
+# the loop filter loads a channel's words only in an even cycle. The NCO phases
+# and the code generators are clocked only by a sample, and the captured phase
+# fields only in a cycle that follows neither a sample nor, within three cycles,
+# a word load, so their inputs from the NCO registers hold for two cycles before
+# each capture. Assertions in the channel check each premise in every
+# simulation: no sample in the cycle after a sample or a word load, no phase
+# capture in the cycle after a sample or within three cycles after a load.
 set_multicycle_path -setup 2 -from $nco_starts -to $nco_ends
+
+# Hold stays at the launching edge, as for any one-cycle path.
 set_multicycle_path -hold 1 -from $nco_starts -to $nco_ends
 
 # RING ACCESS CROSSINGS

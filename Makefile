@@ -146,9 +146,20 @@ $(eval $(call eco_round,5_9_eco,5_8_eco,trk_cluster_eco6,ECO_NO_REPAIR=1 \
 # (cluster-balance-1).
 $(eval $(call eco_round,5_10_eco,5_9_eco,trk_cluster_eco7,ECO_SETUP_MARGIN=0.05))
 
+# The last round buffers the SRAM outputs that sign-off's electrical check
+# finds over their 64 fF, which the slack runs of the rounds before do not
+# report (the dump memory's A_DOUT[37] at 64.08 fF on 5_10_eco of
+# cluster-shared-1).
+CLUSTER_CAP_REPORTS := $(foreach mode,func shift,$(BUILD)/signoff/trk_cluster_eco8_drv/timing/$(mode)/slow_1p08V_125C/max_capacitance.rpt)
+$(CLUSTER_CAP_REPORTS) &: $(BUILD)/signoff/trk_cluster_eco8/parasitics/slow_1p08V_125C.spef
+	-signoff run signoff/trk_cluster.toml --only electrical --out $(BUILD)/signoff/trk_cluster_eco8_drv
+	for report in $(CLUSTER_CAP_REPORTS); do test -s $$report || exit 1; done
+$(eval $(call eco_round,5_11_eco,5_10_eco,trk_cluster_eco8,ECO_NO_REPAIR=1 ECO_DRV_REPORTS='$(CLUSTER_CAP_REPORTS)', \
+  $(CLUSTER_CAP_REPORTS)))
+
 # The flow's own final report extracts the parasitics and writes the netlist,
 # and its GDS step merges the SRAMs' layouts.
-$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_10_eco.odb
+$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/5_11_eco.odb
 	$(CLUSTER_FLOW) do-6_report do-gds
 
 clean-cluster:

@@ -587,3 +587,63 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      - 395,300 (sign-off's cell area)
      - twelfth_pass.rst
+   * - cluster-shared-synth-1
+     - partition
+     - synthesis of one datapath a channel (branch shared-datapath), Brent-Kung adders: 47,301 cells, buffers aside
+     -
+     -
+     -
+     -
+     -
+     - 879,529
+     - thirteenth_pass.rst
+   * - cluster-shared-place-1
+     - partition
+     - placement of cluster-shared-synth-1; paths through ripple-mapped NCO and loop filter adders
+     - -1.693
+     - 
+     - -0.271 (before the tree)
+     -
+     -
+     - 2,711,621 (core)
+     - thirteenth_pass.rst
+   * - cluster-shared-synth-2
+     - partition
+     - with the timing changes: two-cycle NCO paths, registered correlator selects, written-out loop filter adder: 47,462 cells, buffers aside
+     -
+     -
+     -
+     -
+     -
+     - 887,958
+     - thirteenth_pass.rst
+   * - cluster-shared-place-3
+     - partition
+     - placement of cluster-shared-synth-2 with the pins at a 3.36 um pitch, outline 2,070.24 x 1,341.90 um
+     - -0.225
+     -
+     - -0.273 (before the tree)
+     -
+     -
+     - 887,958 (synthesis)
+     - thirteenth_pass.rst
+   * - cluster-shared-1
+     - partition
+     - cluster-shared-place-3 through the tree, routing and nine ECO rounds (5_3_eco to 5_11_eco, the last for an SRAM output 0.08 fF over); sign-off's size, slack, clocks and electrical checks pass (47,414 cells against 51,000)
+     - +0.097 (sign-off)
+     -
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 1,435,347 (flow's final report, 53% utilization)
+     - thirteenth_pass.rst
+   * - top-shared-trial-1
+     - top
+     - floorplan and placement on views written from cluster-shared-place-3: die 5,070 x 3,633 um, spine 260.82 um, west column 209.28 um; timing not meaningful on pre-tree views
+     -
+     -
+     -
+     -
+     -
+     -
+     - thirteenth_pass.rst

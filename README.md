@@ -28,6 +28,16 @@ matched the signed layout in every instance and location; KLayout found their GD
 (`runs/twelfth_pass.rst`). The hand-off (`make handoff`, `doc/integration.rst`) carries sign-off's timing and IR
 reports with the views.
 
+## The shared datapath (this branch)
+
+The RTL on this branch gives every channel one datapath for both codes, reads the lanes only in odd cycles and
+replaces the dump writer's word select by a shift chain, so that the partition meets sign-off's size limit: it
+synthesizes to 47,462 cells (buffers aside) against 63,251 for the old RTL with the same adders
+(`runs/thirteenth_pass.rst`, with its own design review in `doc/design_review.rst`). Both levels' testbenches pass on
+it, and the latency is 10 cycles to the tone's accumulators. Its partition is placed (-0.225 ns, slow corner) and is
+being routed. Every figure in the table below is from the signed-off runs of the old RTL on `main` (commit `2e24672`),
+except where a row names this branch.
+
 ## Targets and measured results
 
 | target | required | measured | run (commit) |

@@ -34,8 +34,9 @@ The RTL on this branch gives every channel one datapath for both codes, reads th
 replaces the dump writer's word select by a shift chain, so that the partition meets sign-off's size limit: it
 synthesizes to 47,462 cells (buffers aside) against 63,251 for the old RTL with the same adders
 (`runs/thirteenth_pass.rst`, with its own design review in `doc/design_review.rst`). Both levels' testbenches pass on
-it, and the latency is 10 cycles to the tone's accumulators. Its partition is placed (-0.225 ns, slow corner) and is
-being routed. Every figure in the table below is from the signed-off runs of the old RTL on `main` (commit `2e24672`),
+it, and the latency is 10 cycles to the tone's accumulators. Its partition is routed with nine ECO rounds (run
+`cluster-shared-1`), and sign-off's size check passes on it (47,414 cells against 51,000), as do its slack (+0.097 ns
+setup, +0.051 ns hold), clocks and electrical checks; its full sign-off and the top's rebuild on it have not been run. Every figure in the table below is from the signed-off runs of the old RTL on `main` (commit `2e24672`),
 except where a row names this branch.
 
 ## Targets and measured results

@@ -135,7 +135,8 @@ odd cycles, and replaces the dump writer's word select by a shift chain through 
        lane's sample.
      - moderate
      - The lane-selected sample and the tone's taps are held for the tone's cycle.
-     - bench latency run, whose lanes change every epoch against every phase of the two lanes; the channel unit test
+     - bench latency run, with a lane change written by the ring to take effect at an odd strobe and exact sample
+       counts across it; the channel unit test
    * - The dump memory, with the writer, the loop filter and ring reads on one port, is not among the requests that meet,
        and a ring read of the two halves of a word can straddle an epoch.
      - moderate

@@ -508,16 +508,21 @@ the testbench's cases in ``tests/cases/``. The top-level testbench is self-check
    * - run
      - what it checks
    * - workload
-     - both lanes at 60 MS/s, every channel tracking, frames compared byte for byte with the model, worst frame and
-       latency figures; the activity for power
+     - both lanes at 60 MS/s from reset, every channel tracking, frames compared byte for byte with the model, worst
+       frame and latency figures, the measurement port's DDR bytes, frame strobe and forwarded clock; the activity for
+       power
    * - latency
-     - random clock phases and repeated resets; every channel of a lane takes the same first sample at the same offset;
-       latency at most 11 cycles
+     - random clock phases; every channel of a lane takes the same first sample at the same offset; latency at most 11
+       cycles; word and lane changes written by the ring at an odd strobe, with exact sample counts and phases across
+       them; after its case, ring resets during loop passes, ring accesses aimed at the loop pass and at the first cycle
+       of a bias burst, the applied biases read back, lane resets, an empty epoch and a core reset during a frame
    * - resets
      - each reset alone in mid-traffic at each FIFO occupancy, an access in the first cycle after each reset, minimum
-       lengths alone and together, ring and core resets in every ring cycle of a write and a read
-   * - ring
-     - accesses aimed at the loop pass and at the first cycle of a bias burst; a frequency word written during the loop
-       pass survives
-   * - measurement port
-     - DDR bytes, frame strobe, forwarded clock phase
+       lengths alone and together from a random start, ring and core resets in every ring cycle of a write and a read
+   * - core_sweep
+     - core resets in every ring cycle of ring writes and reads
+   * - slot_table
+     - register, unmapped-address and no-taker ring accesses
+
+Runs that need no samples hold the lanes in reset with their clocks stopped, so that the five runs stay within their
+40 s.

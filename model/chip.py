@@ -34,6 +34,7 @@ class ChipSetup:
     ring_writes: list = field(default_factory=list)  # (hop, address, data), all in epoch 0
     frames: int = 6
     lane_release: int = None  # fs, both lane resets, default with the core reset
+    later_writes: list = field(default_factory=list)  # (epoch, hop, address, data), after that epoch's loop pass
 
 
 @dataclass
@@ -60,6 +61,9 @@ def run_chip(setup):
             tables[hop - 1][address] = data & 0xFFFFFFFF
         else:
             raise ValueError(f"ring write to hop {hop} address {address:#x} is not modelled")
+    for epoch, hop, address, data in setup.later_writes:
+        if not (1 <= epoch < setup.frames - 1 and 1 <= hop <= PARTITIONS and address < 256 and address % 32 not in (10, 11)):
+            raise ValueError(f"later write to hop {hop} address {address:#x} in epoch {epoch} is not modelled")
 
     epoch_len = max(top[1], MIN_EPOCH_LEN)
     strobes = [FIRST_STROBE + j * epoch_len for j in range(setup.frames)]
@@ -113,6 +117,9 @@ def run_chip(setup):
         for partition, address, data in writes:
             tables[partition][32 * (address >> 3) + 10 + (address & 1)] = data
         applied = updated
+        for epoch, hop, address, data in setup.later_writes:
+            if epoch == j:
+                tables[hop - 1][address] = data & 0xFFFFFFFF
         run.captures.append(captures)
         run.results.append(results)
         run.estimates.append(updated)

@@ -17,6 +17,8 @@ COMMAND = "python3 scripts/gen_cases.py"
 CORE_PERIOD = 7299000
 LANE_PERIOD = 16667000
 RELEASE_EARLIEST = 1000000000
+LANE_LEAD = 3000
+LATENCY_GAINS = 0x000E0C00
 
 
 def write_hex(path, values, digits):
@@ -33,16 +35,20 @@ def lane_bytes_needed(strobes):
 
 def write_case(folder, setup, run, ring_writes, epoch_len):
     folder.mkdir(parents=True, exist_ok=True)
+    # The lane release can lie a millisecond into the case, beyond 32 bits of femtoseconds, so it is in picoseconds.
     lane_release = setup.release if setup.lane_release is None else setup.lane_release
+    if lane_release % 1000:
+        raise SystemExit("the lane release is not on a whole picosecond")
     params = [
         setup.core.period, setup.core.phase,
         setup.lanes[0].period, setup.lanes[0].phase,
         setup.lanes[1].period, setup.lanes[1].phase,
-        setup.release, lane_release, setup.release,
-        epoch_len, setup.frames, len(ring_writes), len(setup.lane_data[0]),
+        setup.release, lane_release // 1000, setup.release,
+        epoch_len, setup.frames, len(ring_writes), len(setup.lane_data[0]), len(setup.later_writes),
     ]
     write_hex(folder / "params.hex", params, 8)
     write_hex(folder / "ring.hex", [word for write in ring_writes for word in write], 8)
+    write_hex(folder / "later.hex", [word for write in setup.later_writes for word in write], 8)
     write_hex(folder / "l1.hex", setup.lane_data[0], 2)
     write_hex(folder / "l2.hex", setup.lane_data[1], 2)
     write_hex(folder / "frames.hex", [b for frame in run.frames for b in frame], 2)
@@ -81,10 +87,11 @@ def workload(args, write=True):
     core = Clock(CORE_PERIOD, 2000000)
 
     # The lane period makes a short epoch exactly SAMPLES_PER_EPOCH lane cycles (60.002 MHz), so every tone
-    # returns to its injected phase at each epoch start.
+    # returns to its injected phase at each epoch start. Both lane clocks have one phase, which halves the time steps
+    # of the simulation; the latency case keeps them apart.
     lane_period = epoch_len * CORE_PERIOD // SAMPLES_PER_EPOCH
     assert lane_period * SAMPLES_PER_EPOCH == epoch_len * CORE_PERIOD
-    lanes = [Clock(lane_period, 3000250), Clock(lane_period, 7000250)]
+    lanes = [Clock(lane_period, 3000250), Clock(lane_period, 3000250)]
     release = release_time(core, lanes, RELEASE_EARLIEST)
     timing = [lane_schedule(core, lane, release, byte_count) for lane in lanes]
     if any(c != SAMPLES_PER_EPOCH for t in timing for c in epoch_counts(t, strobes)):
@@ -130,7 +137,8 @@ def workload(args, write=True):
 
 
 def latency(args):
-    # An odd length puts every other strobe in a read slot, where a sample can share the strobe's cycle.
+    # An odd length puts every other strobe in a read slot, where a sample can share the strobe's cycle, and every
+    # other loop pass loads its words in the cycle before the nominal one.
     epoch_len = 4097
     frames = 4
     strobes = [FIRST_STROBE + j * epoch_len for j in range(frames)]
@@ -138,19 +146,35 @@ def latency(args):
     core = Clock(CORE_PERIOD, 1500000)
     lanes = [Clock(LANE_PERIOD, 4200250), Clock(LANE_PERIOD, 9900250)]
     release = release_time(core, lanes, RELEASE_EARLIEST)
+
+    # The lanes start 3,000 cycles before the first strobe, because epoch 0 checks nothing of them that the workload
+    # does not, and a running lane costs the simulation most of its time.
+    lane_release = release_time(core, lanes, release + (strobes[0] - LANE_LEAD) * CORE_PERIOD)
     data = [np.arange(byte_count) & 0xFF, (np.arange(byte_count) + 0x80) & 0xFF]
     ring_writes = [(0, 0x001, epoch_len)]
     for g in range(SLOTS, 2 * SLOTS):
         partition, c = divmod(g, CHANNELS)
         ring_writes.append((1 + partition, 32 * c + 9, 1))
-
-    # Channel c of partitions 0 and 1 gets the same carriers, for the testbench's twin epochs
     for partition in range(2):
         for c in range(CHANNELS):
             ring_writes.append((1 + partition, 32 * c + 0, (0xA53C5A96 ^ (c * 0x013579BD)) & 0xFFFFFFFF))
             ring_writes.append((1 + partition, 32 * c + 2, 0x01000000 * (c + 1) + 0x00012345 * c))
-    setup = ChipSetup(core, lanes, release, data, ring_writes, frames)
+
+    # Partition 3 runs its loops with kp = 0, so every pass loads new words that depend on the sums.
+    for c in range(CHANNELS):
+        ring_writes.append((4, 32 * c + 8, LATENCY_GAINS))
+        ring_writes.append((4, 32 * c + 9, 3))
+
+    # Changes in epoch 1 take effect at the odd strobe n(2): a change to L1 with the loop on and a tone carrier word.
+    # The testbench sends them in this order, each to arrive at its node 700 + 1,200 i cycles after n(1), so that both
+    # have returned before n(2).
+    later_writes = [
+        (1, 4, 32 * 6 + 9, 2),
+        (1, 3, 32 * 1 + 2, 0xC4D2A95B),
+    ]
+    setup = ChipSetup(core, lanes, release, data, ring_writes, frames, lane_release, later_writes)
     run = run_chip(setup)
+    check_loop_range(run)
     write_case(ROOT / "tests" / "cases" / "latency", setup, run, ring_writes, epoch_len)
     return setup, run
 

@@ -16,8 +16,6 @@ module ring_driver (
   // SETTINGS
   realtime period_ps = 100000.0;
   realtime first_rise_ps = 20000.125;
-  realtime drive_delay_ps = 20000.0;
-  realtime sample_delay_ps = 60000.0;
   int      spacing = 64;
   int      timeout_cycles = 700;
   bit      running = 1'b0;
@@ -88,14 +86,20 @@ module ring_driver (
   endfunction
 
   // CLOCK
+  // The sender and the receiver act at the falling edge, inside the clock's own time step, because every separate
+  // time step costs the simulation a pass over the whole design. The chip samples ring_in at the next rising edge and
+  // changes ring_out after a rising edge.
   initial begin
     ring_clk = 1'b0;
+    ring_in = 1'b0;
     wait (running);
     #(first_rise_ps - $realtime);
     forever begin
       ring_clk = 1'b1;
       #(period_ps / 2.0);
       ring_clk = 1'b0;
+      send_bit();
+      receive_bit();
       #(period_ps / 2.0);
     end
   end
@@ -106,75 +110,66 @@ module ring_driver (
   end
 
   // SENDER
-  // A bit driven after edge k is sampled by the chip at edge k + 1. The first start bit after a ring reset is
+  // A bit driven in cycle k is sampled by the chip at edge k + 1. The first start bit after a ring reset is
   // sampled at the third edge after the pin rises, the first edge at which the synchronized reset is released.
   int          bit_index = 0;
   int          current = -1;
   logic [51:0] shift = '0;
   longint      last_start_cycle = -1000;
 
-  initial begin
-    ring_in = 1'b0;
-    forever begin
-      @(posedge ring_clk);
-      #(drive_delay_ps);
-      if (!ring_rst_n) begin
-        bit_index = 0;
-        current = -1;
-        ring_in = 1'b0;
-        last_start_cycle = -1000;
-        lose_all();
-      end else if (bit_index > 0) begin
-        ring_in = shift[51 - bit_index];
-        bit_index = (bit_index == 51) ? 0 : bit_index + 1;
-      end else if (queued.size() > 0 && released_edges >= 2 && cycle + 1 - last_start_cycle >= longint'(spacing)
-                   && $realtime >= request_not_before[queued[0]]) begin
-        current = queued.pop_front();
-        shift = packet_of(current);
-        ring_in = 1'b1;
-        bit_index = 1;
-        last_start_cycle = cycle + 1;
-        request_state[current] = SENT;
-        sent_time[current] = $realtime - drive_delay_ps + period_ps;
-        sent_cycle[current] = cycle + 1;
-        in_flight.push_back(current);
-      end else begin
-        ring_in = 1'b0;
-      end
+  function automatic void send_bit();
+    if (!ring_rst_n) begin
+      bit_index = 0;
+      current = -1;
+      ring_in = 1'b0;
+      last_start_cycle = -1000;
+      lose_all();
+    end else if (bit_index > 0) begin
+      ring_in = shift[51 - bit_index];
+      bit_index = (bit_index == 51) ? 0 : bit_index + 1;
+    end else if (queued.size() > 0 && released_edges >= 2 && cycle + 1 - last_start_cycle >= longint'(spacing)
+                 && $realtime >= request_not_before[queued[0]]) begin
+      current = queued.pop_front();
+      shift = packet_of(current);
+      ring_in = 1'b1;
+      bit_index = 1;
+      last_start_cycle = cycle + 1;
+      request_state[current] = SENT;
+      sent_time[current] = $realtime + period_ps / 2.0;
+      sent_cycle[current] = cycle + 1;
+      in_flight.push_back(current);
+    end else begin
+      ring_in = 1'b0;
     end
-  end
+  endfunction
 
   // RECEIVER
   int          received_bits = 0;
   logic [51:0] received = '0;
 
-  initial begin
-    forever begin
-      @(posedge ring_clk);
-      #(sample_delay_ps);
-      if (!ring_rst_n) begin
-        if (ring_out !== 1'b0)
-          complain("ring_out is not low during ring reset");
+  function automatic void receive_bit();
+    if (!ring_rst_n) begin
+      if (ring_out !== 1'b0)
+        complain("ring_out is not low during ring reset");
+      received_bits = 0;
+    end else if (received_bits > 0 || ring_out === 1'b1) begin
+      if (ring_out !== 1'b0 && ring_out !== 1'b1)
+        complain("ring_out is unknown inside a packet");
+      received = {received[50:0], ring_out === 1'b1};
+      received_bits = received_bits + 1;
+      if (received_bits == 52) begin
         received_bits = 0;
-      end else if (received_bits > 0 || ring_out === 1'b1) begin
-        if (ring_out !== 1'b0 && ring_out !== 1'b1)
-          complain("ring_out is unknown inside a packet");
-        received = {received[50:0], ring_out === 1'b1};
-        received_bits = received_bits + 1;
-        if (received_bits == 52) begin
-          received_bits = 0;
-          accept(received);
-        end
-      end else if (ring_out !== 1'b0) begin
-        complain("ring_out is unknown while idle");
+        accept(received);
       end
-      if (in_flight.size() > 0 && cycle - sent_cycle[in_flight[0]] > longint'(timeout_cycles)) begin
-        complain($sformatf("request %0d (hop %0d address 0x%03h) has not returned after %0d ring cycles",
-                           in_flight[0], request_hop[in_flight[0]], request_address[in_flight[0]], timeout_cycles));
-        lose_all();
-      end
+    end else if (ring_out !== 1'b0) begin
+      complain("ring_out is unknown while idle");
     end
-  end
+    if (in_flight.size() > 0 && cycle - sent_cycle[in_flight[0]] > longint'(timeout_cycles)) begin
+      complain($sformatf("request %0d (hop %0d address 0x%03h) has not returned after %0d ring cycles",
+                         in_flight[0], request_hop[in_flight[0]], request_address[in_flight[0]], timeout_cycles));
+      lose_all();
+    end
+  endfunction
 
   function automatic void accept(logic [51:0] packet);
     int id;
@@ -185,7 +180,7 @@ module ring_driver (
     end
     id = in_flight.pop_front();
     response[id] = packet;
-    return_time[id] = $realtime - sample_delay_ps;
+    return_time[id] = $realtime - period_ps / 2.0;
     return_cycle[id] = cycle;
     request_state[id] = RETURNED;
     returned = returned + 1;

@@ -292,7 +292,7 @@ module roseslug_trk_tb;
   endfunction
 
   function automatic logic [7:0] lane_value(int lane, longint index);
-    return (lane == 0) ? lane1.value(index) : lane2.value(index);
+    return (lane == 0) ? lane1.launched(index) : lane2.launched(index);
   endfunction
 
   function automatic longint lane_oldest(int lane);
@@ -329,6 +329,9 @@ module roseslug_trk_tb;
   logic [31:0] before_reset_value [0:KEYS-1][0:MAX_ALLOWED-1];
   longint      write_end_cycle [0:KEYS-1];
   int          writes_in_flight [0:KEYS-1];
+  bit          prior_known [0:KEYS-1];      // value before the last write, held until prior_until
+  logic [31:0] prior_value [0:KEYS-1];
+  longint      prior_until [0:KEYS-1];
   bit          loop_enabled [0:CHANNELS-1];
   bit          processed [0:65535];
   bit          void_when_lost [0:65535];   // a lost write that the core side cannot have taken
@@ -414,6 +417,7 @@ module roseslug_trk_tb;
         allowed_count[key] = 1;
         allowed_value[key][0] = reset_value(hop, address);
         write_end_cycle[key] = -1;
+        prior_known[key] = 1'b0;
       end
     for (int g = 0; g < CHANNELS; g++)
       loop_enabled[g] = 1'b0;
@@ -450,14 +454,38 @@ module roseslug_trk_tb;
     allowed_value[key][0] = value;
   endfunction
 
+  // A write still queued, or sent too late to have reached its node, cannot have changed the word before cycle n.
+  function automatic bit sent_too_late(int id, int key, longint n);
+    int hop = int'(ring.request_hop[id]);
+    return !ring.request_write[id] || key_of(hop, int'(ring.request_address[id])) != key
+           || cycle_at(ring.sent_time[id] + real'(52 * (hop + 1)) * ring.period_ps) >= n;
+  endfunction
+
+  function automatic bit writes_after(int key, longint n);
+    foreach (ring.in_flight[i])
+      if (!sent_too_late(ring.in_flight[i], key, n))
+        return 1'b0;
+    foreach (ring.finished[i])
+      if (!sent_too_late(ring.finished[i], key, n))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Value a word had at the start of cycle n of this generation, if the bench knows it
   function automatic bit value_at_cycle(int hop, int address, longint n, output logic [31:0] value);
     int key = key_of(hop, address);
     value = '0;
-    if (writes_in_flight[key] > 0 || write_end_cycle[key] >= n || allowed_count[key] != 1)
+    if (writes_in_flight[key] > 0 && !writes_after(key, n))
       return 1'b0;
-    value = allowed_value[key][0];
-    return 1'b1;
+    if (write_end_cycle[key] < n && allowed_count[key] == 1) begin
+      value = allowed_value[key][0];
+      return 1'b1;
+    end
+    if (prior_known[key] && n <= prior_until[key]) begin
+      value = prior_value[key];
+      return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // EPOCH_LEN below 4096 is stored as 4096
@@ -526,8 +554,11 @@ module roseslug_trk_tb;
     string what;
 
     processed[id] = 1'b1;
-    if (write && hop <= 4)
+    if (write && hop <= 4) begin
       writes_in_flight[key] = writes_in_flight[key] - 1;
+      if (tracked)
+        prior_known[key] = 1'b0;
+    end
     if (write)
       what = $sformatf("write %0d hop %0d address 0x%03h", id, hop, address);
     else
@@ -578,13 +609,20 @@ module roseslug_trk_tb;
             allowed_set(key, reset_value(hop, address));
             allowed_add(key, data);
           end else begin
+            // A node takes a packet only once it has all 52 bits, after every node ahead of it has done the same.
+            longint earliest = cycle_at(sent + real'(52 * (hop + 1)) * ring.period_ps);
+            prior_known[key] = allowed_count[key] == 1 && writes_in_flight[key] == 0
+                               && write_end_cycle[key] < cycle_at(sent);
+            prior_value[key] = allowed_value[key][0];
+            prior_until[key] = earliest;
             allowed_set(key, data);
           end
         end else if (reset_inside && kept_by_core_reset(hop, address)) begin
           // The core side may have taken the write before the reset voided its acknowledge.
           allowed_add(key, data);
         end
-        write_end_cycle[key] = cycle_now();
+        // The top node has the whole packet 53 ring cycles after its start bit and completes an access within 12.
+        write_end_cycle[key] = (hop == 0) ? cycle_at(sent + 70.0 * ring.period_ps) : cycle_now();
       end
       if (hop >= 1 && address < 16'h100 && address % 32 == 9 && status == 2'd1)
         loop_enabled[7 * (hop - 1) + address / 32] = data[1];
@@ -608,7 +646,6 @@ module roseslug_trk_tb;
   bit      port_checks = 1'b1;
   // Each edge's byte is sampled a quarter meas_clk period (one core period) after the edge.
   realtime meas_last_edge = -1.0e18;
-  realtime meas_prev_edge = -1.0e18;
   bit      meas_seen_edge = 1'b0;
   int      frame_state = 0;                    // 0 idle, 1 in a frame, 2 after the last byte
   int      frame_count_bytes = 0;
@@ -618,6 +655,21 @@ module roseslug_trk_tb;
   int      frames_total = 0;
   int      meas_bytes = 0;
 
+  // Changes of the data outputs are judged at the next meas_clk edge, so the check adds no time step of its own.
+  realtime meas_changes [$];
+
+  always @(meas_data or meas_frame)
+    if (port_checks && core_rst_n === 1'b1 && $realtime - last_core_assert > 2000.0 && edge_count > 2)
+      meas_changes.push_back($realtime);
+
+  function automatic void check_meas_changes(realtime edge_time);
+    while (meas_changes.size() > 0) begin
+      realtime change = meas_changes.pop_front();
+      if (change - meas_last_edge > 1000.0 && edge_time - change > 1000.0)
+        fail($sformatf("meas_data or meas_frame changed at %0.3f ns, away from a meas_clk edge", change / 1000.0));
+    end
+  endfunction
+
   always @(meas_clk) begin
     realtime edge_time;
     bit rising;
@@ -625,6 +677,7 @@ module roseslug_trk_tb;
     edge_time = $realtime;
     rising = meas_clk === 1'b1;
     reset_mark = core_resets;
+    check_meas_changes(edge_time);
     if (port_checks && core_rst_n === 1'b1 && edge_count >= 1 && edge_time - last_core_assert > 2000.0) begin
       longint n;
       realtime offset;
@@ -638,29 +691,13 @@ module roseslug_trk_tb;
         fail($sformatf("meas_clk falls in cycle %0d, expected cycles with n mod 4 = 2", n));
       if (meas_seen_edge && edge_time - meas_last_edge > 2.0 * core_period + 1000.0)
         fail($sformatf("meas_clk edge after a gap of %0.3f ns", (edge_time - meas_last_edge) / 1000.0));
-      meas_prev_edge = meas_last_edge;
       meas_last_edge = edge_time;
       meas_seen_edge = 1'b1;
       #(core_period);
       if (core_rst_n === 1'b1 && reset_mark == core_resets)
         meas_byte(rising, edge_time, meas_data, meas_frame);
     end else begin
-      meas_prev_edge = meas_last_edge;
       meas_last_edge = edge_time;
-    end
-  end
-
-  always @(meas_data or meas_frame) begin
-    realtime change;
-    change = $realtime;
-    #1001.0;
-    if (port_checks && core_rst_n === 1'b1 && change - last_core_assert > 2000.0 && edge_count > 2) begin
-      realtime nearest;
-      nearest = meas_last_edge - change;
-      if (nearest < 0.0)
-        nearest = -nearest;
-      if (nearest > 1000.0 && (change - meas_prev_edge > 1000.0 || meas_prev_edge - change > 1000.0))
-        fail("meas_data or meas_frame changed away from a meas_clk edge");
     end
   end
 
@@ -726,6 +763,8 @@ module roseslug_trk_tb;
   int     latency_checks = 0;
   int     phase_checks = 0;
   int     estimate_checks = 0;
+  int     words_changed = 0;
+  int     lane_switches = 0;
 
   // Workload expectations
   bit          compare_frames = 1'b0;
@@ -915,7 +954,11 @@ module roseslug_trk_tb;
     end else begin
       logic [31:0] lambda_now;
       logic [31:0] noise_now;
+      // An update with parameters the bench does not know leaves the drifts and covariances unknown until the next
+      // core reset.
       bit known = value_at_cycle(0, 2, n_j, lambda_now) && value_at_cycle(0, 3, n_j, noise_now) && p_init_known;
+      if (!known)
+        p_init_known = 1'b0;
       lambda_inv_known = lambda_now;
       rls_r_known = noise_now;
       for (int e = 0; e < ESTIMATES; e++) begin
@@ -959,19 +1002,30 @@ module roseslug_trk_tb;
                      && word_at_pass(g, 2 * k, epoch - 1, carrier_before) && word_at_pass(g, 2 * k, epoch, carrier_after)
                      && word_at_pass(g, 2 * k + 1, epoch - 1, code_before) && word_at_pass(g, 2 * k + 1, epoch, code_after)
                      && word_at_pass(g, 9, epoch - 1, config_before) && word_at_pass(g, 9, epoch, config_after)
-                     && carrier_before == carrier_after && code_before == code_after
                      && !config_before[1] && !config_after[1]) begin
-          longint step = (count * longint'(code_after)) >> 18;
-          longint code_delta = (code_now - longint'(last_raw[g][2 * k][31:8]) + CODE_MODULUS) % CODE_MODULUS;
-          longint turn = (count * longint'(carrier_after)) & 64'hFFFFFFFF;
-          longint carrier_delta = (carrier_now - longint'(last_raw[g][2 * k + 1][31:8])) & 64'hFFFFFF;
-          phase_checks = phase_checks + 1;
-          if (code_delta != step % CODE_MODULUS && code_delta != (step + 1) % CODE_MODULUS)
-            fail($sformatf("frame %0d channel %0d code %0d: code phase moved by %0d, expected %0d for %0d samples of 0x%08h",
-                           j, g, k, code_delta, step % CODE_MODULUS, count, code_after));
-          if (carrier_delta != (turn >> 8) && carrier_delta != (((turn >> 8) + 1) & 64'hFFFFFF))
-            fail($sformatf("frame %0d channel %0d code %0d: carrier phase moved by 0x%06h, expected 0x%06h for %0d samples of 0x%08h",
-                           j, g, k, carrier_delta, turn >> 8, count, carrier_after));
+          // Samples before the load cycle run on the old words and the rest on the new ones. The captured carrier
+          // phase is phi - 3 F with the word of its own capture.
+          longint old_samples = count;
+          longint new_samples = 0;
+          bit known = 1'b1;
+          if (carrier_before != carrier_after || code_before != code_after) begin
+            known = split_at_load(g, j, first, n_j, old_samples, new_samples) && old_samples + new_samples == count;
+            words_changed = words_changed + (known ? 1 : 0);
+          end
+          if (known) begin
+            longint step = (old_samples * longint'(code_before) + new_samples * longint'(code_after)) >> 18;
+            longint code_delta = (code_now - longint'(last_raw[g][2 * k][31:8]) + CODE_MODULUS) % CODE_MODULUS;
+            longint turn = (old_samples * longint'(carrier_before) + new_samples * longint'(carrier_after)
+                            - 3 * (longint'(carrier_after) - longint'(carrier_before))) & 64'hFFFFFFFF;
+            longint carrier_delta = (carrier_now - longint'(last_raw[g][2 * k + 1][31:8])) & 64'hFFFFFF;
+            phase_checks = phase_checks + 1;
+            if (code_delta != step % CODE_MODULUS && code_delta != (step + 1) % CODE_MODULUS)
+              fail($sformatf("frame %0d channel %0d code %0d: code phase moved by %0d, expected %0d for %0d samples of 0x%08h and %0d of 0x%08h",
+                             j, g, k, code_delta, step % CODE_MODULUS, old_samples, code_before, new_samples, code_after));
+            if (carrier_delta != (turn >> 8) && carrier_delta != (((turn >> 8) + 1) & 64'hFFFFFF))
+              fail($sformatf("frame %0d channel %0d code %0d: carrier phase moved by 0x%06h, expected 0x%06h for %0d samples of 0x%08h and %0d of 0x%08h",
+                             j, g, k, carrier_delta, turn >> 8, old_samples, carrier_before, new_samples, carrier_after));
+          end
         end
       end
       for (int w = 0; w < 4; w++)
@@ -988,53 +1042,77 @@ module roseslug_trk_tb;
     return int'(value[0]);
   endfunction
 
+  // Load cycle of channel g in the epoch that starts at strobe first
+  function automatic longint load_cycle(int g, longint first);
+    return first + 128 + 40 * longint'(g % 7);
+  endfunction
+
+  // Samples of an epoch before and from the channel's load cycle, from the lanes it had, when the lanes ran
+  // undisturbed
+  function automatic bit split_at_load(int g, int j, longint first, longint last, output longint old_samples,
+                                       output longint new_samples);
+    int epoch = j - 1;
+    int lane_first = (epoch == 0) ? 0 : lane_at_pass(g, epoch - 1);
+    int lane_last = lane_at_pass(g, epoch);
+    longint load = load_cycle(g, first);
+    old_samples = 0;
+    new_samples = 0;
+    if (epoch == 0 || lane_first < 0 || lane_last < 0)
+      return 1'b0;
+    if (lane_disturbed(lane_first, cycle_start(first - 24), cycle_start(last))
+        || lane_disturbed(lane_last, cycle_start(first - 24), cycle_start(last)))
+      return 1'b0;
+    old_samples = predicted_count(lane_first, first, load);
+    new_samples = predicted_count(lane_last, load, last);
+    return 1'b1;
+  endfunction
+
   function automatic void check_lane(int j, int lane, longint first, longint last, logic [31:0] words [0:CHANNELS-1][0:4],
                                      int header_count);
     int epoch = j - 1;
     int reference = -1;
-    int counted = -1;
-    bit switched = 1'b0;
     bit disturbed = lane_disturbed(lane, cycle_start(first - 24), cycle_start(last));
+    longint predicted = predicted_count(lane, first, last);
     for (int g = 0; g < CHANNELS; g++) begin
       int lane_first = (epoch == 0) ? 0 : lane_at_pass(g, epoch - 1);
       int lane_last = lane_at_pass(g, epoch);
-      if (lane_first != lane)
-        continue;
-      if (reference < 0) begin
-        reference = g;
-      end else if (words[g][4][31:16] != words[reference][4][31:16]) begin
-        fail($sformatf("frame %0d lane %0d: channel %0d reports first_tag 0x%02h first_offset %0d, channel %0d reports 0x%02h %0d",
-                       j, lane + 1, g, words[g][4][31:24], words[g][4][23:16], reference, words[reference][4][31:24],
-                       words[reference][4][23:16]));
+      longint count = longint'(words[g][4][15:0]);
+      if (lane_first == lane) begin
+        if (reference < 0) begin
+          reference = g;
+        end else if (words[g][4][31:16] != words[reference][4][31:16]) begin
+          fail($sformatf("frame %0d lane %0d: channel %0d reports first_tag 0x%02h first_offset %0d, channel %0d reports 0x%02h %0d",
+                         j, lane + 1, g, words[g][4][31:24], words[g][4][23:16], reference, words[reference][4][31:24],
+                         words[reference][4][23:16]));
+        end
       end
-      if (lane_last == lane && words[g][4][15:0] == 16'd0 && words[g][4][31:16] != 16'h00FF)
+      if (lane_last != lane || count == 65535)
+        continue;
+      if (count == 0 && words[g][4][31:16] != 16'h00FF)
         fail($sformatf("frame %0d lane %0d: channel %0d saw no sample but reports first_tag 0x%02h first_offset %0d", j,
                        lane + 1, g, words[g][4][31:24], words[g][4][23:16]));
-      if (lane_last == lane) begin
-        if (lane_first != lane)
-          switched = 1'b1;
-        if (counted < 0)
-          counted = g;
-        else if (words[g][4][15:0] != words[counted][4][15:0])
-          fail($sformatf("frame %0d lane %0d: channel %0d counted %0d samples, channel %0d counted %0d", j, lane + 1, g,
-                         words[g][4][15:0], counted, words[counted][4][15:0]));
+      if (lane_first == lane) begin
+        if (header_count != 65535 && (count > header_count + 1 || count + 1 < header_count))
+          fail($sformatf("frame %0d lane %0d: channel %0d counted %0d samples, header says %0d", j, lane + 1, g, count,
+                         header_count));
+        if (count > predicted || (!disturbed && count < predicted))
+          fail($sformatf("frame %0d lane %0d: channel %0d counted %0d samples, %0d were launched for cycles %0d to %0d", j,
+                         lane + 1, g, count, predicted, first, last - 1));
+      end else if (lane_first >= 0) begin
+        // A channel that took this lane in the epoch counts the other lane's samples up to its load cycle.
+        longint old_samples;
+        longint new_samples;
+        if (split_at_load(g, j, first, last, old_samples, new_samples)) begin
+          lane_switches = lane_switches + 1;
+          if (count != old_samples + new_samples)
+            fail($sformatf("frame %0d channel %0d: counted %0d samples after its change to lane %0d in cycle %0d, expected %0d of lane %0d and %0d of lane %0d",
+                           j, g, count, lane + 1, load_cycle(g, first), old_samples, lane_first + 1, new_samples, lane + 1));
+        end
       end
     end
     if (reference >= 0)
       check_first_sample(j, lane, first, int'(words[reference][4][31:24]), int'(words[reference][4][23:16]), disturbed,
                          epoch == 0);
-    if (counted >= 0) begin
-      longint count = longint'(words[counted][4][15:0]);
-      longint predicted = predicted_count(lane, first, last);
-      longint slack = switched ? 1 : 0;
-      if (count != 65535 && header_count != 65535 && (count > header_count + 1 || count + 1 < header_count))
-        fail($sformatf("frame %0d lane %0d: channels counted %0d samples, header says %0d", j, lane + 1, count, header_count));
-      // A channel that took this lane during the epoch counted the other lane's samples before the change, which
-      // can differ by one.
-      if (count != 65535 && (count > predicted + slack || (!disturbed && count + slack < predicted)))
-        fail($sformatf("frame %0d lane %0d: channels counted %0d samples, %0d were launched for cycles %0d to %0d", j, lane + 1,
-                       count, predicted, first, last - 1));
-    end
   endfunction
 
   function automatic void check_first_sample(int j, int lane, longint first, int tag, int offset, bit disturbed, bit opening);
@@ -1087,18 +1165,40 @@ module roseslug_trk_tb;
   endfunction
 
   // STARTUP
-  task automatic start_clocks(bit random_phase);
+  task automatic start_clocks(bit random_phase, bit lanes = 1'b1);
     core_first_rise = 2000.0 + (random_phase ? real'(random_below(7299)) : 0.0);
     lane1.first_rise_ps = 1000.25 + (random_phase ? real'(random_below(16667)) : 0.0);
     lane2.first_rise_ps = 1000.25 + (random_phase ? real'(random_below(16667)) : 5000.0);
     ring.first_rise_ps = 10000.125 + (random_phase ? real'(random_below(100000)) : 0.0);
+
+    // Counting lanes, lane 2 from 0x80
+    lane2.count_base = 8'h80;
     clocks_on = 1'b1;
-    lane1.running = 1'b1;
-    lane2.running = 1'b1;
+    lane1.running = lanes;
+    lane2.running = lanes;
     ring.running = 1'b1;
   endtask
 
-  // All resets low from time 0, released at random times beyond their minimum lengths
+  // A front end that is switched off: both lanes in reset with their clocks stopped. Every lane edge costs the
+  // simulation a pass over the design, so runs turn the lanes off where no check needs samples. The clocks restart
+  // ten lane periods ahead of the release, so the write sides' reset synchronizers see it on running clocks.
+  task automatic lanes_off();
+    lane_reset_assert(0);
+    lane_reset_assert(1);
+    lane1.running = 1'b0;
+    lane2.running = 1'b0;
+  endtask
+
+  task automatic lanes_on();
+    lane1.running = 1'b1;
+    lane2.running = 1'b1;
+    #(10.0 * lane1.period_ps);
+    lane_reset_release(0);
+    lane_reset_release(1);
+  endtask
+
+  // All resets low from time 0, the others released at random times beyond their minimum lengths. The runs that start
+  // this way check no samples, so the lane resets stay low and the lane clocks stopped.
   task automatic power_up();
     on_core_reset();
     core_reset_on[0] = 0.0;
@@ -1111,45 +1211,10 @@ module roseslug_trk_tb;
     lane_resets[0] = 1;
     lane_resets[1] = 1;
     last_core_assert = 0.0;
-    #(100000.0 + real'(random_below(50000)));
-    lane_reset_release(0);
-    #(real'(random_below(50000)));
-    lane_reset_release(1);
-    #(real'(random_below(50000)));
+    #(100000.0 + real'(random_below(100000)));
     ring_reset_release();
     #(200000.0 + real'(random_below(100000)));
     core_reset_release();
-  endtask
-
-  // Counting lanes, distinct tone frequencies on every channel, partitions 2 and 3 on L2
-  function automatic logic [31:0] tone_carrier(int g);
-    return 32'h01000000 * 32'(g + 1) + 32'h00012345 * 32'(g) + 32'(seed);
-  endfunction
-
-  function automatic logic [31:0] tone_code(int g);
-    return GB_RESET + (32'(g) << 12) + 32'(seed);
-  endfunction
-
-  // Channel c of every partition gets the same satellite carrier, with most bits of the word in use
-  function automatic logic [31:0] sat_carrier(int g);
-    return 32'hA53C5A96 ^ (32'(g % 7) * 32'h013579BD) ^ 32'(seed);
-  endfunction
-
-  // With twins, channel c of partition 1 gets the words of channel c of partition 0.
-  task automatic configure(int epoch_length, bit twins = 1'b0);
-    int id;
-    id = ring_write(0, 1, 32'(epoch_length));
-    for (int hop = 0; hop < 5; hop++)
-      id = ring_read(hop, hop == 0 ? 0 : 16'h200);
-    for (int g = 0; g < CHANNELS; g++) begin
-      int source = (twins && g >= 7 && g < 14) ? g - 7 : g;
-      id = ring_write(cluster_of(g), slot_address(g, 2), tone_carrier(source));
-      id = ring_write(cluster_of(g), slot_address(g, 3), tone_code(source));
-      if (g >= 14)
-        id = ring_write(cluster_of(g), slot_address(g, 9), 32'd1);
-    end
-    for (int g = 0; g < CHANNELS; g++)
-      id = ring_write(cluster_of(g), slot_address(g, 0), sat_carrier(g));
   endtask
 
   task automatic wait_frames(int count);
@@ -1159,59 +1224,25 @@ module roseslug_trk_tb;
   endtask
 
   // TESTS
-  // The model's counting case, compared byte for byte, then twin epochs on the same counting lanes. The lane drivers
-  // continue the case's pattern past the end of its files.
+  // The model's counting case, compared byte for byte. Its lanes start shortly before the first strobe, partition 3
+  // runs its loops, and words and lanes that change in epoch 1 take effect at the odd strobe n(2). The tests that
+  // need loop passes follow in the same run, because every run spends a millisecond in epoch 0: ring resets during
+  // loop passes, accesses aimed at the loop pass and the bias burst, lane resets, and a core reset during a frame.
   task automatic test_latency();
     case_name = "latency";
-    load_case();
+    test_workload();
     if (errors > 0)
       return;
+
+    // The lanes go on counting past the case's files.
     lane1.from_table = 1'b0;
     lane2.from_table = 1'b0;
     lane2.count_base = 8'h80;
-    twin_epochs(4);
-  endtask
-
-  // Channel c of partitions 0 and 1 has the same words and lane since the last core reset, so both must dump the same
-  // sums. Their lane changes every epoch while L2 runs 36 ppm slow, so the lane change meets every phase of the two
-  // lanes.
-  localparam int TWIN_EPOCH = 31000;
-
-  task automatic twin_epochs(int epochs);
-    int reads [0:6][0:1];
-    int writes [0:6][0:1];
-    longint epoch_start;
-
-    // EPOCH_LEN written in the case's last epoch takes effect at its closing strobe, after every compared frame
-    wait_frames(expected_frames - 1);
-    void'(ring_write(0, 1, 32'(TWIN_EPOCH)));
-    epoch_start = strobe[frames_seen] + longint'(case_parameters[9]);
-
-    for (int e = 0; e < epochs; e++) begin
-      longint next_strobe = epoch_start + TWIN_EPOCH;
-      wait_until_cycle(epoch_start + 1000);
-      if (e == 0)
-        lane2.period_ps = lane1.period_ps + 0.6;
-      for (int c = 0; c < 7; c++)
-        for (int hop = 1; hop <= 2; hop++)
-          reads[c][hop - 1] = ring_read(hop, 16'h100 + 2 * (8 * c + 2) + (e % 2));
-      for (int c = 0; c < 7; c++)
-        for (int hop = 1; hop <= 2; hop++)
-          writes[c][hop - 1] = ring_write(hop, slot_address(c, 9), 32'((e + 1) % 2));
-      wait_ring_idle();
-      for (int c = 0; c < 7; c++) begin
-        if (!returned_done(reads[c][0]) || !returned_done(reads[c][1])) begin
-          fail($sformatf("twin epoch %0d channel %0d: dump read did not complete", e, c));
-        end else if (cycle_at(ring.return_time[reads[c][1]]) >= next_strobe
-                     || cycle_at(ring.return_time[writes[c][1]]) >= next_strobe) begin
-          fail($sformatf("twin epoch %0d: dump reads or lane writes ran past the next strobe", e));
-        end else if (data_of(reads[c][0]) !== data_of(reads[c][1])) begin
-          fail($sformatf("twin epoch %0d: dump word 2 %s of channel %0d reads 0x%08h in partition 0 and 0x%08h in partition 1",
-                         e, (e % 2) ? "high half" : "low half", c, data_of(reads[c][0]), data_of(reads[c][1])));
-        end
-      end
-      epoch_start = next_strobe;
-    end
+    lanes_off();
+    ring_resets_in_loop_pass();
+    aimed_accesses();
+    lanes_on();
+    lane_resets_and_frame_reset();
   endtask
 
   // Registers start from whatever power-up left, and every reset is released at its minimum length.
@@ -1286,7 +1317,6 @@ module roseslug_trk_tb;
 
   task automatic test_resets();
     int id;
-    int empty_frame;
     start_clocks(1'b1);
     random_start_and_resets();
 
@@ -1296,12 +1326,15 @@ module roseslug_trk_tb;
       id = ring_read(hop, 100);
     end
     queue_reads(6);
+    wait_cycles(1000);
+    lanes_off();
     wait_request(id);
 
     // Reads inside each partition's initialization after a long core reset
     initialization_window();
 
     // Core reset alone at its minimum length in mid-traffic, then all four together
+    lanes_on();
     wait_cycles(longint'(3000 + random_below(3000)));
     queue_reads(8);
     #(real'(random_below(30000000)));
@@ -1310,14 +1343,18 @@ module roseslug_trk_tb;
     #(real'(20000000 + random_below(20000000)));
     all_resets_together();
 
-    // Ring resets alone, swept over the handshakes and then during loop passes, while the first frames are checked.
-    // EPOCH_LEN is written below 4096, which the chip stores as 4096.
-    configure(random_below(4096));
+    // Ring resets alone, swept over the handshakes. The lanes are off once the first samples are in.
+    wait_cycles(1500);
+    lanes_off();
     reset_sweep(1'b0);
-    ring_resets_in_loop_pass();
+  endtask
+
+  // Resets while frames are checked: lanes, ring, and last the core in the middle of a frame
+  task automatic lane_resets_and_frame_reset();
+    int empty_frame;
+    longint length;
 
     // Lane resets alone, at their minimum length and longer, then a ring reset alone, all in mid-traffic
-    wait_frames(2);
     wait_cycles(longint'(1000 + random_below(2000)));
     lane_reset_pulse(0, 70000.0);
     wait_cycles(longint'(1000 + random_below(2000)));
@@ -1335,12 +1372,26 @@ module roseslug_trk_tb;
     // comes after its offset has saturated.
     wait_frames(frames_seen + 1);
     empty_frame = frames_seen + 3;
-    wait_until_cycle(strobe[frames_seen] + 4096 - 300);
+    length = epoch_length();
+    wait_until_cycle(strobe[frames_seen] + length - 300);
     fork
-      lane_reset_pulse(0, (4096.0 + 700.0) * core_period);
-      lane_reset_pulse(1, (4096.0 + 700.0) * core_period);
+      lane_reset_pulse(0, (real'(length) + 700.0) * core_period);
+      lane_reset_pulse(1, (real'(length) + 700.0) * core_period);
     join
     wait_frames(empty_frame);
+
+    // Lane resets across a strobe, released 20 to 200 cycles after it, so that the epoch's first sample is the first
+    // after the resets, at the same offset in every channel of its lane and within the latency bound.
+    begin
+      longint next = strobe_from(cycle_now() + 400);
+      realtime hold = real'(320 + random_below(180)) * core_period;
+      wait_until_cycle(next - 300);
+      fork
+        lane_reset_pulse(0, hold);
+        lane_reset_pulse(1, hold);
+      join
+      wait_frames(frames_seen + 2);
+    end
 
     // Core reset in the middle of a frame stops the port at once
     while (meas_frame !== 1'b1)
@@ -1351,19 +1402,39 @@ module roseslug_trk_tb;
     wait_ring_idle();
   endtask
 
-  // Reset sweep: packets to hops 4 down to 0, then a reset k ring cycles after the last one started, so the packet
-  // to hop b has been in flight for 64 b + k cycles. The nodes take their accesses for k from about 20 to 60, and a
-  // ring reset below that only meets packets on their way, so the ring side sweeps k = 18 .. 63. Its lost writes go
-  // to a few unused words of each partition, so that few reads settle them. A core reset changes the returned
-  // status where it meets a handshake or where the memory initialization that it starts ends as a packet arrives,
-  // at k near 6, 13, 20, 36, 55 and 62. The core side sweeps these with three cycles to spare, because the other
-  // offsets only repeat a reset well before or after the accesses.
+  // Epoch length from the last strobe on, which the bench must know
+  function automatic longint epoch_length();
+    logic [31:0] length;
+    if (!value_at_cycle(0, 1, cycle_now(), length)) begin
+      fail("EPOCH_LEN is not known");
+      return 4096;
+    end
+    return (length < 32'd4096) ? 4096 : longint'(length);
+  endfunction
+
+  // First strobe at or after cycle n, while EPOCH_LEN stays as it is
+  function automatic longint strobe_from(longint n);
+    longint next = (frames_seen == 0) ? FIRST_STROBE : strobe[frames_seen];
+    longint length = epoch_length();
+    while (next < n)
+      next = next + length;
+    return next;
+  endfunction
+
+  // Reset sweep: a packet to hop 1 and one to hop 0, then a reset k ring cycles after the second one started, so the
+  // packet to hop b has been in flight for 64 b + k cycles. The four partition nodes are one module, so the first
+  // stands for all. The nodes take their accesses for k from about 20 to 60, and a ring reset below that only meets
+  // packets on their way, so the ring side sweeps k = 18 .. 63. Its lost writes go to a few unused words of the
+  // partition, so that few reads settle them. A core reset changes the returned status where it meets a handshake or
+  // where the memory initialization that it starts ends as a packet arrives, at k near 6, 13, 20, 36, 55 and 62. The
+  // core side sweeps these with three cycles to spare, because the other offsets only repeat a reset well before or
+  // after the accesses.
   int sweep_keys [$];
 
   task automatic reset_sweep(bit core_side);
     int last;
     int keys_used [$];
-    int packets = 5;
+    int packets = 2;
     int offsets [$];
     if (core_side) begin
       for (int k = 3; k <= 23; k++)
@@ -1448,17 +1519,15 @@ module roseslug_trk_tb;
   endtask
 
   // Ring resets while a slot table write waits for the loop pass, which runs past cycle 368 of the epoch. The
-  // write reaches its node near cycle 120, so the core side has not taken it and must never perform it.
+  // write reaches its node near cycle 120, so the core side has not taken it and must never perform it. The nearest
+  // and the farthest partition are tried.
   task automatic ring_resets_in_loop_pass();
     int id;
-    for (int hop = 1; hop < 5; hop++) begin
-      longint target = FIRST_STROBE;
+    for (int hop = 1; hop < 5; hop = hop + 3) begin
       realtime strobe_time;
       int address = 32 * random_below(7) + random_below(4);
       wait_ring_idle();
-      while (target < cycle_now() + 4200)
-        target = target + 4096;
-      strobe_time = cycle_start(target);
+      strobe_time = cycle_start(strobe_from(cycle_now() + 300 + longint'((55 + hop * NODE_CYCLES) * 14)));
       id = aimed_access(hop, 1'b1, address, $urandom, strobe_time + 120.0 * core_period);
       void_when_lost[id] = 1'b1;
       while ($realtime < strobe_time + 250.0 * core_period)
@@ -1472,7 +1541,7 @@ module roseslug_trk_tb;
 
   task automatic test_core_sweep();
     int id;
-    start_clocks(1'b1);
+    start_clocks(1'b1, 1'b0);
     power_up();
     queue_reads(5);
     reset_sweep(1'b1);
@@ -1604,30 +1673,26 @@ module roseslug_trk_tb;
                        hop - 1, INIT_CYCLES / 2, WINDOW_RESET_CYCLES, status_of(reads[hop])));
   endtask
 
-  localparam int AIMED_EPOCHS = 9;
-  int          aimed_write [0:15];
-  int          aimed_read [0:15];
-  logic [31:0] aimed_value [0:15];
-  int          burst_read [0:15];
-  int          prompt_read [0:15];
-  int          phase_read [0:15];
-  int          delay_read [0:15];
-  int          dump_read [0:15][0:1];
-  int          count_read [0:15];
+  localparam int AIMED_EPOCHS = 7;
+  localparam int AIMED_LENGTH = 8192;
+  int          aimed_write [0:MAX_FRAMES];
+  int          aimed_read [0:MAX_FRAMES];
+  logic [31:0] aimed_value [0:MAX_FRAMES];
+  int          burst_read [0:MAX_FRAMES];
+  int          prompt_read [0:MAX_FRAMES];
+  int          phase_read [0:MAX_FRAMES];
+  int          delay_read [0:MAX_FRAMES];
+  int          dump_read [0:MAX_FRAMES][0:1];
+  int          count_read [0:MAX_FRAMES];
 
+  // Registers, unmapped addresses and packets that no node takes, in epoch 0
   task automatic test_slot_table();
     int id;
     int ids [$];
-    logic [31:0] value;
-    start_clocks(1'b1);
+    start_clocks(1'b1, 1'b0);
     power_up();
-    configure(8192);
-
-    // Loop on for partition 0 with its lanes on L1
-    for (int c = 0; c < 7; c++)
-      id = ring_write(1, 32 * c + 9, 32'd2);
-
-    // Registers, unmapped addresses and packets that no node takes
+    for (int hop = 0; hop < 5; hop++)
+      id = ring_read(hop, hop == 0 ? 0 : 16'h200);
     id = ring_write(0, 2, 32'd67000);
     id = ring_write(0, 3, 32'd131072);
     id = ring_write(0, 4, 32'd900000);
@@ -1640,35 +1705,75 @@ module roseslug_trk_tb;
     id = ring_access(5, 1'b0, 0, 32'hCAFE0005, 0.0);
     id = ring_access(6, 1'b1, 3, 32'hCAFE0006, 0.0);
     id = ring_access(7, 1'b0, 16'h200, 32'hCAFE0007, 0.0);
+    for (int hop = 0; hop < 5; hop++)
+      id = ring_read(hop, hop == 0 ? 2 : 32 * hop + 8);
     ids.push_back(ring_read(0, 6));
     ids.push_back(ring_read(0, 5));
     wait_ring_idle();
-    if (returned_done(ids[0]) && data_of(ids[0])[0] !== 1'b1)
+    if (!returned_done(ids[0]) || data_of(ids[0])[0] !== 1'b1)
       fail($sformatf("STATUS reads 0x%08h after initialization", data_of(ids[0])));
-    if (returned_done(ids[1]) && data_of(ids[1]) !== 32'd0)
+    if (!returned_done(ids[1]) || data_of(ids[1]) !== 32'd0)
       fail($sformatf("EPOCH_COUNT reads %0d before the first strobe", data_of(ids[1])));
-    wait_frames(1);
+  endtask
 
-    // Accesses aimed at the loop pass and the bias burst of each epoch, queued ahead in time order
-    for (int j = 2; j < AIMED_EPOCHS; j++) begin
-      realtime strobe_time = cycle_start(FIRST_STROBE + longint'(j - 1) * 8192);
+  // Accesses aimed at the loop pass and the bias burst of seven epochs of 8,192 cycles, with partition 0's loops on
+  // and other estimator parameters. Each epoch has nine packets, which take 7,900 cycles of the ring.
+  task automatic aimed_accesses();
+    int id;
+    int ids [$];
+    int first;
+    longint start;
+    longint old_length = epoch_length();
+    longint written;
+
+    // The top registers take their new values 1,000 to 2,800 cycles after a strobe, well away from the next, so that
+    // the bench knows which value every strobe saw.
+    start = strobe_from(cycle_now() + 1000);
+    id = aimed_access(0, 1'b1, 1, 32'(AIMED_LENGTH), cycle_start(start + 1000));
+    id = aimed_access(0, 1'b1, 2, 32'd67000, cycle_start(start + 1900));
+    id = aimed_access(0, 1'b1, 3, 32'd131072, cycle_start(start + 2800));
+    for (int c = 0; c < 7; c++)
+      id = ring_write(1, 32 * c + 9, 32'd2);
+    wait_ring_idle();
+
+    // The first strobe after EPOCH_LEN is taken keeps the old spacing. The aimed epochs begin at a strobe far enough
+    // ahead for the first access to reach its node.
+    written = write_end_cycle[key_of(0, 1)];
+    start = strobe[frames_seen];
+    first = frames_seen;
+    while (start <= written) begin
+      start = start + old_length;
+      first = first + 1;
+    end
+    if (start - old_length >= prior_until[key_of(0, 1)])
+      fail("EPOCH_LEN was written while a strobe came, so the bench does not know the next strobes");
+    while (start < cycle_now() + 2000) begin
+      start = start + AIMED_LENGTH;
+      first = first + 1;
+    end
+    first = first + 1;
+
+    // Queued ahead in time order
+    for (int j = first; j < first + AIMED_EPOCHS; j++) begin
+      realtime strobe_time = cycle_start(start + longint'(j - first + 1) * AIMED_LENGTH);
       int c = j % 7;
-      int pass_delay = 40 * c + 40 + 13 * (j - 2);
+      int pass_delay = 40 * c + 40 + 13 * (j - first);
       aimed_value[j] = $urandom;
       aimed_write[j] = aimed_access(1, 1'b1, 32 * c + 4, aimed_value[j], strobe_time + real'(pass_delay) * core_period);
       aimed_read[j] = ring_read(1, 32 * c + 4);
       prompt_read[j] = ring_read(1, 16'h100 + 2 * (8 * c));
-      burst_read[j] = aimed_access(2, 1'b0, 32 * c + 10, 32'd0, strobe_time + real'(1500 + 200 * (j - 2)) * core_period);
+      burst_read[j] = aimed_access(2, 1'b0, 32 * c + 10, 32'd0,
+                                   strobe_time + real'(1500 + 200 * (j - first)) * core_period);
       phase_read[j] = aimed_access(2, 1'b0, 32 * c + 11, 32'd0, strobe_time + 4200.0 * core_period);
       delay_read[j] = ring_read(2, 32 * c + 10);
       dump_read[j][0] = ring_read(2, 16'h100 + 2 * (8 * c + 3));
       dump_read[j][1] = ring_read(2, 16'h100 + 2 * (8 * c + 4) + (j % 2));
       count_read[j] = ring_read(0, 5);
     end
-    wait_frames(AIMED_EPOCHS);
+    wait_frames(first + AIMED_EPOCHS);
     wait_ring_idle();
 
-    for (int j = 2; j < AIMED_EPOCHS; j++) begin
+    for (int j = first; j < first + AIMED_EPOCHS; j++) begin
       int c = j % 7;
       int g = 7 + c;
       logic [31:0] stepped_value;
@@ -1727,27 +1832,30 @@ module roseslug_trk_tb;
     $display("aimed accesses: %0d ring cycles round trip, node delay taken as %0d ring cycles", ring.round_trip_min,
              NODE_CYCLES);
 
-    // Applied biases of a channel in every partition, read while no strobe can come
-    id = ring_write(0, 1, 32'h00100000);
-    wait_frames(frames_seen + 1);
-    wait_cycles(4200);
-    ids.delete();
-    for (int hop = 1; hop < 5; hop++) begin
-      int c = (2 * hop + seed) % 7;
-      ids.push_back(ring_read(hop, 32 * c + 10));
-      ids.push_back(ring_read(hop, 32 * c + 11));
-    end
-    wait_ring_idle();
-    foreach (ids[i]) begin
-      int hop = int'(ring.request_hop[ids[i]]);
-      int c = int'(ring.request_address[ids[i]]) / 32;
-      int kind = int'(ring.request_address[ids[i]]) % 2;
-      int e = 2 * (7 * (hop - 1) + c) + kind;
-      if (!returned_done(ids[i]))
-        fail($sformatf("applied bias read of partition %0d channel %0d did not complete", hop - 1, c));
-      else if (data_of(ids[i]) !== 32'(b_history[frames_seen][e]))
-        fail($sformatf("partition %0d channel %0d: applied %s reads 0x%08h, frame %0d says 0x%08h", hop - 1, c,
-                       kind ? "phase" : "delay", data_of(ids[i]), frames_seen, b_history[frames_seen][e]));
+    // Applied biases of a channel in every partition, read between a bias burst and the next strobe: the delays after
+    // the last frame, the phases after the next. The farthest partition is read first, so that all four reads reach
+    // their nodes within about 300 ring cycles of the first.
+    for (int kind = 0; kind < 2; kind++) begin
+      int frame;
+      if (kind == 1)
+        wait_frames(frames_seen + 1);
+      frame = frames_seen;
+      ids.delete();
+      for (int hop = 4; hop > 0; hop--)
+        ids.push_back(ring_read(hop, 32 * ((2 * hop + seed) % 7) + 10 + kind));
+      if (kind == 1)
+        id = ring_write(0, 1, 32'd4096);
+      wait_ring_idle();
+      foreach (ids[i]) begin
+        int hop = int'(ring.request_hop[ids[i]]);
+        int c = int'(ring.request_address[ids[i]]) / 32;
+        int e = 2 * (7 * (hop - 1) + c) + kind;
+        if (!returned_done(ids[i]))
+          fail($sformatf("applied bias read of partition %0d channel %0d did not complete", hop - 1, c));
+        else if (data_of(ids[i]) !== 32'(b_history[frame][e]))
+          fail($sformatf("partition %0d channel %0d: applied %s reads 0x%08h, frame %0d says 0x%08h", hop - 1, c,
+                         kind ? "phase" : "delay", data_of(ids[i]), frame, b_history[frame][e]));
+      end
     end
   endtask
 
@@ -1803,21 +1911,28 @@ module roseslug_trk_tb;
     lane_resets[1] = 1;
     last_core_assert = 0.0;
     clocks_on = 1'b1;
-    lane1.running = 1'b1;
-    lane2.running = 1'b1;
     ring.running = 1'b1;
+
+    // The lane clocks start 20 periods ahead of the lane release, which is in ps.
+    fork
+      begin
+        realtime lane_release = real'(case_parameters[7]);
+        if (lane_release > 20.0 * lane1.period_ps)
+          #(lane_release - 20.0 * lane1.period_ps);
+        lane1.running = 1'b1;
+        lane2.running = 1'b1;
+        #(lane_release - $realtime);
+        l1_rst_n = 1'b1;
+        l2_rst_n = 1'b1;
+        lane_reset_off[0][0] = $realtime;
+        lane_reset_off[1][0] = $realtime;
+      end
+    join_none
     fork
       begin
         #(real'(case_parameters[6]) / 1000.0);
         core_rst_n = 1'b1;
         core_reset_off[0] = $realtime;
-      end
-      begin
-        #(real'(case_parameters[7]) / 1000.0);
-        l1_rst_n = 1'b1;
-        l2_rst_n = 1'b1;
-        lane_reset_off[0][0] = $realtime;
-        lane_reset_off[1][0] = $realtime;
       end
       begin
         #(real'(case_parameters[8]) / 1000.0);
@@ -1827,7 +1942,51 @@ module roseslug_trk_tb;
     #(10000000.0);
     for (int i = 0; i < writes; i++)
       id = ring_write(int'(case_ring[3 * i]), int'(case_ring[3 * i + 1]), case_ring[3 * i + 2]);
+    send_later_writes(folder);
   endtask
+
+  // Writes of a later epoch e reach their nodes 700 + 1,200 i cycles after the strobe n(e), after its loop pass has
+  // taken the words, and must have returned before n(e + 1).
+  localparam int LATER_MAX = 16;
+  int          later_count = 0;
+  int          later_id [0:LATER_MAX-1];
+  int          later_epoch [0:LATER_MAX-1];
+  logic [31:0] case_later [0:4*LATER_MAX-1];
+
+  function automatic longint case_strobe(int epoch);
+    longint length = (case_parameters[9] < 32'd4096) ? 4096 : longint'(case_parameters[9]);
+    return (epoch == 0) ? 0 : FIRST_STROBE + longint'(epoch - 1) * length;
+  endfunction
+
+  task automatic send_later_writes(string folder);
+    later_count = int'(case_parameters[13]);
+    if (later_count > LATER_MAX) begin
+      fail({folder, "params.hex holds too many later writes"});
+      return;
+    end
+    if (later_count > 0)
+      $readmemh({folder, "later.hex"}, case_later);
+    for (int i = 0; i < later_count; i++) begin
+      int epoch = int'(case_later[4 * i]);
+      realtime arrival = cycle_start(case_strobe(epoch) + 700 + 1200 * longint'(i));
+      later_epoch[i] = epoch;
+      later_id[i] = aimed_access(int'(case_later[4 * i + 1]), 1'b1, int'(case_later[4 * i + 2]), case_later[4 * i + 3],
+                                 arrival);
+    end
+  endtask
+
+  function automatic void check_later_writes();
+    for (int i = 0; i < later_count; i++) begin
+      int id = later_id[i];
+      int hop = int'(ring.request_hop[id]);
+      realtime arrival = ring.sent_time[id] + real'(55 + hop * NODE_CYCLES - 2) * ring.period_ps;
+      if (!returned_done(id))
+        fail($sformatf("later write %0d to hop %0d did not return done", i, hop));
+      else if (arrival < cycle_start(case_strobe(later_epoch[i]))
+               || ring.return_time[id] >= cycle_start(case_strobe(later_epoch[i] + 1)))
+        fail($sformatf("later write %0d to hop %0d was not performed inside epoch %0d", i, hop, later_epoch[i]));
+    end
+  endfunction
 
   task automatic test_workload();
     void'($value$plusargs("case=%s", case_name));
@@ -1835,6 +1994,7 @@ module roseslug_trk_tb;
     if (errors > 0)
       return;
     wait_frames(expected_frames);
+    check_later_writes();
     $display("case %s: %0d frames compared byte for byte", case_name, compared_frames);
     if (compared_frames != expected_frames)
       fail($sformatf("compared %0d frames of %0d", compared_frames, expected_frames));
@@ -1885,6 +2045,7 @@ module roseslug_trk_tb;
              frames_total, latency_checks, phase_checks, estimate_checks, ring.requests, ring.lost, ring.round_trip_min,
              ring.round_trip_max);
     $display("worst latency %0.2f cycles, worst frame time %0d cycles", worst_latency, worst_frame_cycles);
+    $display("phase checks across a word change %0d, sample counts across a lane change %0d", words_changed, lane_switches);
     if (test_name == "workload") begin
       $display("FIGURE frame_cycles %0d", worst_frame_cycles);
       $display("FIGURE latency_cycles %0d", int'($ceil(worst_latency)));

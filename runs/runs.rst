@@ -629,7 +629,7 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - thirteenth_pass.rst
    * - cluster-shared-1
      - partition
-     - cluster-shared-place-3 through the tree, routing and nine ECO rounds (5_3_eco to 5_11_eco, the last for an SRAM output 0.08 fF over); sign-off's size, slack, clocks and electrical checks pass (47,414 cells against 51,000)
+     - cluster-shared-place-3 through the tree, routing and nine ECO rounds (5_3_eco to 5_11_eco, the last for an SRAM output 0.08 fF over); full sign-off (recorded): SIGNOFF PASS, 28 checks, 47,414 cells against 51,000
      - +0.097 (sign-off)
      -
      - +0.051 (sign-off)

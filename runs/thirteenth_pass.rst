@@ -209,15 +209,109 @@ On ``5_11_eco`` (``cluster-shared-1``), the same four checks pass:
 The routed partition of ``cluster-shared-1``: both SRAMs along the outer edge, the channels and the loop filter below
 them, the pins on the spine edge (bottom).
 
+Testbench run time and mutants
+------------------------------
+
+With the new RTL the bench's five runs took 106 to 114 s of simulation against their 40 s (about 37 s before). A
+profile of the Verilator model put about 40% of its instructions in the scheduler: about 900 edge triggers, the latches
+of the 392 partition clock gates among them, are evaluated in every time step in which a testbench process resumes,
+and the old bench made 5.8 time steps a core cycle, most of them lane edges and data changes. The bench now uses fewer
+time steps a lane period, holds the lanes in reset with stopped clocks in runs that need no samples, and runs the
+loop-pass tests after the latency case instead of in runs of their own, each spending a millisecond before its first
+strobe. The five runs then take 24.7 s on a quiet machine and 32 to 37 s beside the layout runs. The price is fewer
+repeated checks (41 frames compared against 88, 1,176 phase checks against 4,164); every kind of check still runs.
+
+Partition mutant 29 (the loop filter's load five cycles early at an odd strobe) survived, because every word change in
+the cases fell at an even strobe. The latency case now carries ring writes of a tone word and a lane that take effect
+at an odd strobe, and the bench checks each channel's sample count and phase exactly across them; the mutant then fails
+with ``counted 3589 samples after its change to lane 1 in cycle 145561, expected 161 of lane 2 and 3427 of lane 1``.
+Mutants now: partition 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 18 of 20. The survivors:
+
+* partition control 109, the ring node's receive register held while a packet waits: packets enter at least 64 ring
+  cycles apart and no access takes more than 42, so the wait never happens within the specification;
+* top control 97, the core side of a ring node serving the next request one core cycle sooner after a ring reset
+  withdrew one: the interface note fixes no core cycle for a ring access;
+* top control 109, the intake's written-word count losing bit 4 while partitions 0 and 1 still send: the estimator
+  needs a count above 15 only about 250 cycles after it starts, so at worst it starts a round later, within the
+  4,000-cycle frame bound (the frame time stayed 2,851 cycles with the mutant);
+* top 10 and 16, as in ``runs/second_pass.rst``: the lane FIFO cannot fill with reads at 68.5 MS/s against 60 MS/s
+  written, and the intake's header count is cleared by the start that activates it.
+
+Full sign-off of the partition
+------------------------------
+
+``signoff run signoff/trk_cluster.toml`` on ``cluster-shared-1`` (the testbench as it stood during its changes above)
+passed every check but ``record``, whose items only compare this run's figures with those recorded for
+``cluster-balance-1``:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  equiv        6 of 6 items passed, 117 s
+   PASS  slack        42 of 42 items passed, 144 s
+   PASS  clocks       16 of 16 items passed, 294 s
+   PASS  exceptions   3 of 3 items passed, 295 s
+   PASS  routing      6 of 6 items passed, 437 s
+   PASS  rtl          6 of 6 items passed, 534 s
+   PASS  gatesim      10 of 10 items passed, 559 s
+   PASS  mutants      2 of 2 items passed, 616 s
+   PASS  power        4 of 4 items passed, 679 s
+   PASS  lvs          11 of 11 items passed, 798 s
+   PASS  ir           2 of 2 items passed, 802 s
+   PASS  drc          3 of 3 items passed, 885 s
+   FAIL  record       7 of 17 items passed, 0 s
+   SIGNOFF FAIL trk_cluster (not signed off): 28 passed; failed: record; not applicable: frozen, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cluster-balance-1``
+     - ``cluster-shared-1``
+   * - cells, sign-off's count (buffers and ties aside)
+     - 72,188
+     - 47,414
+   * - synthesized cells
+     - 76,637
+     - 51,070
+   * - outline
+     - 2,217.12 x 1,451.52 um
+     - 2,070.24 x 1,341.90 um
+   * - setup, hold (sign-off)
+     - +0.077, +0.016 ns
+     - +0.097, +0.051 ns
+   * - power, workload
+     - 96.82 mW
+     - 84.43 mW
+   * - wire length
+     - 4,964,490 um
+     - 3,202,665 um
+   * - IR drop
+     - 0.069%
+     - 0.069%
+
+On the final testbench, ``signoff run signoff/trk_cluster.toml --record`` on the same database passed every check and
+wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  bench        9 of 9 items passed, 60 s
+   PASS  mutants      2 of 2 items passed, 704 s
+   PASS  drc          3 of 3 items passed, 814 s
+   PASS  ir           2 of 2 items passed, 855 s
+   PASS  lvs          11 of 11 items passed, 858 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS trk_cluster: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+This is the first level of the design to give SIGNOFF PASS. Its bench took 26.2 s, mutants 30 of 30 and 19 of 20,
+coverage 99.88% of lines and 98.82% of branches.
+
 What was not run
 ----------------
 
-* The partition's full sign-off on ``cluster-shared-1`` (DRC, LVS, IR drop, gate-level simulation, equivalence and the
-  rest) was started at the end of this pass; only the four checks above have results here.
 * The top has not been rebuilt on the new partition. A floorplan and placement trial on views written from the placed
   partition (``top-shared-trial-1``) placed the die at 5,070 x 3,633 um with a 260.82 um spine and a 209.28 um west
   column, and the top's utilization at about 28.6% once the tree is in. Its timing there is not meaningful, because
   views written before the clock tree give the partitions' core reset pin a setup arc longer than the period
   (required time -4.30 ns at ``u_core.u_cluster2/core_rst_n``). The top's ECO rounds name
   instances of the old netlist and must be derived again.
-* The bench's run time rose from about 37 s to 113 s for the five runs, with 98 clock gates a partition against 35.

@@ -315,3 +315,10 @@ What was not run
   views written before the clock tree give the partitions' core reset pin a setup arc longer than the period
   (required time -4.30 ns at ``u_core.u_cluster2/core_rst_n``). The top's ECO rounds name
   instances of the old netlist and must be derived again.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of the branch at ``9d6746e`` with an empty ``HOME`` passed in 16 min 43 s: the bench,
+coverage and mutants at both levels, the partition's flow through placement, both early runs and the floorplan check
+with its failing twin. Only records changed after that commit.

@@ -68,8 +68,13 @@ $(TOP_DIR)/4_cts.odb: flow/top/shift_hold.tcl flow/top/pad_inputs.tcl flow/commo
 $(TOP_DIR)/5_1_grt.odb: flow/common/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_INPUTS)
 	$(call top_stage,$<,5_1_grt)
 
-$(TOP_DIR)/5_2_route.odb: flow/common/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_INPUTS)
-	$(call top_stage,$<,5_2_route)
+# Detailed routing and the antenna repair after it are two stages, so that a
+# repair that needs another try starts from the routed database.
+$(TOP_DIR)/5_2_droute.odb: flow/common/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_INPUTS)
+	DETAIL_STEP=route $(call top_stage,$<,5_2_droute)
+
+$(TOP_DIR)/5_2_route.odb: flow/common/detail.tcl $(TOP_DIR)/5_2_droute.odb $(TOP_INPUTS)
+	DETAIL_STEP=antennas $(call top_stage,$<,5_2_route)
 
 # ECO ROUNDS
 # As in the partition, each round reads sign-off's parasitics of its source

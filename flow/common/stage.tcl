@@ -157,15 +157,19 @@ proc place_fillers {} {
 # ANTENNAS AFTER DETAILED ROUTING
 # Each repair needs another detailed route over the changed nets, and the
 # diodes need room, so the fill comes out first and goes back after.
+# Each round's detailed route gets ANTENNA_ROUTE_ITERATIONS, where set, or
+# else DETAILED_ROUTE_ITERATIONS.
 proc repair_routed_antennas {stage} {
+  set iterations [expr {[info exists ::env(ANTENNA_ROUTE_ITERATIONS)] ?
+    $::env(ANTENNA_ROUTE_ITERATIONS) : $::env(DETAILED_ROUTE_ITERATIONS)}]
   set rounds 0
   while {[check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.rpt] > 0 && $rounds < 3} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     place_fillers
     global_connect
-    detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt -drc_report_iter_step 1 \
+      -droute_end_iter $iterations -verbose 1
     incr rounds
   }
 }

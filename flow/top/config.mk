@@ -88,3 +88,8 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/top/synth_canonicalize.tcl
 
 # The first pass stops detailed routing after 5 rounds: a sixth stalled for 40 minutes at 39 violations.
 export DETAILED_ROUTE_ITERATIONS = 5
+# Antenna repair's routes get the full schedule. With 5, the reroute after the
+# first 18 diodes, all in the spine, reached its guides-tiles pass at iteration
+# 3 with 66 shorts and stalled there for over 20 minutes, twice; with 64 that
+# round ended with no violation (shared datapath, first top route).
+export ANTENNA_ROUTE_ITERATIONS = 64

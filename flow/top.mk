@@ -90,18 +90,24 @@ $(BUILD)/signoff/$(2)/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/$(1).odb
 	test -s $(BUILD)/signoff/$(2)/parasitics/fast_1p32V_m40C.spef
 endef
 
+# The top's rounds give their rerouted nets diodes from the global routes
+# (eco.tcl), and rip up a net that still needs one after the detailed route
+# (stage.tcl), since mending such nets in the spine stalled the router.
+TOP_ECO_ANTENNAS := ECO_ANTENNA_MARGIN=50 ANTENNA_RIPUP=1
+
 define top_eco_round
 $(call top_parasitics,$(2),$(3))
 
 $(TOP_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
-	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics $(4) $$(call top_stage,$$<,$(1))
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics $(TOP_ECO_ANTENNAS) $(4) \
+	  $$(call top_stage,$$<,$(1))
 endef
 
 define top_shift_round
 $(call top_parasitics,$(2),$(3))
 
 $(TOP_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef $(TOP_SHIFT_SDC)
-	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics ECO_HOLD_ONLY=1 \
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics ECO_HOLD_ONLY=1 $(TOP_ECO_ANTENNAS) \
 	  $$(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SHIFT_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
 	  run RUN_SCRIPT=$(CURDIR)/$$< RUN_LOG_NAME_STEM=$(1)
 endef
@@ -119,115 +125,60 @@ $(TOP_DIR)/reports/$(1)_port_window.txt: flow/common/port_window.tcl flow/common
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/reports/$(1)_port_window.txt
 endef
 
+# The rounds below were derived on the top rebuilt on the shared-datapath
+# partition (cluster-shared-1), from sign-off's slack check and the flat
+# checks (make flat-timing clock-tree lane-skew) on each round's source. The
+# rounds of the old RTL's top, which named instances of its netlist, are told
+# in runs/eleventh_pass.rst and runs/twelfth_pass.rst.
+#
 # The first round sizes for setup, buffers for hold, re-centres the
 # measurement port's window, splits the slow drivers on failing paths and
 # takes the weak buffers on the way into the partitions' inputs. The views
 # give an input pin 0.016 pF where the partition's wire to its input buffer
-# adds up to 0.17 pF, so flat timing once found the core reset into the
-# partitions' clock gates 2.2 ns short behind two sg13g2_buf_1 (top-eco-9).
+# adds up to 0.17 pF, which flat timing once found 2.2 ns short behind two
+# sg13g2_buf_1 (top-eco-9).
+#
+# It also lines the clock trees up, as measured in flat timing on 5_2_route
+# (slow corner, from the core_clk pad):
+# - the partitions' registers stood at 4.58 to 4.85 ns in u_cluster0 and
+#   u_cluster3 and at 4.78 to 5.11 ns in u_cluster1 and u_cluster2, whose
+#   clock pins the top's tree reaches 0.27 and 0.33 ns later; the top's
+#   registers stood at 4.23 to 4.46 ns, the estimator's read registers at
+#   4.46 ns, the frame memory's read registers at 4.12 ns (behind the gate's
+#   clone) and 4.48 ns, and the SRAMs at 4.38 (frame) and 4.46 ns: 0.99 ns of
+#   skew against 0.7. u_cluster0 and u_cluster3 take 0.2 ns on their clock
+#   pins, the top's register tree 0.35 ns at its root, the SRAMs and read
+#   gates what brings them to about 4.75 ns.
+# - in shift mode every partition missed hold from its ring node's ring_clk
+#   registers into the slot table and the dump memory, by 0.080 to 0.129 ns
+#   (fast), at about 40 endpoints each: each ring_clk pin is delayed by what
+#   that needs with 0.05 ns to spare, over the core_clk delay above.
+# - the l1_rxclk lockup latch, clocked by its own inverter 0.74 ns ahead of
+#   the lane's flops (0.767 against 1.50 ns), gets a delay cell on its clock
+#   and on its data alike.
+# - l1_data[1] to l1_data[6] rising reached their flops 1.04 to 1.14 ns ahead
+#   of the lane clock against 1.0 ns, and l1_data[0] 0.944 ns (slow): each of
+#   the seven gets a delay cell after its pad. Their falling edges stood at
+#   -0.17 to -0.45 ns.
+TOP_GATE_DELAYS := $(foreach gate,u_cell u_cell_clone_1 u_cell_clone_2 u_cell_clone_3,\
+  u_core.u_frame_unit.u_gate_est_read.$(gate)/CLK 0.3) \
+  u_core.u_frame_unit.u_gate_frame_read.u_cell/CLK 0.3 u_core.u_frame_unit.u_gate_frame_read.u_cell_clone_1/CLK 0.65
+TOP_SRAM_DELAYS := u_core.u_frame_unit.u_frame_memory.u_macro/A_CLK 0.35 \
+  u_core.u_frame_unit.u_estimator_memory.u_macro/A_CLK 0.3
+TOP_PARTITION_DELAYS := u_core.u_cluster0/core_clk 0.2 u_core.u_cluster3/core_clk 0.2 \
+  u_core.u_cluster0/ring_clk 0.55 u_core.u_cluster1/ring_clk 0.4 u_core.u_cluster2/ring_clk 0.3 \
+  u_core.u_cluster3/ring_clk 0.55
 $(eval $(call top_window,5_3_eco,5_2_route,roseslug_trk_routed))
 $(eval $(call top_eco_round,5_3_eco,5_2_route,roseslug_trk_routed,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
-  ECO_SLOW_SLEW=1.0 ECO_PARTITION_INPUT_BUFFER=sg13g2_buf_8 ECO_PORT_WINDOW=$(TOP_DIR)/reports/5_3_eco_port_window.txt))
+  ECO_SLOW_SLEW=1.0 ECO_PARTITION_INPUT_BUFFER=sg13g2_buf_8 ECO_PORT_WINDOW=$(TOP_DIR)/reports/5_3_eco_port_window.txt \
+  ECO_CLOCK_DELAY='clkbuf_regs_0_core_clk/A 0.35 $(TOP_SRAM_DELAYS) $(TOP_GATE_DELAYS) $(TOP_PARTITION_DELAYS)' \
+  ECO_PIN_DELAY='scan_lockup_1/GATE_N sg13g2_dlygate4sd3_1 scan_lockup_1/D sg13g2_dlygate4sd3_1' \
+  ECO_LANE_DELAY='$(foreach bit,0 1 2 3 4 5 6,l1_data[$(bit)])'))
 
 # The second round reads the shift-mode constraints and repairs hold alone.
 $(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco))
 
-# The third round repeats the first's repairs on the second's database. A
-# hold delay cell behind the bias writer's est_request register took 0.68 ns
-# of the worst setup path (-0.568 ns into the estimator's select_a[2]), and
-# takes the shortest delay cell (eco.tcl tells why).
-TOP_REQUEST := u_core.u_frame_unit.u_bias_writer.est_request$$$$_DFF_PN0_/Q
-$(eval $(call top_window,5_5_eco,5_4_eco,roseslug_trk_eco2))
-$(eval $(call top_eco_round,5_5_eco,5_4_eco,roseslug_trk_eco2,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
-  ECO_SLOW_SLEW=1.0 ECO_PORT_WINDOW=$(TOP_DIR)/reports/5_5_eco_port_window.txt \
-  ECO_DELAY_RESIZE='$(TOP_REQUEST) sg13g2_dlygate4sd1_1'))
-
-# The fourth sizes the last four setup misses, up to 0.033 ns, in the
-# intake's subtraction and ready logic and the estimator's divider load, with
-# more margin.
-$(eval $(call top_eco_round,5_6_eco,5_5_eco,roseslug_trk_eco3,ECO_SETUP_MARGIN=0.1 ECO_SLOW_SLEW=1.0))
-
-# The fifth splits the drivers over a 0.5 ns slew on the two paths that the
-# fourth left short: the read register est_read_q[0] drove 205 fF at 0.55 ns
-# into the intake's subtraction (-0.019 ns), and the estimator's select_a[2]
-# missed by 0.007 ns (slow, sign-off's slack check on 5_6_eco).
-$(eval $(call top_eco_round,5_7_eco,5_6_eco,roseslug_trk_eco4,ECO_SETUP_MARGIN=0.1 ECO_SLOW_SLEW=0.5))
-
-# The sixth sizes the estimator SRAM's read into est_read_q[36], 0.0007 ns
-# short after the fifth's buffer at the SRAM's output (slow, sign-off's slack
-# check on 5_7_eco), with more margin.
-$(eval $(call top_eco_round,5_8_eco,5_7_eco,roseslug_trk_eco5,ECO_SETUP_MARGIN=0.15 ECO_SLOW_SLEW=0.5))
-
-# The seventh gives the ring_out register's clock pin two repeaters. The
-# register stands by its pad, 1.24 mm from its leaf buffer, and its clock
-# slew read 273 ps against 150 ps (typical, sign-off's clocks check on
-# 5_8_eco).
-TOP_RING_OUT_CLOCK := u_core.u_ring_node.ring_out$$$$_DFF_PN0_/CLK
-$(eval $(call top_eco_round,5_9_eco,5_8_eco,roseslug_trk_eco6,ECO_SETUP_MARGIN=0.15 \
-  ECO_CLOCK_REPEATERS='$(TOP_RING_OUT_CLOCK) 2'))
-
-# The eighth lines the top's sinks up with the partitions' registers. The
-# views carry the partitions' mean latency without a driving cell on the
-# clock port, and the top's tree was balanced on placement estimates, so in
-# flat timing (make clock-tree on 5_9_eco, slow) the top's registers stood at
-# 4.355 to 4.737 ns from the pad, its SRAMs at 4.579 and 4.750 ns and the
-# partitions' registers at 4.888 to 5.288 ns: 0.934 ns of skew. The register
-# tree's root is delayed by 0.45 ns, and the SRAMs and the read registers'
-# clock gates, which hang on the partitions' branch, by 0.3 ns. The l1_rxclk
-# lockup latch, which its own inverter clocks 0.74 ns before the lane's flops,
-# gets a delay cell on its clock and its data alike. In flat timing u_cluster3's
-# result_valid output drove 0.77 pF into the intake and missed setup by 0.661 ns
-# at 17 endpoints, and u_cluster2's at one: each gets a sg13g2_buf_8 beside
-# the partition's pin.
-TOP_READ_GATES := $(foreach gate,est_read.u_cell est_read.u_cell_clone_1 frame_read.u_cell frame_read.u_cell_clone_1,\
-  u_core.u_frame_unit.u_gate_$(gate)/CLK 0.3)
-TOP_SRAM_CLOCKS := $(foreach memory,frame estimator,u_core.u_frame_unit.u_$(memory)_memory.u_macro/A_CLK 0.3)
-$(eval $(call top_eco_round,5_10_eco,5_9_eco,roseslug_trk_eco7,ECO_SETUP_MARGIN=0.1 \
-  ECO_CLOCK_DELAY='clkbuf_regs_0_core_clk/A 0.45 $(TOP_SRAM_CLOCKS) $(TOP_READ_GATES)' \
-  ECO_PIN_DELAY='scan_lockup_1/GATE_N sg13g2_dlygate4sd3_1 scan_lockup_1/D sg13g2_dlygate4sd3_1' \
-  ECO_DRIVER_BUFFER='u_core.u_cluster3/result_valid sg13g2_buf_8 u_core.u_cluster2/result_valid sg13g2_buf_8'))
-
-# The ninth repairs hold under the shift-mode constraints: the later register
-# tree left the reset synchronizers short of removal by up to 0.124 ns at
-# seven endpoints (slow, sign-off's slack check on 5_10_eco).
-$(eval $(call top_shift_round,5_11_eco,5_10_eco,roseslug_trk_eco8))
-
-# The tenth answers make checks on 5_11_eco. Flat shift-mode hold inside the
-# partitions, from the ring node's ring_clk registers into the slot table,
-# the dump memory and the register map, missed by up to 0.145 ns (fast) at
-# about 100 endpoints, since core_clk reaches the partitions' pins later than
-# the tree stage's estimate: each partition's ring_clk pin is delayed by
-# 0.3 ns more (slow). Seven l1 lane pins rose at their flops 0.95 to 1.16 ns
-# ahead of the lane clock against 1.0 ns (slow), and get a delay cell after
-# the pad. The buffer beside u_cluster3's result_valid, which drove 0.56 pF
-# while flat setup still missed by 0.213 ns, takes sg13g2_buf_16.
-TOP_RING_CLOCKS := $(foreach index,0 1 2 3,u_core.u_cluster$(index)/ring_clk 0.3)
-$(eval $(call top_eco_round,5_12_eco,5_11_eco,roseslug_trk_eco9,ECO_SETUP_MARGIN=0.15 \
-  ECO_CLOCK_DELAY='$(TOP_RING_CLOCKS)' \
-  ECO_LANE_DELAY='$(foreach bit,0 1 2 3 4 5 6,l1_data[$(bit)])' \
-  ECO_BUFFER_RESIZE='u_core.u_cluster3/result_valid sg13g2_buf_16'))
-
-# The eleventh answers flat timing on 5_12_eco (make checks, top-balance-1).
-# Functional setup missed by up to 0.080 ns (slow) at eight of the intake's
-# high_data registers, all behind _28651_, a sg13g2_nor2_2 that drove 0.118 pF
-# at a 0.924 ns slew (0.849 ns), and by 0.054 ns at low_data[2] behind
-# _28848_, a sg13g2_a21oi_2 at 0.656 ns into 0.098 pF: each gets a
-# sg13g2_buf_8 beside its output. Recovery missed by up to 0.068 ns (slow)
-# at six of u_cluster2's registers behind _22183_, the core reset's test-mode
-# gate (sg13g2_a21o_2), which drove 0.307 pF at 0.980 ns: it gets a
-# sg13g2_buf_16, and the removal paths on that net had 0.31 ns or more (fast).
-# Shift-mode hold from the ring node's ring_clk registers into the register
-# map and the dump memory missed by up to 0.031 ns (fast) in u_cluster0 and
-# u_cluster3 and stood within 0.01 ns at a dozen more endpoints: each
-# partition's ring_clk pin is delayed by about 0.2 ns more (slow). The
-# core_clk-to-ring_clk hold paths inside the partitions, which that delay
-# shortens, had 0.68 ns or more (shift, fast).
-TOP_RING_CLOCKS_2 := $(foreach index,0 1 2 3,u_core.u_cluster$(index)/ring_clk 0.2)
-$(eval $(call top_eco_round,5_13_eco,5_12_eco,roseslug_trk_eco10,ECO_SETUP_MARGIN=0.15 \
-  ECO_CLOCK_DELAY='$(TOP_RING_CLOCKS_2)' \
-  ECO_DRIVER_BUFFER='_28651_/Y sg13g2_buf_8 _28848_/Y sg13g2_buf_8 _22183_/X sg13g2_buf_16'))
-
-TOP_LAST_ROUND := 5_13_eco
+TOP_LAST_ROUND := 5_4_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds

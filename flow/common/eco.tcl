@@ -666,6 +666,45 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
 
+# ANTENNAS BEFORE THE DETAILED ROUTE
+# At the top, the diodes that the repair after detailed routing put on long
+# nets in the spine left the router in its guides-tiles pass for over 20
+# minutes with 41 to 66 shorts there (5_2_route and the first ECO round of
+# the shared-datapath top). With ECO_ANTENNA_MARGIN, the rerouted nets get
+# their diodes from the global routes first, with that margin, so that the
+# detailed route places them with the rest.
+if {[info exists ::env(ECO_ANTENNA_MARGIN)]} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+  # The repair checks the rerouted nets on wires that it builds from their
+  # global routes, and it left such a wire, of type NONE, on a net that it
+  # did not repair; the detailed router refuses one (DRT-0310). Those wires
+  # go, and the detailed route routes the nets from their guides.
+  # The rerouted nets and those of the new diodes lose any such wire too.
+  set unrouted $touched
+  foreach inst [$block getInsts] {
+    if {[info exists before([$inst getName])]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set unrouted [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getWireType] eq "NONE"} {
+      dict set unrouted [$net getName] $net
+    }
+  }
+  set temporary 0
+  dict for {name net} $unrouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr temporary
+    }
+  }
+  puts "eco: wires of $temporary nets left by the antenna check taken out"
+}
+
 place_fillers
 global_connect
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -163,9 +163,46 @@ proc repair_routed_antennas {stage} {
   set iterations [expr {[info exists ::env(ANTENNA_ROUTE_ITERATIONS)] ?
     $::env(ANTENNA_ROUTE_ITERATIONS) : $::env(DETAILED_ROUTE_ITERATIONS)}]
   set rounds 0
+  set block [ord::get_db_block]
   while {[check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.rpt] > 0 && $rounds < 3} {
     remove_fillers
+    # With ANTENNA_RIPUP, each net that gets a diode loses its wires and is
+    # routed again from its global route, so that the detailed route's first
+    # pass routes it whole rather than mending it in its last passes.
+    set ripup [info exists ::env(ANTENNA_RIPUP)]
+    if {$ripup} {
+      set known {}
+      foreach inst [$block getInsts] {
+        dict set known [$inst getName] 1
+      }
+      global_route -start_incremental
+    }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    if {$ripup} {
+      set nets {}
+      foreach inst [$block getInsts] {
+        if {[dict exists $known [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+      # A wire that the antenna check built and left (type NONE) goes too.
+      foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" && [$net getWireType] eq "NONE"} {
+          dict set nets [$net getName] $net
+        }
+      }
+      dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "antennas: [dict size $nets] nets with new diodes routed again"
+      global_route -end_incremental
+    }
     place_fillers
     global_connect
     detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt -drc_report_iter_step 1 \

@@ -29,9 +29,19 @@ proc upsize_cell {cell master} {
   return 0
 }
 
+# Each cell's master, location and the net on each of its pins: a pin swap
+# keeps the first two and changes the third.
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  set before([$inst getName]) [cell_state $inst]
 }
 
 # REPAIR
@@ -292,6 +302,33 @@ foreach {setting pattern} {ECO_DELAY_RESIZE sg13g2_dlygate* ECO_BUFFER_RESIZE sg
       error "$setting: no $pattern cell on the net of $name"
     }
     puts "eco: $resized $pattern cells behind $name now $cell"
+  }
+}
+
+# UPSIZED CELLS
+# A path that only flat timing sees failing is left alone by the repair,
+# which times the partitions by their views. Each cell named in ECO_UPSIZE
+# takes the next drive strength of its kind, two or four times its own, or,
+# with none (sg13g2_o21ai_1), a sg13g2_buf_4 beside its output that takes
+# over the net.
+if {[info exists ::env(ECO_UPSIZE)]} {
+  set upsized 0
+  foreach name $::env(ECO_UPSIZE) {
+    set cell [get_cells $name]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[upsize_cell $cell $master]} {
+      puts "eco: $name upsized from $master"
+    } else {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength $output] != 1} {
+        error "ECO_UPSIZE: $name ($master) has no stronger size and [llength $output] outputs"
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $output] \
+        -buffer_name ${prefix}_upsize_$upsized -net_name ${prefix}_upsize_net_$upsized \
+        -location [pin_location $output]
+      puts "eco: $name ($master) buffered at its output"
+    }
+    incr upsized
   }
 }
 
@@ -642,13 +679,15 @@ dict for {name kept} $kept_cells {
 }
 
 # REROUTE
-# Wires of every net on a new, moved or resized cell are removed, so that the
-# incremental global route and the detailed route rebuild them.
+# Wires of every net on a new, moved or resized cell, or on a cell whose pins
+# were swapped, are removed, so that the incremental global route and the
+# detailed route rebuild them. Swapped pins alone once left a net's old wire
+# on the pin that it no longer reaches (_16462_ in the first round on the
+# shared-datapath top, which the extraction then wrote without connections).
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] &&
-      $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[info exists before($name)] && $before($name) eq [cell_state $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue

@@ -29,10 +29,16 @@ $(TOP_DIR)/objects/seal_ring.gds: $(TOP_DIR)/6_final.gds flow/common/die_size.py
 	    -rd width=$$2 -rd height=$$1 -rd output=$@ > $(TOP_DIR)/logs/7_1_seal_ring.log 2>&1
 
 # TOP FILL
-$(TOP_DIR)/final.gds: $(TOP_DIR)/6_final.gds $(TOP_DIR)/objects/seal_ring.gds flow/common/fill.py
+# No Metal4 or Metal5 fill at the top: with it, the partitions' own fill
+# and the top's grid took the global densities to 60.41% and 61.70% against
+# the kit's 60% (M4.k, M5.k; top-shared-1, on the smaller die of the shared
+# datapath), where the top's 241,156 and 208,088 tiles on those layers come
+# to several points of the die.
+TOP_FILL_LAYERS := activ,metal1,metal2,metal3,topmetal1,topmetal2
+$(TOP_DIR)/final.gds: $(TOP_DIR)/6_final.gds $(TOP_DIR)/objects/seal_ring.gds flow/common/fill.py flow/finish.mk
 	mkdir -p $(TOP_DIR)/reports
 	$(KLAYOUT) -zz -r flow/common/fill.py -rd input=$< -rd seal=$(TOP_DIR)/objects/seal_ring.gds \
-	  -rd output=$@ -rd report=$(TOP_DIR)/reports/fill.rpt | tee $(TOP_DIR)/logs/7_2_fill.log
+	  -rd output=$@ -rd report=$(TOP_DIR)/reports/fill.rpt -rd layers=$(TOP_FILL_LAYERS) | tee $(TOP_DIR)/logs/7_2_fill.log
 
 # DENSITY
 # run_drc.py exits non-zero on any marker. Its layer table is kept as the

@@ -208,7 +208,31 @@ TOP_RING_DELAYS_2 := u_core.u_cluster0/ring_clk 0.15 u_core.u_cluster3/ring_clk 
 $(eval $(call top_eco_round,5_6_eco,5_5_eco,roseslug_trk_eco3,ECO_SETUP_MARGIN=0.15 ECO_SLOW_SLEW=1.0 \
   ECO_UPSIZE='$(TOP_RESULT_PATH)' ECO_CLOCK_DELAY='$(TOP_RING_DELAYS_2)'))
 
-TOP_LAST_ROUND := 5_6_eco
+# The fifth answers the full sign-off and flat timing on 5_6_eco, where
+# sign-off's slack check passed:
+# - sign-off's electrical check found u_core.sample_l2_data[2]'s register
+#   driving 698.8 fF (at most 600), _28135_ 301.3 fF (at most 300) and _31312_
+#   a 2.535 ns slew (at most 2.507), slow; its reports are read here as in the
+#   partition's last round;
+# - its clocks check found the ring_out register's clock pin at a 246 ps slew
+#   against 150 ps (typical): the register stands by its pad, far from its
+#   leaf buffer, and gets two repeaters as on the old top;
+# - in flat timing u_cluster0's result_valid missed setup into the intake's
+#   low_data by up to 0.152 ns at eight endpoints (slow), behind _22296_, a
+#   sg13g2_nand2_2 that drove 0.273 pF at a 1.34 ns slew (1.155 ns), which
+#   gets a sg13g2_buf_8 beside its output that takes over the net.
+TOP_DRV_REPORTS := $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C,\
+  $(foreach report,max_slew max_capacitance,$(BUILD)/signoff/roseslug_trk_eco4_drv/timing/$(mode)/$(corner)/$(report).rpt)))
+$(TOP_DRV_REPORTS) &: $(BUILD)/signoff/roseslug_trk_eco4/parasitics/slow_1p08V_125C.spef
+	-signoff run signoff/roseslug_trk.toml --only electrical --out $(BUILD)/signoff/roseslug_trk_eco4_drv
+	for report in $(TOP_DRV_REPORTS); do test -s $$report || exit 1; done
+TOP_RING_OUT_CLOCK := u_core.u_ring_node.ring_out$$$$_DFF_PN0_/CLK
+$(eval $(call top_eco_round,5_7_eco,5_6_eco,roseslug_trk_eco4,ECO_SETUP_MARGIN=0.15 ECO_SLOW_SLEW=1.0 \
+  ECO_BUFFER_WEAK=1 ECO_DRV_REPORTS='$(TOP_DRV_REPORTS)' ECO_CLOCK_REPEATERS='$(TOP_RING_OUT_CLOCK) 2' \
+  ECO_DRIVER_BUFFER='_22296_/Y sg13g2_buf_8'))
+$(TOP_DIR)/5_7_eco.odb: $(TOP_DRV_REPORTS)
+
+TOP_LAST_ROUND := 5_7_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FLOW) do-6_report do-gds

@@ -75,9 +75,45 @@ next (``flow/top.mk`` tells each one's evidence).
    * - ``5_6_eco``
      - more setup margin; six weak stages on u_cluster3's result_valid path take the next size; three ring_clk pins
        +0.10 ns
-     - FILLED BELOW
+     - setup met (0.000 ns), hold +0.046 ns
+   * - ``5_7_eco``
+     - sign-off's electrical reports read (two drivers resized, one flop's net buffered), two clock repeaters to the
+       ring_out register, a buffer after u_cluster0's result_valid gate
+     - setup met, hold +0.052 ns
 
 Flat timing on ``5_5_eco`` (``make flat-timing``, both levels extracted) left two misses that the views do not show:
 u_cluster3's result_valid into the intake, -0.697 ns (slow), and shift-mode hold from u_cluster3's ring node into its
 dump memory, -0.001 ns (fast). The clock trees (core_clk skew 0.627 ns, slow) and the lane pad-to-flop match passed
 from ``5_3_eco`` on.
+
+Flat timing on ``5_6_eco`` passed but for u_cluster0's result_valid into the intake's low_data, -0.152 ns (slow) at
+eight endpoints behind ``_22296_``, a ``sg13g2_nand2_2`` that drove 0.273 pF at a 1.34 ns slew; hold passed in both
+modes at both corners (+0.040 ns, shift, fast).
+
+The first full sign-off (``top-shared-1``)
+------------------------------------------
+
+``signoff run signoff/roseslug_trk.toml --record`` on ``5_6_eco`` (ten cores, 48 minutes) gave SIGNOFF FAIL: 26 checks
+pass, among them slack (setup met, hold +0.046 ns), LVS, equivalence, gate-level simulation, IR, power (378.18 mW),
+mutants, coverage, crossings and levels, whose partition now passes its size. What failed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 2570 s
+           fail rule/M4.k: 1 of '5.17. M4.k: Max. global Metal4 density [%]: 60.00.' at (2535.00, 1816.50)
+           fail rule/M5.k: 1 of '5.17. M5.k: Max. global Metal5 density [%]: 60.00.' at (2535.00, 1816.50)
+   FAIL  electrical   13 of 19 items passed, 88 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst _31313_/B1 2.537 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_core.sample_l2_data[2]$_DFF_PN0_/Q 698.8 fF
+                (at most 600), _28135_/X 301.3 fF (at most 300)
+   FAIL  clocks       26 of 28 items passed, 114 s
+           fail slew/func/typ_1p20V_25C: 246.1 ps (at most 150), u_core.u_ring_node.ring_out$_DFF_PN0_/CLK
+   OPEN  routing      5 of 6 items passed, 309 s
+           fail top_layer: 54 nets above TopMetal1: core_clk on TopMetal2 at 2575.000 105.000 um, ...
+
+The kit's density deck read Metal4 at 60.41% and Metal5 at 61.70% of the die. The die of the shared datapath is
+smaller (5,070 x 3,633 um against 5,377 x 3,844), so the partitions' own fill and the top's grid weigh more, and the
+top's fill added 241,156 tiles on Metal4 and 208,088 on Metal5. The top's fill now leaves those two layers out
+(``flow/finish.mk``). Round ``5_7_eco`` answers the electrical and clock misses and the flat-timing miss above; its
+sign-off's slack check passed (setup met, hold +0.052 ns). The routing row is the ``tool:`` row of the pending list,
+unchanged: tried again with signoff 1.6d, it still counts the 54 ports on the bond pads' TopMetal2.

@@ -647,3 +647,73 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      -
      -
      - thirteenth_pass.rst
+   * - top-shared-route-1
+     - top
+     - the top from synthesis on cluster-shared-1's views through detailed routing (5_2_droute) and antenna repair with 64-iteration reroutes (5_2_route); sign-off's slack check
+     - -1.546 (sign-off; 460 endpoints)
+     - -201.5 (sign-off)
+     - -0.016 (sign-off, shift removal)
+     - 0
+     - 0
+     -
+     - fourteenth_pass.rst
+   * - top-shared-eco-1
+     - top
+     - round 5_3_eco: sizing, slow drivers, partition input buffers, clock trees lined up from flat timing, lane delay cells; sign-off's slack check
+     - -0.077 (sign-off; 8 endpoints)
+     -
+     - -0.239 (sign-off, shift removal)
+     -
+     - 0
+     -
+     - fourteenth_pass.rst
+   * - top-shared-eco-2
+     - top
+     - round 5_4_eco: hold under the shift-mode constraints; sign-off's slack check
+     - -0.076 (sign-off; 10 endpoints)
+     -
+     - +0.028 (sign-off)
+     -
+     - 0
+     -
+     - fourteenth_pass.rst
+   * - top-shared-eco-3
+     - top
+     - round 5_5_eco: setup margin, buffers at two partitions' result_valid pins; sign-off's slack check
+     - -0.0015 (sign-off; 1 endpoint)
+     -
+     - +0.032 (sign-off)
+     -
+     - 0
+     -
+     - fourteenth_pass.rst
+   * - top-shared-eco-4
+     - top
+     - round 5_6_eco: setup margin, six weak stages on a partition output's path up a size, three ring_clk pins +0.1 ns; sign-off's slack check
+     - 0 (met, sign-off)
+     -
+     - +0.046 (sign-off)
+     -
+     - 0
+     -
+     - fourteenth_pass.rst
+   * - top-shared-1
+     - top
+     - top-shared-eco-4's database with fill; full sign-off (recorded): FAIL on drc (global Metal4 60.41% and Metal5 61.70% against 60%), electrical (two loads, one slew), clocks (ring_out's clock slew); routing OPEN (tool:)
+     - 0 (met, sign-off)
+     -
+     - +0.046 (sign-off)
+     - 0
+     - 2 (global density)
+     - 395,476 (sign-off's cell area)
+     - fourteenth_pass.rst
+   * - top-shared-eco-5
+     - top
+     - round 5_7_eco: sign-off's electrical reports, ring_out clock repeaters, a buffer on a partition output's path; sign-off's slack check
+     - 0 (met, sign-off)
+     -
+     - +0.052 (sign-off)
+     -
+     - 0
+     -
+     - fourteenth_pass.rst

@@ -35,9 +35,13 @@ synthesizes to 47,462 cells (buffers aside) against 63,251 for the old RTL with 
 (`runs/thirteenth_pass.rst`, with its own design review in `doc/design_review.rst`). Both levels' testbenches pass on
 it, and the latency is 10 cycles to the tone's accumulators. Its partition, rebuilt from synthesis with nine ECO rounds (run
 `cluster-shared-1`), gives **SIGNOFF PASS**: all 28 checks pass, the size check among them (47,414 cells against
-51,000), and its figures are recorded in `runs/signoff.csv`. The top has not yet been rebuilt on it, so the design as a
-whole is still not signed off. The table's partition rows and its bench, mutant and latency rows are from `cluster-shared-1`; every top row
-is from `top-balance-2`, the top of the old RTL on `main` (commit `2e24672`).
+51,000), and its figures are recorded in `runs/signoff.csv`. The top was rebuilt on it from synthesis with five ECO
+rounds (`runs/fourteenth_pass.rst`). Its first full sign-off (`top-shared-1`, on round `5_6_eco`) failed on the global
+Metal4 and Metal5 density (60.41% and 61.70% against 60%), two loads and a slew over their limits and the ring_out
+register's clock slew; the top's fill now leaves Metal4 and Metal5 out, round `5_7_eco` answers the rest, and its
+sign-off is being run. The design as a whole is therefore still not signed off. The table's partition rows and its
+bench, mutant and latency rows are from `cluster-shared-1`; every other top row is from `top-balance-2`, the top of the
+old RTL on `main` (commit `2e24672`).
 
 ## Targets and measured results
 
@@ -134,8 +138,8 @@ must also fail on flow settings that route above Metal5.
 - Partition size: on this branch, with one datapath a channel, 47,414 cells against at most 51,000 locked (pass) and
   17,000 planned; the locked planned sizes (34,000 and 28,000) are twice the requirements' figures. `CHANNELS` stays
   at 7 (`runs/thirteenth_pass.rst`).
-- The top has not been rebuilt on the branch's partition: its flow, its ECO rounds (which name instances of the old
-  top netlist) and its sign-off are still to be run, so the design as a whole is not signed off.
+- The top on the branch's partition: its first full sign-off (`top-shared-1`) failed on global density, electrical
+  and clock slew; the sign-off of round `5_7_eco` with the new fill is still to be read (`runs/fourteenth_pass.rst`).
 - Utilization: the own check read 53.0% in `cluster-balance-1`'s partition (pass) and 29.3% at the top against 53%
   within 2 points; sign-off reads 52.7% in `cluster-shared-1`, where the own check has not been run.
 - Metal4 and Metal5 global density stand at 56% and 58% against a 60% ceiling since the fill was made denser (the

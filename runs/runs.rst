@@ -717,3 +717,13 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      -
      - fourteenth_pass.rst
+   * - top-shared-2
+     - top
+     - top-shared-eco-5's database (5_7_eco) with the top's fill leaving Metal4 and Metal5 out; full sign-off (recorded): SIGNOFF OPEN, 29 checks pass, routing open on its tool: row alone; flat timing passes in both modes at both corners
+     - 0 (met, sign-off)
+     -
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 395,670 (sign-off's cell area)
+     - fourteenth_pass.rst

@@ -117,3 +117,55 @@ top's fill added 241,156 tiles on Metal4 and 208,088 on Metal5. The top's fill n
 (``flow/finish.mk``). Round ``5_7_eco`` answers the electrical and clock misses and the flat-timing miss above; its
 sign-off's slack check passed (setup met, hold +0.052 ns). The routing row is the ``tool:`` row of the pending list,
 unchanged: tried again with signoff 1.6d, it still counts the 54 ports on the bond pads' TopMetal2.
+
+Flat timing on ``5_7_eco`` (``make flat-timing`` with the round's extraction and the partition's hand-off) passed in
+both modes at both corners: setup met; hold +0.113 ns (slow) and +0.051 ns (fast) in func, +0.113 ns and +0.040 ns
+in shift.
+
+The second full sign-off (``top-shared-2``)
+-------------------------------------------
+
+``signoff run signoff/roseslug_trk.toml --record`` on ``5_7_eco``, with the top's fill leaving Metal4 and Metal5 out
+(ten cores, 48 minutes):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 91 s
+   PASS  electrical   19 of 19 items passed, 91 s
+   PASS  clocks       28 of 28 items passed, 128 s
+   PASS  ir           2 of 2 items passed, 304 s
+   OPEN  routing      5 of 6 items passed, 684 s
+           fail top_layer: 54 nets above TopMetal1: core_clk on TopMetal2 at 2575.000 105.000 um, ...
+   PASS  lvs          25 of 25 items passed, 956 s
+   PASS  mutants      2 of 2 items passed, 1179 s
+   PASS  drc          3 of 3 items passed, 2409 s
+   figures: ... power_mw=378.19 period_ns=7.299 setup_slack_ns=0 hold_slack_ns=0.052038 ... die_aspect=1.3955
+   SIGNOFF OPEN roseslug_trk (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+
+The kit's density deck read Metal4 at 49.26% and Metal5 at 51.94% (Activ 35.90%, Metal1 to Metal3 40.22% to 50.01%).
+IR drop is 1.151% on VDD and 1.051% on VSS, fed at the 19 core supply pads each. Mutants were 28 of 30 and 18 of 20
+caught, coverage 99.9% of lines and 98.7% of branches, and the five bench runs took 35.4 s on a machine that was also
+running a build. The routing row is the ``tool:`` row of the pending list, tried again on both runs of this pass.
+
+Own checks
+----------
+
+``make handoff`` and ``make checks`` on ``top-shared-2`` and ``cluster-shared-1``: flat timing passes in both modes at
+both corners (hold +0.113 ns slow and +0.051 ns fast in func, +0.113 ns and +0.040 ns in shift); the core_clk tree
+reads 5.146 ns of insertion and 0.617 ns of skew (slow) and 2.315 ns and 0.347 ns (fast) over 39,459 registers; the
+lane trees 1.529 ns and 0.151 ns (l1_rxclk) and 1.579 ns and 0.069 ns (l2_rxclk); the worst lane pin is l2_data[5]
+rising at -0.868 ns (slow); the IR share is 1.217% on VDD and 1.120% on VSS in all; channel widths (39.84 um), signal
+layers and electromigration pass. The top's utilization reads 31.5% against 53% and fails, as before; the
+partition's 52.7% passes. The scan shift simulations pass on both final netlists (8 chains at the top, 2 in the
+partition) and their broken twins fail; the four-state simulations pass on both (366 s at the top) and their bad
+twins fail.
+
+What is left open
+-----------------
+
+* The routing row's top-layer item, a ``tool:`` row: the top ends SIGNOFF OPEN on it alone.
+* The top's utilization, 31.5% against 53%.
+* The views time the partition's outputs from its mean clock latency without the clock port's driving cell; the top's
+  rounds answer the flat-only misses that this leaves by name (``flow/top.mk``).
+
+CI (``.ci/run``) passed on ``ea53f9c`` in 15 min 25 s, in a fresh clone with an empty HOME.

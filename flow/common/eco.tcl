@@ -719,28 +719,11 @@ if {[info exists ::env(ECO_ANTENNA_MARGIN)]} {
   # did not repair; the detailed router refuses one (DRT-0310). Those wires
   # go, and the detailed route routes the nets from their guides.
   # The rerouted nets and those of the new diodes lose any such wire too.
-  set unrouted $touched
-  foreach inst [$block getInsts] {
-    if {[info exists before([$inst getName])]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set unrouted [$net getName] $net
-      }
-    }
+  set known {}
+  foreach name [array names before] {
+    dict set known $name 1
   }
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && [$net getWireType] eq "NONE"} {
-      dict set unrouted [$net getName] $net
-    }
-  }
-  set temporary 0
-  dict for {name net} $unrouted {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr temporary
-    }
-  }
+  set temporary [remove_wires [dict merge $touched [nets_to_reroute $block $known]]]
   puts "eco: wires of $temporary nets left by the antenna check taken out"
 }
 

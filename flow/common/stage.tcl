@@ -154,6 +154,42 @@ proc place_fillers {} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 }
 
+# REROUTED NETS
+# The signal nets of the cells whose names a dict of known names leaves out,
+# with every net that carries a wire of type NONE: the antenna check builds
+# such wires from the global routes and leaves some behind, and the detailed
+# router refuses them (DRT-0310). Returns a dict of name and net.
+proc nets_to_reroute {block known} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $known [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getWireType] eq "NONE"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# Takes the wires off each net of a dict of name and net; returns how many had one.
+proc remove_wires {nets} {
+  set removed 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # ANTENNAS AFTER DETAILED ROUTING
 # Each repair needs another detailed route over the changed nets, and the
 # diodes need room, so the fill comes out first and goes back after.
@@ -179,27 +215,8 @@ proc repair_routed_antennas {stage} {
     }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     if {$ripup} {
-      set nets {}
-      foreach inst [$block getInsts] {
-        if {[dict exists $known [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-      # A wire that the antenna check built and left (type NONE) goes too.
-      foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL" && [$net getWireType] eq "NONE"} {
-          dict set nets [$net getName] $net
-        }
-      }
-      dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
+      set nets [nets_to_reroute $block $known]
+      remove_wires $nets
       puts "antennas: [dict size $nets] nets with new diodes routed again"
       global_route -end_incremental
     }

@@ -6,42 +6,28 @@ in each of 28 channels, estimates each slot's group-delay and phase bias by recu
 from the loop outputs and sends an 800-byte frame each epoch from a DDR measurement port. The chip is a pad ring, a top
 level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels and a loop filter) placed four times.
 
-![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-balance-2)](runs/pictures/roseslug_trk_balance2.png)
+![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-shared-2)](runs/pictures/roseslug_trk_shared.png)
 
-The design is **not signed off**. Both levels are built by `make signoff` from the committed files, routed to GDS and
-run through every `signoff` check, and the runs are recorded in `runs/signoff.csv`. On `main` the partition (run
-`cluster-balance-1`, `runs/tenth_pass.rst`) ends OPEN on its size alone, 72,188 cells against the locked 51,000; this
-branch's partition passes (below). The top on `main` (run
-`top-balance-2`: rebuilt from synthesis on the partition's final views with its tree balanced against the
-partitions' registers, eleven ECO rounds, `runs/eleventh_pass.rst` and `runs/twelfth_pass.rst`) ends OPEN in its
-full sign-off: 28 checks pass, among them setup and hold in both modes at every corner, DRC with the kit's density
-rules, LVS, IR drop, slew and load limits, equivalence, crossings, gate-level simulation, bench, coverage and mutants.
-What stays open there is the partition's level and sign-off's top-layer item, a `tool:` row (it counts the bond
-pads' TopMetal2 as signal wiring; `make signal-layers` stands in). Flat timing over both levels now passes in both
-modes at both corners, as do the whole-chip `core_clk` tree (5.302 ns of insertion and 0.555 ns of skew, slow), both
-lane clock trees and the lane pad-to-flop match. The top's utilization (29.3%) stays open. The RTL is frozen;
-`doc/plan.rst` lists each change made after the freeze with its reason.
+The design is **not signed off**: the partition gives SIGNOFF PASS, and the top ends OPEN on one item that is a
+`tool:` row. Both levels are built by `make signoff` from the committed files, routed to GDS and run through every
+`signoff` check, and the runs are recorded in `runs/signoff.csv`.
 
-Second clones rebuilt the partition from scratch and the top from synthesis through every ECO round, and each
-matched the signed layout in every instance and location; KLayout found their GDS files equal to the signed ones
-(`runs/twelfth_pass.rst`). The hand-off (`make handoff`, `doc/integration.rst`) carries sign-off's timing and IR
-reports with the views.
+- **Partition** (run `cluster-shared-1`, `runs/thirteenth_pass.rst`): **SIGNOFF PASS**, all 28 checks, among them the
+  size check (47,414 cells against the locked 51,000). Every channel has one datapath that serves its satellite in a
+  sample's cycle and its tone in the next, the lanes are read only in odd cycles, and the dump writer's word select
+  became a shift chain; with two datapaths a channel the partition had 72,188 cells (`cluster-balance-1`).
+- **Top** (run `top-shared-2`, `runs/fourteenth_pass.rst`): rebuilt from synthesis on the partition's final views, five
+  ECO rounds, **SIGNOFF OPEN**: 29 checks pass, among them setup and hold in both modes at every corner, DRC with the
+  kit's density rules, LVS, IR drop, slew and load limits, clock slew and skew, equivalence, crossings, gate-level
+  simulation, bench, coverage and mutants. What stays open is sign-off's top-layer item, a `tool:` row: it counts the
+  bond pads' TopMetal2 as signal wiring, and `make signal-layers` stands in.
+- **Own checks** on both final databases: flat timing over both levels, the whole-chip and lane clock trees, the lane
+  pad-to-flop match, channel widths, signal layers, electromigration and the IR share (table below). The top's
+  utilization stays open.
 
-## The shared datapath (this branch)
-
-The RTL on this branch gives every channel one datapath for both codes, reads the lanes only in odd cycles and
-replaces the dump writer's word select by a shift chain, so that the partition meets sign-off's size limit: it
-synthesizes to 47,462 cells (buffers aside) against 63,251 for the old RTL with the same adders
-(`runs/thirteenth_pass.rst`, with its own design review in `doc/design_review.rst`). Both levels' testbenches pass on
-it, and the latency is 10 cycles to the tone's accumulators. Its partition, rebuilt from synthesis with nine ECO rounds (run
-`cluster-shared-1`), gives **SIGNOFF PASS**: all 28 checks pass, the size check among them (47,414 cells against
-51,000), and its figures are recorded in `runs/signoff.csv`. The top was rebuilt on it from synthesis with five ECO
-rounds (`runs/fourteenth_pass.rst`). Its first full sign-off (`top-shared-1`, on round `5_6_eco`) failed on the global
-Metal4 and Metal5 density (60.41% and 61.70% against 60%), two loads and a slew over their limits and the ring_out
-register's clock slew; the top's fill now leaves Metal4 and Metal5 out, round `5_7_eco` answers the rest, and its
-sign-off is being run. The design as a whole is therefore still not signed off. The table's partition rows and its
-bench, mutant and latency rows are from `cluster-shared-1`; every other top row is from `top-balance-2`, the top of the
-old RTL on `main` (commit `2e24672`).
+The RTL is frozen; `doc/plan.rst` lists each change made after the freeze with its reason, the shared datapath among
+them, which had its own review (`doc/design_review.rst`). The hand-off (`make handoff`, `doc/integration.rst`)
+carries sign-off's timing and IR reports with the views.
 
 ## Targets and measured results
 
@@ -49,10 +35,10 @@ old RTL on `main` (commit `2e24672`).
 |---|---|---|---|
 | sample latency, pads to accumulators | at most 11 core cycles, equal for all channels of a lane | 10 cycles worst to the tone's accumulators (10.92 at most with the clock trees and pointer bound in time), equal in every frame | bench workload and latency (cluster-shared-1 sign-off) |
 | frame out after the epoch strobe | at most 4,000 core cycles | 2,850 cycles | bench workload (9a09ac8) |
-| bench runs on the RTL | all pass, under 40 s together | five runs pass at both levels in 26.2 s (cluster-shared-1 sign-off), 24.7 s on a quiet machine, 32 to 37 s beside layout runs | signoff bench check (cluster-shared-1) |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 19 of 20 | signoff --only mutants on the branch (top), cluster-shared-1 sign-off |
-| coverage, lines and branches | 90% each | top 99.9% and 98.7%, partition 99.9% and 98.8% | signoff --only coverage on the branch (top), cluster-shared-1 sign-off |
-| gate-level simulation | every run from four starts on both netlists | pass at both levels | top-balance-2 sign-off (a774014, old RTL), cluster-shared-1 sign-off |
+| bench runs on the RTL | all pass, under 40 s together | five runs pass at both levels: 35.4 s at the top in the top-shared-2 sign-off beside another sign-off and a build, 26.2 s at the partition (cluster-shared-1), 24.7 s on a quiet machine | signoff bench check (top-shared-2, cluster-shared-1) |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 19 of 20 | top-shared-2 and cluster-shared-1 sign-off |
+| coverage, lines and branches | 90% each | top 99.9% and 98.7%, partition 99.9% and 98.8% | top-shared-2 and cluster-shared-1 sign-off |
+| gate-level simulation | every run from four starts on both netlists | pass at both levels | top-shared-2 and cluster-shared-1 sign-off |
 | partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 47,414 cells by sign-off's count, buffers and ties aside: pass against the lock; 72,188 with two datapaths a channel (cluster-balance-1) | cluster-shared-1 sign-off |
 | partition setup, slow corner, extracted | not negative | +0.097 ns after nine ECO rounds (-0.005 ns before any ECO) | cluster-shared-1 sign-off |
 | partition hold, fast corner | not negative | met in both modes (+0.051 ns) | cluster-shared-1 sign-off |
@@ -60,24 +46,25 @@ old RTL on `main` (commit `2e24672`).
 | partition DRC, LVS, IR drop, grid, antennas, crossings, equivalence | pass | pass (DRC on the kit's main deck; the extra rules passed on cluster-route-2 in 2 h 16 min) | cluster-shared-1 sign-off |
 | partition static IR drop | 1.5% share of 3% | 0.069%; sign-off fed the grid from every TopMetal1 pin, so the figure leaves out the top's share | cluster-shared-1 sign-off |
 | partition power, workload | | 84.43 mW | cluster-shared-1 sign-off |
-| partition utilization | 53% | 52.7% by sign-off's figure (outline 2,070.24 x 1,341.90 um); the own check has not been run on cluster-shared-1 | cluster-shared-1 sign-off |
-| top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,278 synthesized cells (18,525 logic cells, buffers and ties aside); sign-off's size check passes | top-balance-2 sign-off (a774014) |
-| die aspect | 1.4 to 1 | 5,377 x 3,844 um, 1.399 | top-balance-2 sign-off (a774014) |
-| plain channels between partitions | at most 40 um | 39.84 um, pass by the own check | make channel-width on top-balance-2 (a774014) |
-| top utilization | 53% | 29.3% by the own check; the spine is sized for routing | make utilization on top-balance-2 (a774014) |
-| top setup, slow corner, extracted | not negative | met at every corner in both modes (worst 0.000 ns); timed against the partitions' Liberty views; -2.106 ns on the routed database before the eleven ECO rounds | top-balance-2 sign-off (a774014) |
-| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in func (+0.051 ns, fast) and shift (+0.051 ns, fast), reset removal included; the measurement port's window met on both edges (sign-off's slack check) | top-balance-2 sign-off (a774014) |
-| top IR drop | 1.5% | 1.393% VDD, 1.090% VSS, fed at 19 core supply pads each | top-balance-2 sign-off (a774014) |
-| top routing, LVS, DRC | clean | DRC passes with the kit's density rules; routing and LVS pass but for the bond pads' TopMetal2, a `tool:` row (`make signal-layers` passes) | top-balance-2 sign-off (a774014) |
-| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-balance-2 sign-off (a774014) |
-| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | pass: 5.302 ns and 0.555 ns (slow), 2.399 ns and 0.337 ns (fast), 40,070 sinks; 2.076 ns of skew on top-rebuild-3 before the tree was balanced | make clock-tree on top-balance-2 and cluster-balance-1 (a774014) |
-| lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | pass: l1_rxclk 1.540 ns and 0.154 ns, l2_rxclk 1.629 ns and 0.056 ns (slow) | make clock-tree on top-balance-2 (a774014) |
-| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | pass at both corners; worst l2_data[5] rising -0.836 ns (slow); seven l1_data pins have a delay cell after the pad | make lane-skew on top-balance-2 (a774014) |
-| IR share, both levels | 1.5% each, 3% in all | VDD 1.393% + 0.069% = 1.462%, VSS 1.090% + 0.065% = 1.155% | make ir-share on top-balance-2 and cluster-balance-1 (a774014) |
-| DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-balance-2 and cluster-balance-1 (a774014) |
-| flat timing over both levels | not negative | pass in both modes at both corners: setup met; hold +0.124 ns (slow) and +0.051 ns (fast) in func, +0.124 ns and +0.044 ns in shift; -0.080 ns of setup and -0.031 ns of shift hold on top-balance-1 before round 5_13_eco | make flat-timing on top-balance-2 and cluster-balance-1 (a774014) |
-| scan shift | every chain flushes | top 8 chains pass on the routed netlist of top-balance-2 (a774014), partition 2 chains on that of cluster-balance-1 (0058ee4); both broken twins fail | make scan-sim-top, scan-sim-cluster |
-| four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 377 s); the bad twins fail | make xsim-cluster (cluster-balance-1, 0058ee4), xsim-top (top-balance-2, a774014) |
+| partition utilization | 53% | 52.7% by the own check and by sign-off (outline 2,070.24 x 1,341.90 um) | make utilization on cluster-shared-1 |
+| top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,236 synthesized cells; 18,497 by sign-off's count, buffers and ties aside; sign-off's size check passes | top-shared-2 sign-off |
+| die aspect | 1.4 to 1 | 5,070 x 3,633 um, 1.396 | top-shared-2 sign-off |
+| plain channels between partitions | at most 40 um | 39.84 um, pass by the own check | make channel-width on top-shared-2 |
+| top utilization | 53% | 31.5% by the own check; the spine is sized for routing | make utilization on top-shared-2 |
+| top setup, slow corner, extracted | not negative | met at every corner in both modes (worst 0.000 ns); timed against the partitions' Liberty views; -1.546 ns on the routed database before the five ECO rounds | top-shared-2 sign-off |
+| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in func and shift (+0.052 ns, fast), reset removal included; the measurement port's window met on both edges (output setup +0.035 ns, output hold +0.217 ns, slow) | top-shared-2 sign-off |
+| top power, workload | | 378.19 mW, the four partitions counted with 84.43 mW each | top-shared-2 sign-off |
+| top IR drop | 1.5% | 1.151% VDD, 1.051% VSS, fed at 19 core supply pads each | top-shared-2 sign-off |
+| top routing, LVS, DRC | clean | DRC passes with the kit's density rules (Metal4 49.26%, Metal5 51.94%, Activ 35.90%); LVS passes; routing passes but for the bond pads' TopMetal2, a `tool:` row (`make signal-layers` passes) | top-shared-2 sign-off |
+| top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-shared-2 sign-off |
+| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | pass: 5.146 ns and 0.617 ns (slow), 2.315 ns and 0.347 ns (fast), 39,459 sinks; 0.991 ns of skew on the routed database before round 5_3_eco lined the trees up | make clock-tree on top-shared-2 and cluster-shared-1 |
+| lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | pass: l1_rxclk 1.529 ns and 0.151 ns, l2_rxclk 1.579 ns and 0.069 ns (slow) | make clock-tree on top-shared-2 |
+| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | pass at both corners; worst l2_data[5] rising -0.868 ns (slow); seven l1_data pins have a delay cell after the pad | make lane-skew on top-shared-2 |
+| IR share, both levels | 1.5% each, 3% in all | VDD 1.151% + 0.066% = 1.217%, VSS 1.051% + 0.069% = 1.120% | make ir-share on top-shared-2 and cluster-shared-1 |
+| DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-shared-2 and cluster-shared-1 |
+| flat timing over both levels | not negative | pass in both modes at both corners: setup met; hold +0.113 ns (slow) and +0.051 ns (fast) in func, +0.113 ns and +0.040 ns in shift; -0.152 ns of setup on 5_6_eco before the last round | make flat-timing on top-shared-2 and cluster-shared-1 |
+| scan shift | every chain flushes | top 8 chains pass on the routed netlist of top-shared-2, partition 2 chains on that of cluster-shared-1; both broken twins fail | make scan-sim-top, scan-sim-cluster |
+| four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 366 s); the bad twins fail | make xsim-cluster (cluster-shared-1), xsim-top (top-shared-2) |
 
 Figures from the flow's own stage reports use placement estimates of the wires; sign-off's figures use its own
 extraction.
@@ -119,34 +106,42 @@ must also fail on flow settings that route above Metal5.
 ## Open items
 
 - The partition's views give the registers' mean `core_clk` latency without a driving cell on the clock port
-  (2.325 ns, slow), while sign-off reads 2.757 ns with the port driven. The top's tree was balanced against the
-  smaller figure and its registers were lined up with the partitions' afterwards by round `5_10_eco`.
+  (2.207 ns, slow, `cluster-shared-1`). The top's tree was balanced against that figure, and in flat timing the
+  partitions' registers then stood 0.1 to 0.65 ns after the top's; round `5_3_eco` lined them up (0.627 ns of
+  skew against 0.7 after it, slow). The views also time a partition's outputs from that mean latency, which the
+  result skid registers exceed, so three result_valid paths into the intake passed in sign-off and missed in flat
+  timing until rounds `5_5_eco` to `5_7_eco` (`runs/fourteenth_pass.rst`).
 - The top's ECO rounds name the pins they act on: registers, latches, synthesized cells, the tree's root buffer and
-  the partitions' pins. A change anywhere before the ECO rounds calls for the named pins to be read again.
-- The top delays each partition's `ring_clk` pin to its `core_clk` arrival at the tree stage, by 0.3 ns more in
-  round `5_12_eco` and by 0.2 ns more in round `5_13_eco`, the last for shift-mode hold inside the partitions that
-  only flat timing showed (`runs/twelfth_pass.rst`). The partition's own sign-off assumes both clocks at its ports at once and keeps little shift-mode
+  the partitions' pins. A change anywhere before the ECO rounds calls for the named pins to be read again, as the
+  rebuild on the shared datapath did (`flow/top.mk`).
+- The top delays each partition's `ring_clk` pin to its `core_clk` arrival at the tree stage, and by 0.3 to
+  0.6 ns more in rounds `5_3_eco` and `5_6_eco`, for shift-mode hold inside the partitions that only flat timing
+  showed (`runs/fourteenth_pass.rst`). The partition's own sign-off assumes both clocks at its ports at once and keeps little shift-mode
   hold from the ring node into the register map and port B of the slot table; a top that places it must keep
   `ring_clk` at or after `core_clk` there (`runs/seventh_pass.rst`).
 - The partition's views give input pins their cell's capacitance only, while the partition's wire to its input
   buffer adds up to 0.17 pF; the top's drivers into the partitions were made `sg13g2_buf_8` for that reason
   (`runs/sixth_pass.rst`).
 - Sign-off's top-layer item counts the 54 ports on the bond pads' TopMetal2 as signal wiring above TopMetal1. This is
-  a `tool:` row in `signoff/pending`, tried again with signoff 1.6d on every top since `top-eco-6`, `top-balance-1`
-  and `top-balance-2` included, with the same result; `make signal-layers` checks instead that no router wire lies above TopMetal1 and
+  a `tool:` row in `signoff/pending`, tried again with signoff 1.6d on every top since `top-eco-6`, `top-balance-2`,
+  `top-shared-1` and `top-shared-2` included, with the same result; `make signal-layers` checks instead that no router wire lies above TopMetal1 and
   that every port shape lies inside a bond pad, and `make signal-layers-bad` shows it failing.
-- Partition size: on this branch, with one datapath a channel, 47,414 cells against at most 51,000 locked (pass) and
+- Partition size: with one datapath a channel, 47,414 cells against at most 51,000 locked (pass) and
   17,000 planned; the locked planned sizes (34,000 and 28,000) are twice the requirements' figures. `CHANNELS` stays
   at 7 (`runs/thirteenth_pass.rst`).
-- The top on the branch's partition: its first full sign-off (`top-shared-1`) failed on global density, electrical
-  and clock slew; the sign-off of round `5_7_eco` with the new fill is still to be read (`runs/fourteenth_pass.rst`).
-- Utilization: the own check read 53.0% in `cluster-balance-1`'s partition (pass) and 29.3% at the top against 53%
-  within 2 points; sign-off reads 52.7% in `cluster-shared-1`, where the own check has not been run.
-- Metal4 and Metal5 global density stand at 56% and 58% against a 60% ceiling since the fill was made denser (the
-  kit's density deck on the top built just before `top-eco-6`).
+- Detailed routing in the top's spine: antenna repair after the detailed route stalled the router in its
+  guides-tiles pass (over 20 minutes at 41 to 66 shorts) until the repair's reroutes got the full schedule and the
+  ECO rounds gave their nets diodes before routing and ripped up the nets that still needed one
+  (`runs/fourteenth_pass.rst`). The spine stays the most crowded part of the top.
+- Utilization: the own check reads 52.7% in `cluster-shared-1`'s partition (pass) and 31.5% at the top
+  (`top-shared-2`) against 53% within 2 points. The spine is sized for the nets that cross it and the west column
+  takes the die's 1.4 to 1 aspect.
+- Global density: the top's fill leaves Metal4 and Metal5 out since `top-shared-1` read 60.41% and 61.70% against
+  60% on the smaller die; `top-shared-2` reads 49.26% and 51.94%, and Activ 35.90% against its 35% floor.
 - Mutants: two survivors at the top and three control survivors over both levels remain, each explained in
-  `runs/thirteenth_pass.rst`. The bench's five runs take 24.7 s on a quiet machine and up to 37 s beside layout runs,
-  close to the 40 s target; they were cut from 106 s after the shared datapath's clock gates slowed the simulation.
+  `runs/thirteenth_pass.rst`. The bench's five runs take 24.7 s on a quiet machine and up to 37 s beside layout runs
+  (35.4 s in `top-shared-2`), close to the 40 s target; they were cut from 106 s after the shared datapath's clock
+  gates slowed the simulation.
 - A P_INIT write caught by a core reset before its acknowledge returns may be performed although it returns the error
   status; the interface note states it and the bench checks it.
 - The code loop is integral only (`G = GB + DI`), so group-delay estimates settle too slowly for a short bench run.

@@ -587,3 +587,143 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      - 395,300 (sign-off's cell area)
      - twelfth_pass.rst
+   * - cluster-shared-synth-1
+     - partition
+     - synthesis of one datapath a channel (branch shared-datapath), Brent-Kung adders: 47,301 cells, buffers aside
+     -
+     -
+     -
+     -
+     -
+     - 879,529
+     - thirteenth_pass.rst
+   * - cluster-shared-place-1
+     - partition
+     - placement of cluster-shared-synth-1; paths through ripple-mapped NCO and loop filter adders
+     - -1.693
+     - 
+     - -0.271 (before the tree)
+     -
+     -
+     - 2,711,621 (core)
+     - thirteenth_pass.rst
+   * - cluster-shared-synth-2
+     - partition
+     - with the timing changes: two-cycle NCO paths, registered correlator selects, written-out loop filter adder: 47,462 cells, buffers aside
+     -
+     -
+     -
+     -
+     -
+     - 887,958
+     - thirteenth_pass.rst
+   * - cluster-shared-place-3
+     - partition
+     - placement of cluster-shared-synth-2 with the pins at a 3.36 um pitch, outline 2,070.24 x 1,341.90 um
+     - -0.225
+     -
+     - -0.273 (before the tree)
+     -
+     -
+     - 887,958 (synthesis)
+     - thirteenth_pass.rst
+   * - cluster-shared-1
+     - partition
+     - cluster-shared-place-3 through the tree, routing and nine ECO rounds (5_3_eco to 5_11_eco, the last for an SRAM output 0.08 fF over); full sign-off (recorded): SIGNOFF PASS, 28 checks, 47,414 cells against 51,000
+     - +0.097 (sign-off)
+     -
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 1,435,347 (flow's final report, 53% utilization)
+     - thirteenth_pass.rst
+   * - top-shared-trial-1
+     - top
+     - floorplan and placement on views written from cluster-shared-place-3: die 5,070 x 3,633 um, spine 260.82 um, west column 209.28 um; timing not meaningful on pre-tree views
+     -
+     -
+     -
+     -
+     -
+     -
+     - thirteenth_pass.rst
+   * - top-shared-route-1
+     - top
+     - the top from synthesis on cluster-shared-1's views through detailed routing (5_2_droute) and antenna repair with 64-iteration reroutes (5_2_route); sign-off's slack check
+     - -1.546 (sign-off; 460 endpoints)
+     - -201.5 (sign-off)
+     - -0.016 (sign-off, shift removal)
+     - 0
+     - 0
+     -
+     - fourteenth_pass.rst
+   * - top-shared-eco-1
+     - top
+     - round 5_3_eco: sizing, slow drivers, partition input buffers, clock trees lined up from flat timing, lane delay cells; sign-off's slack check
+     - -0.077 (sign-off; 8 endpoints)
+     -
+     - -0.239 (sign-off, shift removal)
+     -
+     - 0
+     -
+     - fourteenth_pass.rst
+   * - top-shared-eco-2
+     - top
+     - round 5_4_eco: hold under the shift-mode constraints; sign-off's slack check
+     - -0.076 (sign-off; 10 endpoints)
+     -
+     - +0.028 (sign-off)
+     -
+     - 0
+     -
+     - fourteenth_pass.rst
+   * - top-shared-eco-3
+     - top
+     - round 5_5_eco: setup margin, buffers at two partitions' result_valid pins; sign-off's slack check
+     - -0.0015 (sign-off; 1 endpoint)
+     -
+     - +0.032 (sign-off)
+     -
+     - 0
+     -
+     - fourteenth_pass.rst
+   * - top-shared-eco-4
+     - top
+     - round 5_6_eco: setup margin, six weak stages on a partition output's path up a size, three ring_clk pins +0.1 ns; sign-off's slack check
+     - 0 (met, sign-off)
+     -
+     - +0.046 (sign-off)
+     -
+     - 0
+     -
+     - fourteenth_pass.rst
+   * - top-shared-1
+     - top
+     - top-shared-eco-4's database with fill; full sign-off (recorded): FAIL on drc (global Metal4 60.41% and Metal5 61.70% against 60%), electrical (two loads, one slew), clocks (ring_out's clock slew); routing OPEN (tool:)
+     - 0 (met, sign-off)
+     -
+     - +0.046 (sign-off)
+     - 0
+     - 2 (global density)
+     - 395,476 (sign-off's cell area)
+     - fourteenth_pass.rst
+   * - top-shared-eco-5
+     - top
+     - round 5_7_eco: sign-off's electrical reports, ring_out clock repeaters, a buffer on a partition output's path; sign-off's slack check
+     - 0 (met, sign-off)
+     -
+     - +0.052 (sign-off)
+     -
+     - 0
+     -
+     - fourteenth_pass.rst
+   * - top-shared-2
+     - top
+     - top-shared-eco-5's database (5_7_eco) with the top's fill leaving Metal4 and Metal5 out; full sign-off (recorded): SIGNOFF OPEN, 29 checks pass, routing open on its tool: row alone; flat timing passes in both modes at both corners
+     - 0 (met, sign-off)
+     -
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 395,670 (sign-off's cell area)
+     - fourteenth_pass.rst

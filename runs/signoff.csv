@@ -1,33 +1,34 @@
 name,figure,value
 roseslug_trk,bench_frame_cycles,2850
-roseslug_trk,bench_latency_cycles,8
-roseslug_trk,cell_area_um2,395300
-roseslug_trk,core_area_um2,1.48585e+07
-roseslug_trk,die_area_um2,2.06692e+07
-roseslug_trk,die_aspect,1.3988
-roseslug_trk,excepted_endpoints,3049
+roseslug_trk,bench_latency_cycles,10
+roseslug_trk,cell_area_um2,395673
+roseslug_trk,core_area_um2,1.29589e+07
+roseslug_trk,die_area_um2,1.84193e+07
+roseslug_trk,die_aspect,1.39554
+roseslug_trk,excepted_endpoints,3050
 roseslug_trk,exceptions,28
-roseslug_trk,hold_slack_ns,0.050882
-roseslug_trk,max_delays_ns,7.299
+roseslug_trk,hold_slack_ns,0.052038
+roseslug_trk,max_delays_ns,8.799
 roseslug_trk,multicycles,-1
 roseslug_trk,period_ns,7.299
-roseslug_trk,power_mw,428.178
+roseslug_trk,power_mw,378.185
 roseslug_trk,setup_slack_ns,0
-roseslug_trk,synth_cells,20278
-roseslug_trk,timed_endpoints,12443
-roseslug_trk,wire_length_um,2.28927e+06
+roseslug_trk,synth_cells,20236
+roseslug_trk,timed_endpoints,12453
+roseslug_trk,wire_length_um,2.26649e+06
 trk_cluster,bench_frame_cycles,2850
-trk_cluster,bench_latency_cycles,8
-trk_cluster,cell_area_um2,1.48328e+06
-trk_cluster,core_area_um2,3.15709e+06
-trk_cluster,die_area_um2,3.21819e+06
-trk_cluster,excepted_endpoints,204
-trk_cluster,exceptions,18
-trk_cluster,hold_slack_ns,0.015735
+trk_cluster,bench_latency_cycles,10
+trk_cluster,cell_area_um2,1.2459e+06
+trk_cluster,core_area_um2,2.72128e+06
+trk_cluster,die_area_um2,2.77806e+06
+trk_cluster,excepted_endpoints,7102
+trk_cluster,exceptions,20
+trk_cluster,hold_slack_ns,0.050515
 trk_cluster,max_delays_ns,7.299
+trk_cluster,multicycles,3
 trk_cluster,period_ns,7.299
-trk_cluster,power_mw,96.8225
-trk_cluster,setup_slack_ns,0.076677
-trk_cluster,synth_cells,76637
-trk_cluster,timed_endpoints,51216
-trk_cluster,wire_length_um,4.96449e+06
+trk_cluster,power_mw,84.4312
+trk_cluster,setup_slack_ns,0.096833
+trk_cluster,synth_cells,51070
+trk_cluster,timed_endpoints,50818
+trk_cluster,wire_length_um,3.20267e+06

@@ -154,18 +154,76 @@ proc place_fillers {} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 }
 
+# REROUTED NETS
+# The signal nets of the cells whose names a dict of known names leaves out,
+# with every net that carries a wire of type NONE: the antenna check builds
+# such wires from the global routes and leaves some behind, and the detailed
+# router refuses them (DRT-0310). Returns a dict of name and net.
+proc nets_to_reroute {block known} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $known [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getWireType] eq "NONE"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# Takes the wires off each net of a dict of name and net; returns how many had one.
+proc remove_wires {nets} {
+  set removed 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # ANTENNAS AFTER DETAILED ROUTING
 # Each repair needs another detailed route over the changed nets, and the
 # diodes need room, so the fill comes out first and goes back after.
+# Each round's detailed route gets ANTENNA_ROUTE_ITERATIONS, where set, or
+# else DETAILED_ROUTE_ITERATIONS.
 proc repair_routed_antennas {stage} {
+  set iterations [expr {[info exists ::env(ANTENNA_ROUTE_ITERATIONS)] ?
+    $::env(ANTENNA_ROUTE_ITERATIONS) : $::env(DETAILED_ROUTE_ITERATIONS)}]
   set rounds 0
+  set block [ord::get_db_block]
   while {[check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.rpt] > 0 && $rounds < 3} {
     remove_fillers
+    # With ANTENNA_RIPUP, each net that gets a diode loses its wires and is
+    # routed again from its global route, so that the detailed route's first
+    # pass routes it whole rather than mending it in its last passes.
+    set ripup [info exists ::env(ANTENNA_RIPUP)]
+    if {$ripup} {
+      set known {}
+      foreach inst [$block getInsts] {
+        dict set known [$inst getName] 1
+      }
+      global_route -start_incremental
+    }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    if {$ripup} {
+      set nets [nets_to_reroute $block $known]
+      remove_wires $nets
+      puts "antennas: [dict size $nets] nets with new diodes routed again"
+      global_route -end_incremental
+    }
     place_fillers
     global_connect
-    detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt -drc_report_iter_step 1 \
+      -droute_end_iter $iterations -verbose 1
     incr rounds
   }
 }

@@ -227,10 +227,12 @@ Code NCO and generator.
     Phase register ``psi_k`` (32 bits, reset 0) and frequency word ``G_k``, in half chips. At each sample, after the taps
     are read, ``psi_k = psi_k + G_k``; a carry out of bit 31 is one half-chip step. The generator state is a 9-bit LFSR
     ``st`` (reset ``9'h1FF``), a chip index ``chip`` (0 to 510, reset 0), a half-chip bit ``half`` (reset 0) and three taps
-    ``E``, ``P``, ``L`` (reset all equal to the first chip, 1). The chip value is ``st[8]``. A half-chip step does
+    ``E``, ``P``, ``L`` (reset all equal to the first chip, 1). The chip value is ``st[6]`` (the seventh stage) for the
+    satellite code, as the GLONASS ICD (navigational radio signal in bands L1, L2, edition 5.1), PR ranging code, takes
+    it, so that its chips 0 to 8 are 1 1 1 1 1 1 1 0 0, and ``st[8]`` for the tone code. A half-chip step does
     ``L = P``, ``P = E``, then toggles ``half``; when ``half`` goes from 1 to 0 the chip advances: ``chip = chip + 1``
     (at 511 it becomes 0 and ``st`` returns to ``9'h1FF``), else ``st = {st[7:0], st[8] ^ st[4]}`` for the satellite code
-    and ``st = {st[7:0], st[8] ^ st[3]}`` for the tone code. Then ``E`` takes the new chip value ``st[8]``. A chip value 0
+    and ``st = {st[7:0], st[8] ^ st[3]}`` for the tone code. Then ``E`` takes the new chip value. A chip value 0
     counts as +1 and 1 as -1.
 
 Accumulators.
@@ -300,7 +302,7 @@ slot table word names below:
 * ``ep = QP if IP >= 0 else -QP``
 * ``ec = (|IE| + |QE|) - (|IL| + |QL|)``
 * with the loop enabled: ``CI = CI + ((ep << 16) >>> ki)``, ``F = FB + CI + ((ep << 16) >>> kp)``,
-  ``DI = DI + ((ec << 16) >>> kd)``, ``G = GB + DI``, all modulo ``2**32``;
+  ``DI = DI + ((ec << 16) >>> kd)``, ``G = GB + DI + ((ec << 16) >>> kc)``, all modulo ``2**32``;
 * with the loop disabled: ``F = FB``, ``G = GB``, and ``CI``, ``DI`` unchanged.
 
 ``CI`` and ``DI`` are written back to the slot table. The new ``F_k``, ``G_k`` and the lane bit take effect for samples
@@ -338,8 +340,8 @@ A 256-word by 32-bit table in each partition, 32 words for each channel at base 
      - code loop integrator
    * - b + 8
      - gains
-     - ``0x000E0E08``
-     - ``kp`` in 4:0, ``ki`` in 12:8, ``kd`` in 20:16 (right shifts)
+     - ``0x090E0E08``
+     - ``kp`` in 4:0, ``ki`` in 12:8, ``kd`` in 20:16, ``kc`` in 28:24 (right shifts)
    * - b + 9
      - configuration
      - 0
@@ -374,7 +376,9 @@ last word:
      - ``first_tag`` in 31:24, ``first_offset`` in 23:16, sample count in 15:0
 
 A word passes in a cycle in which ``result_valid`` and ``result_ready`` are both high. ``result_ready`` may change in any
-cycle. The partition registers ``result_ready`` and holds each word offered, so no word is lost or repeated. The top takes
+cycle. The partition registers ``result_ready`` and holds each word offered, so no word is lost or repeated: a word once
+offered stays offered, with ``result_valid`` high and the same ``result_data`` and ``result_last``, until the cycle in which
+it passes, and with ``result_ready`` held high a word passes in every cycle. The top takes
 partitions 0 and 1 together until both have sent their last word, then partitions 2 and 3.
 
 Applied biases
@@ -390,18 +394,22 @@ Estimator
 The top keeps 56 estimates, ``e = 2 (14 band + slot) + kind``, kind 0 for group delay and 1 for phase. Estimate ``e`` is
 a bias ``b`` and a drift ``d`` (signed 32 bits, the units of its measurement) and a covariance ``P00``, ``P01``, ``P11``
 (signed 32 bits, 16 fraction bits). The measurement ``z`` of estimate ``e`` is the tone code phase (kind 0) or the tone
-carrier phase (kind 1) of channel ``g = 14 band + slot``, as a signed 32-bit word.
+carrier phase (kind 1) of channel ``g = 14 band + slot``. Code phases (kind 0) are taken modulo the code's 511 chips,
+``C = 511 * 2**23``, and carrier phases (kind 1) modulo ``2**32``, one turn. ``w mod C`` lies in 0 to ``C - 1``, and
+``ws(w)``, a difference read as signed, is ``w mod C`` less ``C`` where that is ``C / 2`` or more; for kind 1 it is
+``w`` as a signed 32-bit word.
 
 ``LAMBDA_INV``, ``RLS_R`` and ``P_INIT`` are unsigned. The estimator takes ``LAMBDA_INV`` and ``RLS_R`` as they stand in
 the strobe's cycle. ``sat`` clamps to the signed 32-bit range, ``clamp`` to -65536 .. 65536, and ``/`` truncates toward zero. One update:
 
-1. ``bp = b + d`` (modulo ``2**32``).
+1. ``bp = b + d`` (modulo ``C`` for kind 0 and ``2**32`` for kind 1, with ``d`` signed).
 2. ``q00 = sat(((P00 + 2 P01 + P11) * LAMBDA_INV) >>> 16)``, ``q01 = sat(((P01 + P11) * LAMBDA_INV) >>> 16)``,
    ``q11 = sat((P11 * LAMBDA_INV) >>> 16)``.
 3. ``S = max(q00, 0) + max(RLS_R, 65536)``, ``inv = 2**32 / S``.
 4. ``k0 = clamp((q00 * inv) >>> 16)``, ``k1 = clamp((q01 * inv) >>> 16)``.
-5. ``err = z - bp`` (modulo ``2**32``, as signed).
-6. ``b = bp + ((k0 * err) >>> 16)``, ``d = d + ((k1 * err) >>> 16)`` (modulo ``2**32``).
+5. ``err = ws(z - bp)``.
+6. ``b = bp + ((k0 * err) >>> 16)`` (modulo ``C`` for kind 0 and ``2**32`` for kind 1), ``d = d + ((k1 * err) >>> 16)``
+   (modulo ``2**32``).
 7. ``P00 = sat(q00 - ((k0 * q00) >>> 16))``, ``P01 = sat(q01 - ((k0 * q01) >>> 16))``,
    ``P11 = sat(q11 - ((k1 * q01) >>> 16))``.
 
@@ -439,7 +447,8 @@ Each epoch ``j >= 1`` gives one frame of 800 bytes. Multi-byte fields are little
      - the new ``b`` of estimates ``e = 0 .. 55``, 4 bytes each
 
 Correction: word 0 less ``b`` of estimate ``2 g`` and word 1 less ``b`` of estimate ``2 g + 1``, both as they stood before
-this epoch's update (the biases applied during the epoch), modulo ``2**32``. For ``g`` the estimate index is that of its
+this epoch's update (the biases applied during the epoch), word 0 modulo ``C`` and word 1 modulo ``2**32``. For ``g`` the
+estimate index is that of its
 band and slot, which is ``2 g`` and ``2 g + 1`` by the channel map above.
 
 Each updated ``b`` is also written to the slot table of its channel as the applied bias (``bias_addr = {c, 2'b00, kind}``).

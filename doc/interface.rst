@@ -173,7 +173,8 @@ Sample lanes
 
 The front end launches ``lN_data`` on the rising edge of ``lN_rxclk``. The data are valid from 1.5 ns after that edge to
 1.0 ns before the next. The lane FIFO (8 entries) is written on the falling edge of the lane clock with the pad data. Its
-write pointer is Gray-coded and passes two core registers.
+write pointer is Gray-coded and passes two core registers. The write side's reset synchronizer runs on the falling lane
+edge, so the first write after the later of the lane and core reset pins rises is at the third falling lane edge after it.
 
 A sample written at the falling lane edge at time ``t`` is read at the third rising ``core_clk`` edge after ``t`` unless
 the read rule delays it. The read rule: the core reads in cycle ``r`` whenever the synchronized write pointer differs
@@ -237,8 +238,9 @@ Code NCO and generator.
 
 Accumulators.
     Twelve 24-bit signed accumulators ``acc[k][t][iq]`` with ``t`` in E, P, L. Sample ``i`` adds ``chip_t * mi_k`` and
-    ``chip_t * mq_k``, with the taps as they stood before the sample's half-chip step. At an epoch boundary the
-    accumulators restart from zero, and the first sample of the new epoch is the first term of the new sums.
+    ``chip_t * mq_k``, with the taps as they stood before the sample's half-chip step. They wrap modulo ``2**24``. At an
+    epoch boundary the accumulators restart from zero, and the first sample of the new epoch is the first term of the
+    new sums.
 
 Capture at the epoch.
     When the first cycle of epoch ``j`` reaches the channel, it captures, for the epoch ``j - 1`` just ended:
@@ -248,7 +250,8 @@ Capture at the epoch.
     * the code phase ``{chip, half, psi_k[31:10]}`` (upper 24 bits);
     * the number of samples in the epoch (16 bits, saturating at 65535);
     * ``first_offset``: ``m - n(j-1)`` for the first sample of epoch ``j - 1``, saturating at 255 (255 also if there was
-      none), and ``first_tag``: that sample's raw lane byte (0 if none).
+      none), and ``first_tag``: that sample's raw lane byte (0 if none). For epoch 0, ``n(0)`` is the cycle that begins
+      at the edge releasing the core reset, cycle 0 at the top and cycle -2 in the partition's own numbering.
 
 Latency.
     A sample on the sample bus in cycle ``m`` is in the satellite accumulators from cycle ``m + 3`` and in the tone
@@ -305,15 +308,17 @@ slot table word names below:
   ``DI = DI + ((ec << 16) >>> kd)``, ``G = GB + DI + ((ec << 16) >>> kc)``, all modulo ``2**32``;
 * with the loop disabled: ``F = FB``, ``G = GB``, and ``CI``, ``DI`` unchanged.
 
-``CI`` and ``DI`` are written back to the slot table. The new ``F_k``, ``G_k`` and the lane bit take effect for samples
-of the channel on the sample bus in cycles ``m >= n + 128 + 40 c``. No other state of the channel changes. The partition
-relies on samples on its sample ports only in odd cycles, counted from its own core reset as in Cycle numbering, and on
-strobes at least 371 cycles apart, which the top's read rule and the minimum ``EPOCH_LEN`` give.
+The shifts are exact, and only the sums are taken modulo ``2**32``. ``CI`` and ``DI`` are written back to the slot
+table. The new ``F_k``, ``G_k`` and the lane bit take effect for samples of the channel on the sample bus in cycles
+``m >= n + 128 + 40 c``. No other state of the channel changes. The partition relies on samples on its sample ports only
+in odd cycles, counted from its own core reset as in Cycle numbering, which the top's read rule gives, and on each
+strobe coming after the last result word of the previous epoch has passed, which the top's minimum ``EPOCH_LEN`` gives.
 
 Slot table
 ----------
 
-A 256-word by 32-bit table in each partition, 32 words for each channel at base ``b = 32 c``. Words not listed read 0.
+A 256-word by 32-bit table in each partition, 32 words for each channel at base ``b = 32 c``. Words not listed, and
+every word of a channel ``c >= CHANNELS``, are 0 after a core reset and hold what the ring writes.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +356,8 @@ A 256-word by 32-bit table in each partition, 32 words for each channel at base 
      - 0
      - written by the top's bias port, for reading back
 
-Only the loop filter uses port A. Port B serves bias writes first and then ring accesses.
+Other bits of the gains and configuration words are stored and have no effect. Only the loop filter uses port A. Port B
+serves bias writes first and then ring accesses.
 
 Results
 -------
@@ -386,7 +392,8 @@ Applied biases
 
 A write with ``bias_valid`` high stores ``bias_data`` at slot table word ``32 bias_addr[5:3] + 10 + bias_addr[0]``.
 ``bias_addr[2:1]`` must be 0. The top writes each partition at most 16 times an epoch, in one burst of consecutive cycles,
-after its estimator update. Bias writes take port B ahead of ring accesses.
+after its estimator update. Bias writes take port B ahead of ring accesses. A partition ignores bias writes until its
+initialization after a core reset is done.
 
 Estimator
 ---------
@@ -399,8 +406,9 @@ carrier phase (kind 1) of channel ``g = 14 band + slot``. Code phases (kind 0) a
 ``ws(w)``, a difference read as signed, is ``w mod C`` less ``C`` where that is ``C / 2`` or more; for kind 1 it is
 ``w`` as a signed 32-bit word.
 
-``LAMBDA_INV``, ``RLS_R`` and ``P_INIT`` are unsigned. The estimator takes ``LAMBDA_INV`` and ``RLS_R`` as they stand in
-the strobe's cycle. ``sat`` clamps to the signed 32-bit range, ``clamp`` to -65536 .. 65536, and ``/`` truncates toward zero. One update:
+``LAMBDA_INV``, ``RLS_R`` and ``P_INIT`` are unsigned, and ``P_INIT`` must be below ``2**31``. The estimator takes
+``LAMBDA_INV`` and ``RLS_R`` as they stand in the strobe's cycle. ``sat`` clamps to the signed 32-bit range, ``clamp``
+to -65536 .. 65536, and ``/`` truncates toward zero. One update:
 
 1. ``bp = b + d`` (modulo ``C`` for kind 0 and ``2**32`` for kind 1, with ``d`` signed).
 2. ``q00 = sat(((P00 + 2 P01 + P11) * LAMBDA_INV) >>> 16)``, ``q01 = sat(((P01 + P11) * LAMBDA_INV) >>> 16)``,
@@ -434,9 +442,9 @@ Each epoch ``j >= 1`` gives one frame of 800 bytes. Multi-byte fields are little
    * - 4 to 7
      - ``n(j)``, the cycle of the strobe that ended the epoch
    * - 8, 9
-     - L1 samples read in the epoch (16 bits, saturating)
+     - L1 samples on the sample bus in the epoch (16 bits, saturating)
    * - 10, 11
-     - L2 samples read in the epoch
+     - L2 samples on the sample bus in the epoch (16 bits, saturating)
    * - 12, 13
      - 800, the frame length
    * - 14, 15
@@ -459,12 +467,12 @@ the old one; ``EPOCH_LEN`` below 4,096 is stored as 4,096.
 Measurement port
 ----------------
 
-``meas_clk`` is ``core_clk`` divided by four and runs whenever the core is out of reset, rising in every cycle ``n`` with
-``n mod 4 = 0`` (as launched). ``meas_data`` and ``meas_frame`` change with every edge of ``meas_clk``, rising and
-falling: a byte per edge, one byte every two core cycles. Byte 0 of a frame leaves with a rising edge. ``meas_frame`` is
-high with each of the 800 bytes and low between frames, when ``meas_data`` is 0. At the pads, into 10 pF, every data and
-frame output changes within ±1.0 ns of the ``meas_clk`` edge it goes with, so a receiver samples a quarter period after
-each edge.
+``meas_clk`` is ``core_clk`` divided by four and runs whenever the core is out of reset, rising in every cycle ``n``
+with ``n mod 4 = 0`` from cycle 4 on (as launched). ``meas_data`` and ``meas_frame`` change with every edge of
+``meas_clk``, rising and falling: a byte per edge, one byte every two core cycles. Byte 0 of a frame leaves with a
+rising edge. ``meas_frame`` is high with each of the 800 bytes and low between frames, when ``meas_data`` is 0. At the
+pads, into 10 pF, every data and frame output changes within ±1.0 ns of the ``meas_clk`` edge it goes with, so a
+receiver samples a quarter period after each edge.
 
 Ring
 ----
@@ -495,18 +503,20 @@ A packet is 52 bits, most significant first:
 
 Each node collects the whole packet. With a hop count other than 0 it decrements it and sends the packet on. With hop 0
 it performs the access, sets the status, puts the read data in the data field (writes return their data unchanged), sets
-the hop count to 7, and sends the packet on. The status is error when the resource is in reset or initializing, or the
-address is not mapped. A write that returns error is not performed, with one exception. A core reset that begins
-after the core side has taken a write but before its acknowledge has reached the ring side returns the error status,
-although the core side performed the write. Every core register but ``P_INIT`` is then initialized again, so the write
-is void. ``P_INIT`` is kept through a core reset and may hold the new value. Software that sees the error on a
-``P_INIT`` write writes it again.
+the hop count to 7, and sends the packet on. The status is error when the resource is in reset or initializing, when the
+address is not mapped, or when a write reaches a read-only address of a partition. A write to a read-only address
+changes nothing, and at the top it returns done. A read that returns error carries its request's data. A write that
+returns error is not performed, with one exception. A core reset that begins after the core side has taken a write but
+before its acknowledge has reached the ring side returns the error status, although the core side performed the write.
+Every core register but ``P_INIT`` is then initialized again, so the write is void. ``P_INIT`` is kept through a core
+reset and may hold the new value. Software that sees the error on a ``P_INIT`` write writes it again.
 
 A node holds one packet that it is receiving and one that it is sending, so packets follow each other through the ring.
-An access completes within 12 ring cycles, or within 42 when it reaches a slot table during a loop pass (about 400
-core cycles). A packet may therefore start 104 ``ring_clk`` cycles after the start of the previous one. While no loop
-pass can run, for example in epoch 0 before the first strobe, 64 cycles are enough. Packets leave ``ring_out`` in the
-order they entered.
+An access completes within 12 ring cycles, or within 42 when it reaches a slot table during a loop pass (about 400 core
+cycles) or the dump memory before the epoch's last result word has passed, with ``result_ready`` high. ``result_ready``
+low delays a dump read by as long as it delays that word. A packet may therefore start 104 ``ring_clk`` cycles after the
+start of the previous one. While no loop pass can run, for example in epoch 0 before the first strobe, 64 cycles are
+enough. Packets leave ``ring_out`` in the order they entered.
 
 Ring access to the slot table waits while the loop filter runs (from the epoch until its last write-back, about 400
 cycles) and while a bias burst runs, so a ring write is never overwritten by a loop filter write-back of older data.
@@ -556,7 +566,8 @@ Top registers (hop 0):
      - ``STATUS``
      - R
      - 0
-     - bit 0 initialization done, bit 1 frame in progress
+     - bit 0 initialization done, bit 1 frame in progress (from when a frame is ready to send, before its first byte,
+       until its last byte has left)
 
 Partition registers (hops 1 to 4):
 
@@ -597,9 +608,9 @@ Requests that meet
      - partitions 0 and 1 first, packed two words a write, then 2 and 3
    * - dump memory
      - dump writer, loop filter and ring reads of ``0x100`` to ``0x17F``
-     - the writer first, in cycles ``n + 4`` to ``n + 38``, then the loop filter; a ring read waits from the strobe until
-       the last result word has left and returns the word as stored. The two halves of a word are separate ring reads and
-       can come from different epochs. A core reset does not clear the dump memory.
+     - the writer first, in cycles ``n + 4`` to ``n + 3 + 5 CHANNELS``, then the loop filter; a ring read waits from
+       the strobe until the last result word has left and returns the word as stored. The two halves of a word are
+       separate ring reads and can come from different epochs. A core reset does not clear the dump memory.
    * - estimator memory
      - bias applier and estimator write-back
      - the applier reads each estimate's ``b`` before the estimator writes it back

@@ -110,6 +110,7 @@ module loop_filter #(
   logic [4:0] gain_p;
   logic [4:0] gain_i;
   logic [4:0] gain_d;
+  logic [4:0] gain_c;
   logic       loop_enable;
   logic       lane;
 
@@ -127,7 +128,8 @@ module loop_filter #(
   typedef enum logic [1:0] {
     SHIFT_BY_P,
     SHIFT_BY_I,
-    SHIFT_BY_D
+    SHIFT_BY_D,
+    SHIFT_BY_C
   } shift_amount_t;
 
   typedef struct packed {
@@ -159,7 +161,7 @@ module loop_filter #(
   logic [CHANNEL_BITS-1:0] control_channel;
   logic                    tone;
 
-  assign tone = step >= 6'd14;
+  assign tone = step >= 6'd15;
 
   always_comb begin
     decoded = '0;
@@ -205,46 +207,46 @@ module loop_filter #(
         end
 
         // tone errors from dump words 1 and 2
-        6'd14: begin
+        6'd15: begin
           decoded.error_op = ERROR_FIRST;
           decoded.error_field = 2'd1;
         end
-        6'd15: begin
+        6'd16: begin
           decoded.error_op = ERROR_ADD;
           decoded.error_field = 2'd0;
           decoded.dump_read = 1'b1;
           decoded.dump_word = 3'd2;
         end
-        6'd17: begin
+        6'd18: begin
           decoded.prompt_load = 1'b1;
           decoded.prompt_upper = 1'b1;
         end
-        6'd18: begin
+        6'd19: begin
           decoded.error_op = ERROR_SUBTRACT;
           decoded.error_field = 2'd1;
         end
-        6'd19: begin
+        6'd20: begin
           decoded.error_op = ERROR_SUBTRACT;
           decoded.error_field = 2'd0;
         end
 
-        // loop updates, satellite in steps 7 to 13 and tone in steps 20 to 26
-        6'd7, 6'd20: begin
+        // loop updates, satellite in steps 7 to 14 and tone in steps 21 to 28
+        6'd7, 6'd21: begin
           decoded.table_enable = 1'b1;
           decoded.table_word = {3'b001, tone, 1'b0};
         end
-        6'd8, 6'd21: begin
+        6'd8, 6'd22: begin
           decoded.table_enable = 1'b1;
           decoded.table_word = {3'b000, tone, 1'b0};
           decoded.shift_load = 1'b1;
           decoded.shift_amount = SHIFT_BY_I;
         end
-        6'd9, 6'd22: begin
+        6'd9, 6'd23: begin
           decoded.accumulator_load = 1'b1;
           decoded.table_enable = 1'b1;
           decoded.table_word = {3'b001, tone, 1'b1};
         end
-        6'd10, 6'd23: begin
+        6'd10, 6'd24: begin
           decoded.table_enable = loop_enable;
           decoded.table_write = 1'b1;
           decoded.table_word = {3'b001, tone, 1'b0};
@@ -255,7 +257,7 @@ module loop_filter #(
           decoded.shift_load = 1'b1;
           decoded.shift_amount = SHIFT_BY_P;
         end
-        6'd11, 6'd24: begin
+        6'd11, 6'd25: begin
           decoded.sum_from_table = 1'b0;
           decoded.carrier_load = loop_enable;
           decoded.table_enable = 1'b1;
@@ -264,14 +266,21 @@ module loop_filter #(
           decoded.shift_code_error = 1'b1;
           decoded.shift_amount = SHIFT_BY_D;
         end
-        6'd12, 6'd25: begin
+        6'd12, 6'd26: begin
           decoded.accumulator_load = 1'b1;
         end
-        6'd13, 6'd26: begin
+        6'd13, 6'd27: begin
           decoded.table_enable = loop_enable;
           decoded.table_write = 1'b1;
           decoded.table_word = {3'b001, tone, 1'b1};
           decoded.sum_with_shift = 1'b0;
+          decoded.accumulator_load = 1'b1;
+          decoded.shift_load = 1'b1;
+          decoded.shift_code_error = 1'b1;
+          decoded.shift_amount = SHIFT_BY_C;
+        end
+        6'd14, 6'd28: begin
+          decoded.sum_from_table = 1'b0;
           decoded.code_load = 1'b1;
         end
         default: begin
@@ -300,6 +309,7 @@ module loop_filter #(
       gain_p <= table_read_data[4:0];
       gain_i <= table_read_data[12:8];
       gain_d <= table_read_data[20:16];
+      gain_c <= table_read_data[28:24];
     end
   end
 
@@ -371,6 +381,7 @@ module loop_filter #(
     case (control.shift_amount)
       SHIFT_BY_I: shift_amount = gain_i;
       SHIFT_BY_D: shift_amount = gain_d;
+      SHIFT_BY_C: shift_amount = gain_c;
       default: shift_amount = gain_p;
     endcase
   end

@@ -23,7 +23,7 @@ module slot_table_port #(
 );
 
   localparam logic [31:0] CODE_BASE_RESET = 32'h045C_4BEA;
-  localparam logic [31:0] GAINS_RESET = 32'h000E_0E08;
+  localparam logic [31:0] GAINS_RESET = 32'h090E_0E08;
 
   // INITIALIZATION
   logic [7:0]  init_addr;

@@ -1,6 +1,7 @@
 // 511-chip code generator with early, prompt and late taps half a chip apart.
 module code_generator #(
-  parameter int FEEDBACK_TAP = 4
+  parameter int FEEDBACK_TAP = 4,
+  parameter int CHIP_TAP = 6  // state bit that gives the chip value
 ) (
   input  logic       sample_clk,  // gated, loads with each sample
   input  logic       rst_n,
@@ -24,7 +25,7 @@ module code_generator #(
       late_tap   <= 1'b1;
       half       <= 1'b0;
     end else if (half_step) begin
-      prompt_tap <= state[8];
+      prompt_tap <= state[CHIP_TAP];
       late_tap   <= prompt_tap;
       half       <= ~half;
     end
@@ -47,7 +48,7 @@ module code_generator #(
   end
 
   // The early tap is always the current chip, so it needs no register of its own.
-  assign early = state[8];
+  assign early = state[CHIP_TAP];
   assign prompt = prompt_tap;
   assign late = late_tap;
   assign chip_phase = {chip, half};

@@ -181,7 +181,8 @@ module trk_channel (
   // The generators take the sample clock, so they are not clocked in the cycle after a sample or a word load, while
   // the carry of the code NCO settles on its two-cycle path.
   code_generator #(
-    .FEEDBACK_TAP (4)
+    .FEEDBACK_TAP (4),
+    .CHIP_TAP     (6)
   ) u_code_sat (
     .sample_clk (sample_clk),
     .rst_n      (core_rst_n),
@@ -193,7 +194,8 @@ module trk_channel (
   );
 
   code_generator #(
-    .FEEDBACK_TAP (3)
+    .FEEDBACK_TAP (3),
+    .CHIP_TAP     (8)
   ) u_code_tone (
     .sample_clk (sample_clk),
     .rst_n      (core_rst_n),

@@ -26,6 +26,9 @@ module slot_table_port #(
   localparam logic [31:0] GAINS_RESET = 32'h090E_0E08;
 
   // INITIALIZATION
+  // Port A may have used any word just before a core reset is asserted, and the memory must not see port B on that
+  // word in the next cycle, so port B stays idle in the reset and in the first cycle after it.
+  logic        init_running;
   logic [7:0]  init_addr;
   logic [31:0] init_data;
   logic        init_last;
@@ -34,12 +37,16 @@ module slot_table_port #(
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      init_running <= 1'b0;
       init_addr <= '0;
       table_ready <= 1'b0;
-    end else if (!table_ready) begin
-      init_addr <= init_addr + 8'd1;
-      if (init_last) begin
-        table_ready <= 1'b1;
+    end else begin
+      init_running <= 1'b1;
+      if (init_running && !table_ready) begin
+        init_addr <= init_addr + 8'd1;
+        if (init_last) begin
+          table_ready <= 1'b1;
+        end
       end
     end
   end
@@ -68,7 +75,7 @@ module slot_table_port #(
   assign ring_grant = ring_request && table_ready && !bias_valid && !filter_busy;
 
   always_comb begin
-    b_enable = 1'b1;
+    b_enable = init_running;
     b_write = 1'b1;
     b_addr = init_addr;
     b_write_data = init_data;

@@ -4,7 +4,7 @@ SHELL := /usr/bin/env bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 PYTHON ?= python3
 BUILD := $(CURDIR)/build
 

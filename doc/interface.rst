@@ -83,7 +83,8 @@ Partition ports
 ---------------
 
 ``trk_cluster`` has the parameter ``CHANNELS`` (default 7) and the ports below. Every input except the clocks and resets
-is registered at the port, and every output comes from a register.
+is registered at the port. Every output comes from a register, except ``result_valid``, ``result_data`` and
+``result_last``, which come from a 2:1 multiplexer of registers selected by the registered ``result_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +385,7 @@ last word:
 A word passes in a cycle in which ``result_valid`` and ``result_ready`` are both high. ``result_ready`` may change in any
 cycle. The partition registers ``result_ready`` and holds each word offered, so no word is lost or repeated: a word once
 offered stays offered, with ``result_valid`` high and the same ``result_data`` and ``result_last``, until the cycle in which
-it passes, and with ``result_ready`` held high a word passes in every cycle. The top takes
+it passes. The top takes
 partitions 0 and 1 together until both have sent their last word, then partitions 2 and 3.
 
 Applied biases

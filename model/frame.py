@@ -1,3 +1,5 @@
+from .estimator import CODE_MODULUS
+
 MASK = 0xFFFFFFFF
 SYNC = (0xA5, 0x3C)
 FRAME_BYTES = 800
@@ -18,7 +20,7 @@ def build_frame(epoch, strobe, lane_counts, results, applied, updated):
     frame += [0, 0]
     for g, words in enumerate(results):
         corrected = list(words)
-        corrected[0] = (words[0] - applied[2 * g]) & MASK
+        corrected[0] = (words[0] - applied[2 * g]) % CODE_MODULUS
         corrected[1] = (words[1] - applied[2 * g + 1]) & MASK
         for word in corrected:
             frame += little(word, 4)

@@ -11,7 +11,8 @@ sys.path.insert(0, str(ROOT))
 from model.channel import GB_RESET, Channel, unpack_samples  # noqa: E402
 from model.code import CODE_LENGTH, SATELLITE, TONE, chip_sequence  # noqa: E402
 from model.cordic import cordic, cordic_array  # noqa: E402
-from model.estimator import Estimator, signed  # noqa: E402
+from model.estimator import Estimator, code_signed, signed  # noqa: E402
+from model.frame import build_frame  # noqa: E402
 from model.lanes import Clock, TimingError, lane_schedule, release_time  # noqa: E402
 from model.workload import CHIPS_PER_SAMPLE, code_wave  # noqa: E402
 
@@ -191,6 +192,29 @@ float_error = abs(x[0] - (truth_bias + truth_drift * 39))
 check(model_error < 1.0e6, f"estimator bias within {model_error:.0f} of the truth after 40 epochs")
 check(abs(final.drift - truth_drift) < 1.0e5, f"estimator drift {final.drift} against {truth_drift:.0f}")
 check(abs(final.bias - x[0]) < 2.0e5, f"estimator equals the float RLS to {abs(final.bias - x[0]):.0f} (float error {float_error:.0f})")
+
+# code phases modulo the 511-chip code, carrier phases modulo one turn
+CHIP = 1 << 23
+results = [[0] * 5 for _ in range(28)]
+results[0][0] = 100 * CHIP
+results[0][1] = 0x10000000
+applied = [0] * 56
+applied[0] = 300 * CHIP
+applied[1] = 0x20000000
+frame = build_frame(1, 0, (0, 0), results, applied, applied)
+corrected = [int.from_bytes(bytes(frame[16 + 4 * w:20 + 4 * w]), "little") for w in range(2)]
+check(corrected == [311 * CHIP, 0xF0000000], f"chip 100 less chip 300 gives chip {corrected[0] / CHIP:g}, a carrier word {corrected[1]:#x}")
+
+estimator = Estimator()
+jitter = np.random.default_rng(6).uniform(-1.0, 1.0, 60) * 511.0 / 60000.0
+worst = 0.0
+for j in range(60):
+    phase = (510.0 + 0.03 * j + jitter[j]) % CODE_LENGTH
+    estimator.update(0, int(round(phase * CHIP)) & ~0xFF)
+    if j >= 40:
+        worst = max(worst, abs(code_signed(estimator.state[0].bias - int(round(phase * CHIP)))) / CHIP)
+check(worst < 0.05 and 0 <= estimator.state[0].bias < CODE_LENGTH * CHIP,
+      f"a code phase across the code start is tracked within {worst:.3f} chip modulo the code")
 
 # workload: tone phases found modulo half a turn (Costas loop), committed frames current
 sys.path.insert(0, str(ROOT / "scripts"))

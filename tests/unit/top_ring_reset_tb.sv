@@ -9,8 +9,11 @@ module top_ring_reset_tb;
 
   always #50 ring_clk = ~ring_clk;
 
+  // The seed sets the phase of core_clk against ring_clk.
   initial begin
-    #($urandom_range(0, 7000) / 1000.0);
+    int phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    #(($urandom(phase_seed) % 7000) / 1000.0);
     forever #3.6495 core_clk = ~core_clk;
   end
 

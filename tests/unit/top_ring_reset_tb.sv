@@ -101,10 +101,10 @@ module top_ring_reset_tb;
     receive(1, steady_node_out);
   end
 
-  // Core accesses of the node under reset since the trial began.
+  // Core accesses of the node under reset since the trial began, sampled mid-cycle.
   int accesses = 0;
 
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     if (access === 1'b1) accesses++;
   end
 

@@ -4,14 +4,15 @@ CODE_LENGTH = 511
 SATELLITE = 0
 TONE = 1
 FEEDBACK_TAP = {SATELLITE: 4, TONE: 3}
+CHIP_STAGE = {SATELLITE: 6, TONE: 8}  # st[6] is the seventh stage, the ICD's output
 
 
 def chip_sequence(kind):
-    """Chip values st[8] for chip index 0 .. 510, starting from 9'h1FF."""
+    """Chip values for chip index 0 .. 510, starting from 9'h1FF."""
     state = 0x1FF
     values = []
     for _ in range(CODE_LENGTH):
-        values.append((state >> 8) & 1)
+        values.append((state >> CHIP_STAGE[kind]) & 1)
         feedback = ((state >> 8) ^ (state >> FEEDBACK_TAP[kind])) & 1
         state = ((state << 1) & 0x1FF) | feedback
     return np.array(values, dtype=np.int64)

@@ -38,6 +38,7 @@ scalar = [cordic(int(p)) for p in phases[::37]]
 check(scalar == list(zip(cos[::37].tolist(), sin[::37].tolist())), "CORDIC array equals scalar")
 
 # codes
+check(chip_sequence(SATELLITE)[:9].tolist() == [1, 1, 1, 1, 1, 1, 1, 0, 0], "satellite code starts 111111100 as in the ICD")
 for kind in (SATELLITE, TONE):
     sequence = chip_sequence(kind)
     period = next(p for p in range(1, 600) if np.array_equal(np.roll(sequence, p), sequence))
@@ -58,6 +59,7 @@ def reference_channel(data, words, switches):
     tap = [[1, 1, 1], [1, 1, 1]]
     acc = np.zeros((2, 3, 2), dtype=np.int64)
     feedback = {SATELLITE: 4, TONE: 3}
+    output = {SATELLITE: 6, TONE: 8}
     current = words[0]
     for i, byte in enumerate(data):
         if i in switches:
@@ -87,7 +89,7 @@ def reference_channel(data, words, switches):
                     else:
                         bit = ((state[k] >> 8) ^ (state[k] >> feedback[k])) & 1
                         state[k] = ((state[k] << 1) & 0x1FF) | bit
-                tap[k][0] = (state[k] >> 8) & 1
+                tap[k][0] = (state[k] >> output[k]) & 1
     code_word = [(chip[k] << 23) | (half[k] << 22) | (psi[k] >> 10) for k in (0, 1)]
     return acc, phi, code_word
 
@@ -210,6 +212,22 @@ first = [half_turns(signed(run.estimates[1][2 * g + 1]) / 2.0 ** 32 - slots[g].t
 rms = [float(np.sqrt(np.mean(np.square(v)))) for v in (first, estimated, measured)]
 check(rms[2] < 0.05, f"tone phase measured within {rms[2]:.3f} turn rms of the injected phase (mod 1/2)")
 check(rms[1] < 0.06 and rms[1] < rms[0] / 2, f"phase estimates from {rms[0]:.3f} to {rms[1]:.3f} turn rms of the injected phase")
+
+# workload: every code loop stays on its signal, replica against signal code phase at each strobe
+samples = np.zeros(28)
+code_rms = []
+code_worst = 0.0
+for captures in run.captures:
+    errors = []
+    for g, capture in enumerate(captures):
+        samples[g] += capture["count"]
+        for k, delay in ((SATELLITE, slots[g].satellite_delay), (TONE, slots[g].tone_delay)):
+            offset = capture["code"][k] / 2.0 ** 15 - (samples[g] * CHIPS_PER_SAMPLE - delay)
+            errors.append((offset + CODE_LENGTH / 2) % CODE_LENGTH - CODE_LENGTH / 2)
+    code_rms.append(float(np.sqrt(np.mean(np.square(errors)))))
+    code_worst = max(code_worst, float(np.max(np.abs(errors))))
+check(code_worst < 0.25, f"workload code loops within {code_worst:.3f} chip of their signals at every strobe")
+check(code_rms[-1] < code_rms[0], f"workload code tracking error from {code_rms[0]:.3f} to {code_rms[-1]:.3f} chip rms")
 committed = [int(line, 16) for line in open(ROOT / "tests/cases/workload/frames.hex") if not line.startswith("//")]
 check(committed == [b for frame in run.frames for b in frame], "tests/cases/workload/frames.hex is current")
 

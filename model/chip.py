@@ -21,7 +21,7 @@ def slot_table_reset():
         base = 32 * c
         table[base + 1] = GB_RESET
         table[base + 3] = GB_RESET
-        table[base + 8] = 0x000E0E08
+        table[base + 8] = 0x090E0E08
     return table
 
 

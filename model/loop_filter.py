@@ -13,6 +13,7 @@ def loop_filter(capture, table, channel):
     kp = gains & 0x1F
     ki = (gains >> 8) & 0x1F
     kd = (gains >> 16) & 0x1F
+    kc = (gains >> 24) & 0x1F
     config = table[base + CONFIG]
     lane = config & 1
     enabled = (config >> 1) & 1
@@ -32,7 +33,7 @@ def loop_filter(capture, table, channel):
             integrator = (table[base + 4 + 2 * k] + ((carrier_error << 16) >> ki)) & MASK
             carrier = (carrier_base + integrator + ((carrier_error << 16) >> kp)) & MASK
             code_integrator = (table[base + 5 + 2 * k] + ((code_error << 16) >> kd)) & MASK
-            code = (code_base + code_integrator) & MASK
+            code = (code_base + code_integrator + ((code_error << 16) >> kc)) & MASK
             table[base + 4 + 2 * k] = integrator
             table[base + 5 + 2 * k] = code_integrator
         else:

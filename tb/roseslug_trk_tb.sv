@@ -10,7 +10,7 @@ module roseslug_trk_tb;
   localparam longint FIRST_STROBE = 137000;
   localparam longint CODE_MODULUS = 1022 * 16384;
   localparam logic [31:0] GB_RESET = 32'h045C4BEA;
-  localparam logic [31:0] GAINS_RESET = 32'h000E0E08;
+  localparam logic [31:0] GAINS_RESET = 32'h090E0E08;
   localparam logic [31:0] TOP_ID = 32'h52534C47;
   localparam logic [31:0] CLUSTER_ID = 32'h54430007;
   localparam int MAX_LATENCY = 11;

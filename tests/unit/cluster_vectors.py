@@ -6,7 +6,7 @@ CHANNELS = 7
 EPOCHS = 3
 MASK = 0xFFFFFFFF
 CODE_BASE_RESET = 0x045C4BEA
-GAINS_RESET = 0x000E0E08
+GAINS_RESET = 0x090E0E08
 
 # events of epoch 1, mirrored in the testbench
 PASS_WRITE_ADDR = 32 * 3 + 4
@@ -40,6 +40,7 @@ def loop_update(table, channel, words):
     kp = gains & 0x1F
     ki = (gains >> 8) & 0x1F
     kd = (gains >> 16) & 0x1F
+    kc = (gains >> 24) & 0x1F
     lane = table[base + 9] & 1
     enabled = (table[base + 9] >> 1) & 1
     fields = []
@@ -56,7 +57,7 @@ def loop_update(table, channel, words):
             ci = (table[base + 4 + 2 * code] + shifted(ep, ki)) & MASK
             f = (fb + ci + shifted(ep, kp)) & MASK
             di = (table[base + 5 + 2 * code] + shifted(ec, kd)) & MASK
-            g = (gb + di) & MASK
+            g = (gb + di + shifted(ec, kc)) & MASK
             table[base + 4 + 2 * code] = ci
             table[base + 5 + 2 * code] = di
         else:
@@ -99,11 +100,11 @@ def main():
         base = 32 * channel
         for word in range(8):
             ring_writes.append((base + word, rng.getrandbits(32)))
-        gains = rng.getrandbits(5) | (rng.getrandbits(5) << 8) | (rng.getrandbits(5) << 16)
+        gains = rng.getrandbits(5) | (rng.getrandbits(5) << 8) | (rng.getrandbits(5) << 16) | (rng.getrandbits(5) << 24)
         if channel == 0:
             gains = 0  # shifts of zero keep the widest errors
         if channel == 1:
-            gains = 0x001F1F1F
+            gains = 0x1F1F1F1F
         ring_writes.append((base + 8, gains))
         enable = 0 if channel == 4 else 1
         ring_writes.append((base + 9, (enable << 1) | rng.getrandbits(1)))

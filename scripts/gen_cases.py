@@ -18,7 +18,7 @@ CORE_PERIOD = 7299000
 LANE_PERIOD = 16667000
 RELEASE_EARLIEST = 1000000000
 LANE_LEAD = 3000
-LATENCY_GAINS = 0x000E0C00
+LATENCY_GAINS = 0x090E0C00
 
 
 def write_hex(path, values, digits):
@@ -185,7 +185,7 @@ def parse_arguments(argv=None):
     parser.add_argument("--frames", type=int, default=8)
     parser.add_argument("--amplitude", type=float, default=0.45)
     parser.add_argument("--noise", type=float, default=1.2)
-    parser.add_argument("--gains", type=lambda text: int(text, 0), default=0x000E0C07)
+    parser.add_argument("--gains", type=lambda text: int(text, 0), default=0x090E0C07)
     return parser.parse_args(argv)
 
 

@@ -9,6 +9,8 @@ module trk_cluster_tb;
   localparam int CORE_HALF = 3650;
   localparam int RING_HALF = 50000;
   localparam int RESET_LOW = 500_000;
+  localparam int CORE_RESET_MIN = 400_000;
+  localparam int RESULT_BUDGET = 500;  // last result word by n + 500 with result_ready held high
 
   localparam logic [1:0] NOT_TAKEN = 2'd0;
   localparam logic [1:0] DONE = 2'd1;
@@ -18,6 +20,10 @@ module trk_cluster_tb;
   localparam logic [31:0] PASS_WRITE_DATA = 32'h1357_2468;
   localparam logic [12:0] BIAS_CLASH_ADDR = 13'(32 * 2 + 10);
   localparam logic [31:0] BIAS_CLASH_DATA = 32'hCAFE_F00D;
+
+  // words set before the core reset in a loop pass: carrier base, integrator, gains and loop enable of channel 0
+  localparam logic [12:0] FILLED_WORD [4] = '{13'd0, 13'd4, 13'd8, 13'd9};
+  localparam logic [31:0] FILLED_VALUE [4] = '{32'h1111_1111, 32'h2222_2222, 32'h0303_0303, 32'h0000_0002};
 
   // DESIGN
   logic        core_clk = 1'b0;
@@ -303,8 +309,8 @@ module trk_cluster_tb;
   end
 
   // RESULT MONITOR
-  int results_seen = 0;
-  int ready_percent = 50;
+  int     results_seen = 0;
+  longint last_result_cycle = -1;
 
   always @(posedge core_clk) begin
     if (result_valid && result_ready) begin
@@ -317,12 +323,67 @@ module trk_cluster_tb;
       check(result_last == (results_seen == WORDS - 1),
             $sformatf("epoch %0d result %0d: last %0d", epoch_index, results_seen, result_last));
       results_seen++;
+      last_result_cycle = cycle;
     end
   end
 
+  // OFFER MONITOR
+  // A word offered and not taken must be offered again in the next cycle with the same data and last.
+  logic        offer_open = 1'b0;
+  logic [31:0] offer_data;
+  logic        offer_last;
+  int          offers_withdrawn = 0;
+
   always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      offer_open = 1'b0;
+    end else begin
+      if (offer_open && !(result_valid && result_data == offer_data && result_last == offer_last)) begin
+        if (offers_withdrawn < 3) begin
+          $display("  cycle n + %0d: word %08h (last %0d) offered without ready, next cycle valid %0d data %08h last %0d",
+                   cycle - epoch_cycle - 1, offer_data, offer_last, result_valid, result_data, result_last);
+        end
+        offers_withdrawn++;
+      end
+      offer_open = result_valid && !result_ready;
+      offer_data = result_data;
+      offer_last = result_last;
+    end
+  end
+
+  // RESULT RECEIVER
+  // Random ready at a given rate, ready a cycle behind valid, ready toggling in every cycle, ready held high, and
+  // low stretches of 30 to 300 cycles between one or two high cycles.
+  typedef enum {
+    READY_RANDOM,
+    READY_FOLLOW,
+    READY_TOGGLE,
+    READY_HIGH,
+    READY_STRETCH
+  } ready_mode_t;
+
+  ready_mode_t ready_mode = READY_RANDOM;
+  int          ready_percent = 50;
+  bit          toggle_phase = 1'b0;
+  int          stretch_left = 0;
+
+  always @(posedge core_clk) begin
+    logic offered;
+    offered = result_valid;
     #1;
-    result_ready <= ($urandom_range(99) < ready_percent);
+    case (ready_mode)
+      READY_FOLLOW: result_ready = offered;
+      READY_TOGGLE: result_ready = toggle_phase ^ cycle[0];
+      READY_HIGH: result_ready = 1'b1;
+      READY_STRETCH: begin
+        if (stretch_left == 0) begin
+          result_ready = !result_ready;
+          stretch_left = result_ready ? $urandom_range(2, 1) : $urandom_range(300, 30);
+        end
+        stretch_left--;
+      end
+      default: result_ready = ($urandom_range(99) < ready_percent);
+    endcase
   end
 
   // PORT B MONITOR
@@ -364,6 +425,7 @@ module trk_cluster_tb;
     loads_seen = 0;
     results_seen = 0;
     dump_writes = 0;
+    offers_withdrawn = 0;
     sample_epoch = 1'b1;
     @(posedge core_clk);
     #1;
@@ -379,6 +441,13 @@ module trk_cluster_tb;
     check(loads_seen == CHANNELS, $sformatf("%s: %0d loads", label, loads_seen));
     check(dump_writes == WORDS, $sformatf("%s: %0d dump writes", label, dump_writes));
     check(results_seen == WORDS, $sformatf("%s: %0d result words", label, results_seen));
+    check(offers_withdrawn == 0, $sformatf("%s: %0d offered words withdrawn before they passed", label,
+                                           offers_withdrawn));
+    if (ready_mode == READY_HIGH) begin
+      $display("%s: last result word in n + %0d", label, last_result_cycle - epoch_cycle);
+      check(results_seen == WORDS && last_result_cycle - epoch_cycle <= RESULT_BUDGET,
+            $sformatf("%s: last result word in n + %0d with ready held high", label, last_result_cycle - epoch_cycle));
+    end
     core_cycles(10);
   endtask
 
@@ -401,6 +470,13 @@ module trk_cluster_tb;
       waited++;
     end
     check(dut.table_ready, "slot table initialization did not end");
+  endtask
+
+  task automatic restart_core();
+    core_rst_n = 1'b0;
+    #(CORE_RESET_MIN);
+    release_core_reset();
+    wait_table_ready();
   endtask
 
   initial begin
@@ -592,7 +668,7 @@ module trk_cluster_tb;
       table_model[i] = tables[512 + i];
     end
     compare_table("after epoch 2");
-    ready_percent = 100;
+    ready_mode = READY_HIGH;
 
     // RING RESET IN A HANDSHAKE
     for (int offset = 0; offset < 6; offset++) begin
@@ -662,6 +738,59 @@ module trk_cluster_tb;
     compare_table("after a core reset in a handshake");
     ring_access(3'd0, 1'b0, 13'h200, 32'h0, response);
     check_response(response, 3'd7, 1'b0, DONE, 13'h200, 32'h5443_0000 + CHANNELS, "read after a core reset");
+
+    // RESULT HANDSHAKE
+    // The captures of epoch 2 again, with each receiver pattern for a whole stream. A core reset before each
+    // pattern keeps a stream that an earlier pattern left unfinished out of the next one.
+    check_load_words = 1'b0;
+    ready_mode = READY_FOLLOW;
+    restart_core();
+    strobe_epoch(2);
+    wait_pass_end("ready a cycle behind valid");
+
+    ready_mode = READY_TOGGLE;
+    for (int phase = 0; phase < 2; phase++) begin
+      toggle_phase = phase[0];
+      restart_core();
+      strobe_epoch(2);
+      wait_pass_end(phase == 0 ? "ready toggling, high in odd cycles" : "ready toggling, high in even cycles");
+    end
+
+    ready_mode = READY_STRETCH;
+    restart_core();
+    strobe_epoch(2);
+    wait_pass_end("ready low for long stretches");
+
+    ready_mode = READY_HIGH;
+    restart_core();
+    strobe_epoch(2);
+    wait_pass_end("ready held high");
+
+    // CORE RESET IN A LOOP PASS
+    // Port A reads word 0 of channel 0 in cycle n + 98. The reset comes in n + 99 and then in every later cycle of
+    // channel 0's window up to n + 128, and each time the table must be initialized again.
+    for (int i = 0; i < 4; i++) begin
+      ring_access(3'd0, 1'b1, FILLED_WORD[i], FILLED_VALUE[i], response);
+      check_response(response, 3'd7, 1'b1, DONE, FILLED_WORD[i], FILLED_VALUE[i], "write before a reset in a pass");
+    end
+    for (int offset = 99; offset <= 128; offset++) begin
+      strobe_epoch(2);
+      while (cycle < epoch_cycle + offset) begin
+        core_cycles(1);
+      end
+      restart_core();
+      for (int i = 0; i < 256; i++) begin
+        table_model[i] = initial_table[i];
+      end
+      compare_table($sformatf("core reset in n + %0d", offset));
+      if (offset == 99) begin
+        for (int i = 0; i < 4; i++) begin
+          ring_access(3'd0, 1'b0, FILLED_WORD[i], 32'h0, response);
+          check_response(response, 3'd7, 1'b0, DONE, FILLED_WORD[i], initial_table[FILLED_WORD[i]],
+                         "read back after a reset in a pass");
+        end
+      end
+    end
 
     $display("%s: %0d checks, %0d errors", errors == 0 ? "PASS" : "FAIL", checks, errors);
     $finish;

@@ -38,7 +38,7 @@ scalar = [cordic(int(p)) for p in phases[::37]]
 check(scalar == list(zip(cos[::37].tolist(), sin[::37].tolist())), "CORDIC array equals scalar")
 
 # codes
-check(chip_sequence(SATELLITE)[:9].tolist() == [1, 1, 1, 1, 1, 1, 1, 0, 0], "satellite code starts 111111100 as in the ICD")
+check(chip_sequence(SATELLITE)[:9].tolist() == [1, 1, 1, 1, 1, 1, 1, 0, 0], "satellite chips 0 to 8 as in the ICD")
 for kind in (SATELLITE, TONE):
     sequence = chip_sequence(kind)
     period = next(p for p in range(1, 600) if np.array_equal(np.roll(sequence, p), sequence))

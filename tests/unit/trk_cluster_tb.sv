@@ -340,7 +340,7 @@ module trk_cluster_tb;
     end else begin
       if (offer_open && !(result_valid && result_data == offer_data && result_last == offer_last)) begin
         if (offers_withdrawn < 3) begin
-          $display("  cycle n + %0d: word %08h (last %0d) offered without ready, next cycle valid %0d data %08h last %0d",
+          $display("  cycle n + %0d: word %08h (last %0d) offered without ready, then valid %0d data %08h last %0d",
                    cycle - epoch_cycle - 1, offer_data, offer_last, result_valid, result_data, result_last);
         end
         offers_withdrawn++;

@@ -183,7 +183,7 @@ module cluster_xsim_tb;
         ring_access("read of ID", {1'b1, 3'd0, 1'b0, 2'd0, 13'h200, 32'd0},
                     {1'b1, 3'd7, 1'b0, 2'd1, 13'h200, 32'h5443_0007});
         ring_access("read of channel 0 gains", {1'b1, 3'd0, 1'b0, 2'd0, 13'h008, 32'd0},
-                    {1'b1, 3'd7, 1'b0, 2'd1, 13'h008, 32'h000E_0E08});
+                    {1'b1, 3'd7, 1'b0, 2'd1, 13'h008, 32'h090E_0E08});
         ring_done = 1'b1;
       end
     join_none

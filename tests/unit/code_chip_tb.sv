@@ -41,8 +41,8 @@ module code_chip_tb;
   always #CORE_HALF clk = ~clk;
 
   // CODES
-  // The satellite code comes from the ICD's register. The tone code is the project's own: st = 9'h1FF at the start,
-  // st = {st[7:0], st[8] ^ st[3]} a chip, chip value st[8].
+  // The satellite code comes from the ICD's register. The tone code is the project's own, with st = 9'h1FF at the
+  // start, st = {st[7:0], st[8] ^ st[3]} at each chip and the chip value st[8].
   logic [510:0] satellite_code;
   logic [510:0] tone_code;
 

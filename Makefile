@@ -168,6 +168,8 @@ clean-cluster:
 # TOP LEVEL
 -include flow/top.mk
 -include flow/ci.mk
+-include flow/unit_top.mk
+-include flow/unit_cluster.mk
 -include flow/scan.mk
 -include flow/xsim.mk
 -include flow/checks.mk

@@ -301,18 +301,24 @@ module result_intake (
   assign busy = active;
 
   // DATA
+  // Word 0 is a code phase and is corrected modulo the code, word 1 a carrier phase modulo 2**32.
+  logic        code_phase;
   logic [31:0] low_difference;
   logic [31:0] high_difference;
+
+  assign code_phase = word == 3'd0;
 
   carry_select_subtractor u_low_subtractor (
     .minuend    (low_data),
     .subtrahend (est_read_q[31:0]),
+    .code_phase (code_phase),
     .difference (low_difference)
   );
 
   carry_select_subtractor u_high_subtractor (
     .minuend    (high_data),
     .subtrahend (est_read_q[31:0]),
+    .code_phase (code_phase),
     .difference (high_difference)
   );
 

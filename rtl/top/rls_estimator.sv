@@ -41,6 +41,7 @@ module rls_estimator (
   localparam logic [3:0] TAG_P00   = 4'd9;
   localparam logic [3:0] TAG_P01   = 4'd10;
   localparam logic [3:0] TAG_P11   = 4'd11;
+  localparam logic [3:0] TAG_CODE_BIAS = 4'd12;
 
   // INITIALIZATION
   logic       init_active;
@@ -78,6 +79,8 @@ module rls_estimator (
   logic signed [31:0] measurement;  // z, then the error z - bp
   logic signed [31:0] bias;         // bp, then the new b
   logic signed [31:0] drift;
+  logic               bias_carry;   // carry out of b + d
+  logic               error_borrow; // z below bp
   logic signed [31:0] bias_even;
   logic signed [31:0] q00;
   logic        [31:0] q00_positive;  // max(q00, 0) for the divisor
@@ -233,7 +236,9 @@ module rls_estimator (
   logic       load_pair;            // front step 2
   logic       load_sum;             // front step 3
   logic       load_bias;            // front step 5
-  logic       load_error;           // front step 6
+  logic       wrap_bias;            // front step 6, group delay
+  logic       load_error;           // front step 7
+  logic       wrap_error;           // front step 8, group delay
   logic       load_divisor;         // front step 15
   logic       keep_even;            // back step 4, even estimate
   logic [6:0] select_a;
@@ -301,7 +306,7 @@ module rls_estimator (
         6'd39: begin
           select_a_next[A_GAIN0] = 1'b1;
           select_b_next[B_MEASUREMENT] = 1'b1;
-          issue_tag_next = copy_next ? TAG_NONE : TAG_BIAS;
+          issue_tag_next = copy_next ? TAG_NONE : (front_estimate[0] ? TAG_BIAS : TAG_CODE_BIAS);
         end
         6'd40: begin
           select_a_next[A_GAIN1] = 1'b1;
@@ -342,7 +347,9 @@ module rls_estimator (
       load_pair <= 1'b0;
       load_sum <= 1'b0;
       load_bias <= 1'b0;
+      wrap_bias <= 1'b0;
       load_error <= 1'b0;
+      wrap_error <= 1'b0;
       load_divisor <= 1'b0;
       keep_even <= 1'b0;
       select_a <= '0;
@@ -353,7 +360,9 @@ module rls_estimator (
       load_pair <= at_next(front_valid_next, 2);
       load_sum <= at_next(front_valid_next, 3);
       load_bias <= at_next(front_valid_next, 5);
-      load_error <= at_next(front_valid_next, 6);
+      wrap_bias <= at_next(front_valid_next, 6) && !front_estimate[0] && !copy_next;
+      load_error <= at_next(front_valid_next, 7);
+      wrap_error <= at_next(front_valid_next, 8) && !front_estimate[0];
       load_divisor <= at_next(front_valid_next, 15);
       keep_even <= at_next(back_valid_next, 4) && !back_estimate_next[0];
       select_a <= select_a_next;
@@ -503,6 +512,30 @@ module rls_estimator (
     end
   end
 
+  // CODE MODULUS
+  // Group delays are code phases modulo C = 511 * 2**23, which is 2**32 less one chip. A sum is brought
+  // back into range by one step of its chip field (bits 31:23): subtracting C adds one there, modulo
+  // 2**32, and adding C takes one off. bp and the error take their step in the cycle after their adder,
+  // which keeps it off the adder paths.
+  function automatic logic [31:0] chip_step(input logic [31:0] word, input logic subtract_code,
+                                            input logic add_code);
+    chip_step = {word[31:23] + {{8{add_code}}, subtract_code || add_code}, word[22:0]};
+  endfunction
+
+  // bp = b + d
+  logic bias_over;
+  logic bias_under;
+
+  assign bias_over = !drift[31] && (bias_carry || &bias[31:23]);
+  assign bias_under = drift[31] && !bias_carry;
+
+  // err = ws(z - bp), C/2 = 0x7FC00000
+  logic error_over;
+  logic error_under;
+
+  assign error_over = !error_borrow && (measurement[31] || &measurement[30:22]);
+  assign error_under = error_borrow && (!measurement[31] || measurement[30:22] == 9'd0);
+
   always_ff @(posedge clk) begin
     if (load_pair) begin
       x00 <= add_sum[ADD_X00_FIRST];
@@ -516,6 +549,10 @@ module rls_estimator (
     end
     if (load_error) begin
       measurement <= add_sum[ADD_ERROR][31:0];
+      error_borrow <= !add_sum[ADD_ERROR][32];
+    end
+    if (wrap_error) begin
+      measurement <= chip_step(measurement, error_over, error_under);
     end
     if (keep_even) begin
       bias_even <= bias;
@@ -611,6 +648,26 @@ module rls_estimator (
   );
 
   // RESULT STAGE
+  // A new group delay. The multiplier adds bp as a signed word, so bit 31 of bp, still in the
+  // bias register, gives bits 33:32 of the true sum, which lies between -C/2 and 3C/2.
+  logic [1:0]  new_bias_top;
+  logic        new_bias_code;
+  logic        new_bias_over;
+  logic        new_bias_under;
+
+  assign new_bias_top = product[49:48] + {1'b0, bias[31]};
+  assign new_bias_code = product_tag == TAG_CODE_BIAS;
+  assign new_bias_under = new_bias_code && new_bias_top[1];
+  assign new_bias_over = new_bias_code && !new_bias_top[1] && (new_bias_top[0] || &product[47:39]);
+
+  // The step of bp and every new b share one input of the bias register, which keeps the path from
+  // the SRAM read through the adder of b + d to a two-way select.
+  logic [31:0] bias_stepped;
+
+  assign bias_stepped = chip_step(wrap_bias ? bias : product[47:16],
+                                  wrap_bias ? bias_over : new_bias_over,
+                                  wrap_bias ? bias_under : new_bias_under);
+
   logic signed [35:0] shifted;
   logic signed [31:0] saturated_full;
   logic signed [31:0] saturated_shifted;
@@ -641,7 +698,11 @@ module rls_estimator (
   always_ff @(posedge clk) begin
     if (load_bias) begin
       bias <= copy ? read_low : add_sum[ADD_BIAS][31:0];
+      bias_carry <= add_sum[ADD_BIAS][32];
       drift <= read_high;
+    end
+    if (wrap_bias) begin
+      bias <= bias_stepped;
     end
     case (product_tag)
       TAG_Q00: begin
@@ -652,7 +713,7 @@ module rls_estimator (
       TAG_Q11: q11 <= saturated_full;
       TAG_K0: gain0 <= clamped;
       TAG_K1: gain1 <= clamped;
-      TAG_BIAS: bias <= product[47:16];
+      TAG_BIAS, TAG_CODE_BIAS: bias <= bias_stepped;
       TAG_DRIFT: drift <= product[47:16];
       TAG_P00: q00 <= saturated_shifted;
       TAG_P01: q01 <= saturated_shifted;

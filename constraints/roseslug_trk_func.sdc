@@ -142,6 +142,12 @@ set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 # Hold is not checked between the unrelated core and ring clocks on the acknowledge.
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells $node.u_acknowledge_sync.stage1*]
 
+# The core side's running flag reaches the ring side through its own synchronizer.
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells $node.u_core_running_sync.stage1*]
+
+# Hold is not checked between the unrelated core and ring clocks on the running flag.
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells $node.u_core_running_sync.stage1*]
+
 # Address, data and direction are held from before the request rises until the acknowledge has
 # returned to idle, so the core registers that use them see settled values. Synthesis names these
 # registers after the access outputs that they drive.
@@ -150,7 +156,8 @@ set_max_delay 7.299 -ignore_clock_latency -from [get_cells $node.access_*] -to [
 # The held request does not change while the core side uses it, so no hold check applies.
 set_false_path -hold -from [get_cells $node.access_*] -to [get_clocks core_clk]
 
-# The response is loaded with the acknowledge and held until the ring side has taken it.
+# The response is written with the acknowledge and not again until the ring side has loaded it and
+# withdrawn the request. It has no reset, and the ring side stops loading it within the core reset.
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells $node.transmit*]
 
 # The held response does not change while the ring side loads it, so no hold check applies.

@@ -54,14 +54,15 @@ reason = "output pads drive the board's 10 pF, inside their delay tables (up to 
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_l1_capture.read_binary[3]", "u_core.u_l1_capture.read_ptr", "u_core.u_l1_capture.u_write_ptr_sync.d", "u_core.u_l1_capture.write_ptr[0]", "u_core.u_l2_capture.read_binary[3]", "u_core.u_l2_capture.read_ptr", "u_core.u_l2_capture.u_write_ptr_sync.d", "u_core.u_l2_capture.write_ptr[0]", "u_core.u_ring_node.acknowledge", "u_core.u_ring_node.request"]
-reason = "lane FIFO pointers in Gray code, each bit through a two-stage synchronizer (synthesis merged the read pointer's top bit with its binary copy); the ring handshake's request and acknowledge are levels, each through its own two-stage synchronizer"
+from = ["u_core.u_l1_capture.read_binary[3]", "u_core.u_l1_capture.read_ptr", "u_core.u_l1_capture.u_write_ptr_sync.d", "u_core.u_l1_capture.write_ptr[0]", "u_core.u_l2_capture.read_binary[3]", "u_core.u_l2_capture.read_ptr", "u_core.u_l2_capture.u_write_ptr_sync.d", "u_core.u_l2_capture.write_ptr[0]", "u_core.u_ring_node.acknowledge", "u_core.u_ring_node.request", "u_core.u_ring_node.core_alive"]
+reason = "lane FIFO pointers in Gray code, each bit through a two-stage synchronizer (synthesis merged the read pointer's top bit with its binary copy); the ring handshake's request and acknowledge and the core side's running flag are levels, each through its own two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-reason = "the core reset pin reaches only reset synchronizers: the core's own, the P_INIT one, and both sides of each lane FIFO"
+to = ["u_core.u_core_reset.stage1", "u_core.u_core_reset.stage2", "u_core.u_p_init_reset.stage1", "u_core.u_p_init_reset.stage2", "u_core.u_l1_capture.u_read_reset.stage1", "u_core.u_l1_capture.u_read_reset.stage2", "u_core.u_l1_capture.u_write_reset.stage1", "u_core.u_l1_capture.u_write_reset.stage2", "u_core.u_l2_capture.u_read_reset.stage1", "u_core.u_l2_capture.u_read_reset.stage2", "u_core.u_l2_capture.u_write_reset.stage1", "u_core.u_l2_capture.u_write_reset.stage2"]
+reason = "the core reset pin reaches only reset synchronizers: the core's own, the P_INIT one, and both sides of each lane FIFO; the ring side sees the core reset only through the ring node's core running flag, a core register with a two-stage synchronizer of its own"
 
 [[crossing]]
 scheme = "reset"
@@ -99,7 +100,7 @@ reason = "held from before the request rises until the acknowledge returns to id
 scheme = "qualified"
 from = ["u_core.u_ring_node.response_data", "u_core.u_ring_node.response_error"]
 to = ["u_core.u_ring_node.transmit"]
-reason = "loaded with the acknowledge and held until the ring side has sent them; the ring side takes them on the synchronized acknowledge"
+reason = "written only in the core cycle that raises the acknowledge, and not again until the synchronized request falls, which follows the ring side's load of them into transmit; they have no reset, so a core reset does not change them; the ring side loads them only when the synchronized acknowledge has stood at two ring edges and its synchronized core running flag is still high, and a core reset of at least 400 ns clears that flag and withdraws the request before the core side can take it again"
 
 [[crossing]]
 scheme = "other"

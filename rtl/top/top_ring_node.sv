@@ -4,8 +4,6 @@ module top_ring_node (
   input  logic        ring_rst_n,         // synchronized ring reset
   input  logic        core_clk,
   input  logic        core_rst_n,         // synchronized core reset
-  input  logic        core_rst_pin_n,     // core reset pin
-  input  logic        test_mode,
   input  logic        ring_in,            // from the pad
   output logic        ring_out,           // to the pad
   output logic        node_out,           // to the first partition
@@ -43,13 +41,24 @@ module top_ring_node (
   assign ring_out = exit_bit;
 
   // CORE RESET SEEN BY THE RING SIDE
-  logic core_ready;
+  // A core register rather than the reset net crosses, so every ring-side flop sees the core reset
+  // begin and end on the same ring_clk edge.
+  logic core_alive;
+  logic core_running;
 
-  reset_sync u_core_ready (
-    .clk       (ring_clk),
-    .rst_in_n  (core_rst_pin_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_ready)
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_alive <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+    end
+  end
+
+  sync_2ff u_core_running_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (core_alive),
+    .q     (core_running)
   );
 
   // RECEIVE
@@ -80,11 +89,22 @@ module top_ring_node (
   logic releasing;
   logic acknowledge;
   logic acknowledge_ring;
+  logic acknowledge_last;   // acknowledge_ring at the previous ring edge
   logic idle;
   logic respond;
 
   assign idle = !request && !releasing;
-  assign respond = request && (acknowledge_ring || !core_ready);
+  assign respond = request && ((acknowledge_ring && acknowledge_last) || !core_running);
+
+  // A done answer needs the acknowledge at two ring edges in a row. A core reset that began before the
+  // acknowledge arrived has then come through its own synchronizer, and the answer is the error status.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      acknowledge_last <= 1'b0;
+    end else begin
+      acknowledge_last <= acknowledge_ring;
+    end
+  end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -99,7 +119,7 @@ module top_ring_node (
       if (!acknowledge_ring) begin
         releasing <= 1'b0;
       end
-    end else if (local_access && core_ready) begin
+    end else if (local_access && core_running) begin
       request <= 1'b1;
     end
   end
@@ -127,7 +147,7 @@ module top_ring_node (
   logic [31:0] response_data;
 
   always_comb begin
-    if (!core_ready) begin
+    if (!core_running) begin
       response_status = StatusError;
       response_field = hold_data;
     end else begin
@@ -141,7 +161,7 @@ module top_ring_node (
       transmit <= '0;
     end else if (forward) begin
       transmit <= {1'b1, receive_hop - 3'd1, receive[47:0]};
-    end else if (local_access && !core_ready) begin
+    end else if (local_access && !core_running) begin
       transmit <= {1'b1, HopServed, receive[47], StatusError, receive[44:0]};
     end else if (respond) begin
       transmit <= {1'b1, HopServed, hold_write, response_status, hold_addr, response_field};
@@ -177,18 +197,18 @@ module top_ring_node (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       acknowledge <= 1'b0;
-      response_error <= 1'b0;
     end else if (access) begin
       acknowledge <= 1'b1;
-      response_error <= access_error;
     end else if (!request_core) begin
       acknowledge <= 1'b0;
     end
   end
 
+  // The response has no reset, because the ring side may be loading it when a core reset begins.
   // Read data on a done read, the request's own data otherwise.
   always_ff @(posedge core_clk) begin
     if (access) begin
+      response_error <= access_error;
       response_data <= (hold_write || access_error) ? hold_data : access_read_data;
     end
   end

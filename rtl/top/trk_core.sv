@@ -164,8 +164,6 @@ module trk_core (
     .ring_rst_n       (ring_sync_rst_n),
     .core_clk         (core_clk),
     .core_rst_n       (core_sync_rst_n),
-    .core_rst_pin_n   (core_rst_n),
-    .test_mode        (test_mode),
     .ring_in          (ring_in),
     .ring_out         (ring_out),
     .node_out         (ring_node_out),

@@ -2,12 +2,18 @@
 # The README's test command. Each signoff run gets its own folder, since a run empties it.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan
-ci: ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-function ci-unit ci-flow ci-early ci-floorplan
+ci: ci-function ci-unit ci-flow ci-early ci-floorplan
 
 ci-function:
 	signoff run signoff/roseslug_trk.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/roseslug_trk_function
 	signoff run signoff/trk_cluster.toml --only lock,design,bench,coverage --out $(CI_DIR)/trk_cluster_function
+
+# The reference model against its own checks and the committed cases, then the unit benches.
+ci-unit:
+	$(PYTHON) tests/model_check.py
+	$(MAKE) --no-print-directory unit-top
+	$(MAKE) --no-print-directory unit-cluster
 
 ci-flow: stitch-cluster
 

@@ -9,6 +9,7 @@ module roseslug_trk_tb;
   localparam int KEYS = 5 * 8192;
   localparam longint FIRST_STROBE = 137000;
   localparam longint CODE_MODULUS = 1022 * 16384;
+  localparam longint CODE_WORD_MODULUS = 511 * 2**23;  // code phase words, 511 chips
   localparam logic [31:0] GB_RESET = 32'h045C4BEA;
   localparam logic [31:0] GAINS_RESET = 32'h090E0E08;
   localparam logic [31:0] TOP_ID = 32'h52534C47;
@@ -827,6 +828,12 @@ module roseslug_trk_tb;
     return longint'(value);
   endfunction
 
+  function automatic longint code_word_mod(longint value);
+    longint r = value % CODE_WORD_MODULUS;
+    return (r < 0) ? r + CODE_WORD_MODULUS : r;
+  endfunction
+
+  // Group-delay estimates (even e) take code phases modulo the code, phase estimates modulo one turn.
   function automatic void estimator_update(int e, int z);
     logic signed [127:0] p00 = 128'(signed'(estimate_p00[e]));
     logic signed [127:0] p01 = 128'(signed'(estimate_p01[e]));
@@ -843,7 +850,10 @@ module roseslug_trk_tb;
     logic signed [127:0] error;
     logic signed [127:0] product;
     int bp;
-    bp = estimate_b[e] + estimate_d[e];
+    if (e % 2 == 0)
+      bp = int'(code_word_mod(longint'($unsigned(estimate_b[e])) + longint'(estimate_d[e])));
+    else
+      bp = estimate_b[e] + estimate_d[e];
     q00 = 128'(signed'(signed_sat32(((p00 + 2 * p01 + p11) * lambda) >>> 16)));
     q01 = 128'(signed'(signed_sat32(((p01 + p11) * lambda) >>> 16)));
     q11 = 128'(signed'(signed_sat32((p11 * lambda) >>> 16)));
@@ -854,9 +864,16 @@ module roseslug_trk_tb;
     inverse = (128'sd1 <<< 32) / s;
     k0 = 128'(signed'(clamp_gain((q00 * inverse) >>> 16)));
     k1 = 128'(signed'(clamp_gain((q01 * inverse) >>> 16)));
-    error = 128'(signed'(z - bp));
+    if (e % 2 == 0) begin
+      longint wrapped = code_word_mod(longint'($unsigned(z)) - longint'($unsigned(bp)));
+      error = 128'((wrapped >= CODE_WORD_MODULUS / 2) ? wrapped - CODE_WORD_MODULUS : wrapped);
+    end else
+      error = 128'(signed'(z - bp));
     product = (k0 * error) >>> 16;
-    estimate_b[e] = bp + int'(product[31:0]);
+    if (e % 2 == 0)
+      estimate_b[e] = int'(code_word_mod(longint'($unsigned(bp)) + longint'(signed'(product[63:0]))));
+    else
+      estimate_b[e] = bp + int'(product[31:0]);
     product = (k1 * error) >>> 16;
     estimate_d[e] = estimate_d[e] + int'(product[31:0]);
     estimate_p00[e] = int'(signed_sat32(q00 - ((k0 * q00) >>> 16)));
@@ -931,7 +948,7 @@ module roseslug_trk_tb;
     for (int g = 0; g < CHANNELS; g++) begin
       for (int w = 0; w < 5; w++)
         words[g][w] = frame_word(16 + 20 * g + 4 * w);
-      raw[g][0] = words[g][0] + ((j == 1) ? 32'd0 : 32'(b_history[j - 1][2 * g]));
+      raw[g][0] = 32'(code_word_mod(longint'(words[g][0]) + ((j == 1) ? 0 : longint'($unsigned(b_history[j - 1][2 * g])))));
       raw[g][1] = words[g][1] + ((j == 1) ? 32'd0 : 32'(b_history[j - 1][2 * g + 1]));
       raw[g][2] = words[g][2];
       raw[g][3] = words[g][3];

@@ -76,8 +76,6 @@ module top_ring_node_tb;
     .ring_rst_n       (ring_rst_n),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
-    .core_rst_pin_n   (core_rst_pin_n),
-    .test_mode        (1'b0),
     .ring_in          (ring_in),
     .ring_out         (ring_out),
     .node_out         (node_out),

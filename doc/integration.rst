@@ -19,7 +19,7 @@ and the README (Open items) and sign-off's pending list keep these items open:
 - The placed-stage timing of both levels stays on the pending list.
 - Four mutants and three control mutants survive.
 - A ``P_INIT`` write caught by a core reset before its acknowledge returns may be performed although it returns the
-  error status. The code loop is integral only, so group-delay estimates settle too slowly for a short bench run.
+  error status.
 
 Hand-off files
 --------------

@@ -304,6 +304,10 @@ Crossings
      - ``ring_clk``
      - acknowledge (level)
      - two-stage synchronizer; read data and status held
+   * - ``core_clk``
+     - ``ring_clk``
+     - core side running (level, cleared by the core reset)
+     - two-stage synchronizer in each ring node
    * - any reset pin
      - its own and the other domains
      - reset
@@ -495,6 +499,16 @@ Changes after the freeze:
        lanes read only in odd cycles, and the partition's adders are Brent-Kung
      - signoff's size check on ``cluster-balance-1``: 72,188 cells against at most 51,000; the change went through its own
        review (design review, shared datapath)
+
+   * - the partition's result port keeps each offered word until it passes (a second entry behind the registered
+       ``result_ready``), the code loop gets a proportional term ``kc``, the satellite chip is taken from the seventh
+       stage, the slot table's port B stays idle in a core reset and the cycle after it, the top takes code phases
+       modulo the 511-chip code in the estimator and the frame correction, and the top's ring node sees the core reset
+       only through a synchronizer on ``ring_clk``
+     - six faults in the frozen RTL: receivers that the result port could never serve, corrections one chip high where
+       a code phase crossed the code start, a code loop without damping, a replica two chips off GLONASS code time, a
+       memory assertion at a core reset, and an unsynchronized reset crossing in the top's ring node; each has a unit
+       test that fails on the frozen RTL
 
 Verification plan
 -----------------

@@ -97,6 +97,56 @@ remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -skip_buffering
 
+# KEEP-OUTS
+# Repair buffers on the north pads' nets can land outside the core by their
+# pads or deep inside a partition's keep-out, further from any row than
+# legalization searches (wire4987 on core_rst_n, 8.5 um above the core and
+# 722 um from the nearest free row, on the mended RTL's first top). Each such
+# cell is first brought into the core, and then out of a hard blockage to the
+# nearest of its edges that borders free core.
+set core [$block getCoreArea]
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { lappend keepouts [$blockage getBBox] }
+}
+proc in_keepout {keepouts x y} {
+  foreach box $keepouts {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return $box }
+  }
+  return ""
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+  set cell [$inst getBBox]
+  set width [expr {[$cell xMax] - [$cell xMin]}]
+  set height [expr {[$cell yMax] - [$cell yMin]}]
+  set x [expr {min(max([$cell xMin], [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$cell yMin], [$core yMin]), [$core yMax] - $height)}]
+  set outside [expr {$x != [$cell xMin] || $y != [$cell yMin]}]
+  if {$outside} {
+    $inst setLocation $x $y
+    set cell [$inst getBBox]
+  }
+  set box [in_keepout $keepouts [expr {([$cell xMin] + [$cell xMax]) / 2}] [expr {([$cell yMin] + [$cell yMax]) / 2}]]
+  if {$box eq ""} {
+    incr moved $outside
+    continue
+  }
+  set best {}
+  foreach {x y} [list [expr {[$box xMin] - $width}] [$cell yMin] [$box xMax] [$cell yMin] \
+                   [$cell xMin] [expr {[$box yMin] - $height}] [$cell xMin] [$box yMax]] {
+    if {$x < [$core xMin] || $x + $width > [$core xMax] || $y < [$core yMin] || $y + $height > [$core yMax]} continue
+    if {[in_keepout $keepouts [expr {$x + $width / 2}] [expr {$y + $height / 2}]] ne ""} continue
+    set distance [expr {abs($x - [$cell xMin]) + abs($y - [$cell yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
+  }
+  if {$best eq ""} { error "no edge of a keep-out borders free core for [$inst getName]" }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  incr moved
+}
+puts "moved $moved cells into the core or out of hard blockages"
+
 # DETAILED PLACEMENT
 # Repair buffers on nets that cross a partition are legalized into the
 # nearest channel or the spine, which can be far.

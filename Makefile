@@ -81,11 +81,13 @@ $(CLUSTER_DIR)/5_2_route.odb: flow/common/detail.tcl $(CLUSTER_DIR)/5_1_grt.odb 
 # Each round reads sign-off's parasitics of its source database, which
 # make writes when they are missing. The slack check fails on the misses
 # that the round is for, so only the parasitics it wrote are judged here.
+# Sign-off reads the database as 6_final.odb and extracts it itself, so the
+# source is copied there; the flow's final report took six minutes a round.
 # Arguments: the round's stage, its source stage, sign-off's out folder, the
 # round's own settings and any file it reads besides.
 define eco_round
 $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef: $(CLUSTER_DIR)/$(2).odb
-	$(CLUSTER_FLOW) do-6_report
+	cp $(CLUSTER_DIR)/$(2).odb $(CLUSTER_DIR)/6_final.odb
 	-signoff run signoff/trk_cluster.toml --only slack --out $(BUILD)/signoff/$(3)
 	test -s $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
 	test -s $(BUILD)/signoff/$(3)/parasitics/fast_1p32V_m40C.spef

@@ -78,13 +78,14 @@ $(TOP_DIR)/5_2_route.odb: flow/common/detail.tcl $(TOP_DIR)/5_2_droute.odb $(TOP
 
 # ECO ROUNDS
 # As in the partition, each round reads sign-off's parasitics of its source
-# database, sizes for setup, buffers for hold and reroutes the nets it touched.
+# database, copied to 6_final.odb for sign-off, sizes for setup, buffers for
+# hold and reroutes the nets it touched.
 # Arguments: the round's stage, its source stage, sign-off's out folder and
 # the round's own settings. A shift round reads the shift-mode constraints
 # and repairs hold alone.
 define top_parasitics
 $(BUILD)/signoff/$(2)/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/$(1).odb
-	$(TOP_FLOW) do-6_report
+	cp $(TOP_DIR)/$(1).odb $(TOP_DIR)/6_final.odb
 	-signoff run signoff/roseslug_trk.toml --only slack --out $(BUILD)/signoff/$(2)
 	test -s $(BUILD)/signoff/$(2)/parasitics/slow_1p08V_125C.spef
 	test -s $(BUILD)/signoff/$(2)/parasitics/fast_1p32V_m40C.spef

@@ -17,7 +17,8 @@ ci-unit:
 
 ci-flow: stitch-cluster
 
-ci-early: stitch-cluster synth-top
+ci-early: stitch-cluster
+	$(MAKE) --no-print-directory synth-top CLUSTER_EARLY_SOURCE=$(CLUSTER_DIR)/3_place.odb
 	@# The stitched database, since the chains' clock crossings are bounded in the SDC.
 	signoff run signoff/trk_cluster.toml --early $(CLUSTER_DIR)/3_4_stitch.odb --out $(CI_DIR)/trk_cluster_early
 	signoff run signoff/roseslug_trk.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/roseslug_trk_early
@@ -33,19 +34,24 @@ ci-floorplan: place-cluster
 	grep -q "MAX_ROUTING_LAYER is TopMetal1" $(CI_DIR)/bad_floorplan.log
 
 # PARTITION VIEWS
-# Written from the placed partition until the routed one exists; figures at the top that rest on them are estimates.
-CLUSTER_VIEW_SOURCE ?= $(CLUSTER_DIR)/3_place.odb
+# The final views come from the final partition, the early ones that the top's
+# stages through routing read from its tree stage (CI takes the placed one).
+# Arguments: the views' folder and their source database.
+CLUSTER_VIEW_SOURCE ?= $(CLUSTER_DIR)/6_final.odb
+
+define cluster_views
+$(1)/trk_cluster.lef: flow/cluster/views.tcl $(2)
+	mkdir -p $(1) $(CLUSTER_DIR)/logs
+	for corner in fast typ slow; do \
+	  VIEW_CORNER=$$$$corner VIEW_SOURCE=$(2) VIEW_DIR=$(1) \
+	    SDC_FILE=$(CLUSTER_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -exit -no_splash flow/cluster/views.tcl > $(CLUSTER_DIR)/logs/$(notdir $(1))_$$$$corner.log 2>&1 || exit 1; \
+	done
+
+$(1)/trk_cluster_slow.lib $(1)/trk_cluster_typ.lib $(1)/trk_cluster_fast.lib $(1)/trk_cluster_latency.txt: $(1)/trk_cluster.lef
+endef
 
 .PHONY: views-cluster
 views-cluster: $(CLUSTER_DIR)/views/trk_cluster.lef
-
-$(CLUSTER_DIR)/views/trk_cluster.lef: flow/cluster/views.tcl $(CLUSTER_VIEW_SOURCE)
-	for corner in fast typ slow; do \
-	  VIEW_CORNER=$$corner VIEW_SOURCE=$(CLUSTER_VIEW_SOURCE) VIEW_DIR=$(CLUSTER_DIR)/views \
-	    SDC_FILE=$(CLUSTER_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	    openroad -exit -no_splash flow/cluster/views.tcl > $(CLUSTER_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
-	done
-
-$(CLUSTER_DIR)/views/trk_cluster_slow.lib $(CLUSTER_DIR)/views/trk_cluster_typ.lib $(CLUSTER_DIR)/views/trk_cluster_fast.lib \
-  $(CLUSTER_DIR)/views/trk_cluster_latency.txt: \
-  $(CLUSTER_DIR)/views/trk_cluster.lef
+$(eval $(call cluster_views,$(CLUSTER_DIR)/views,$(CLUSTER_VIEW_SOURCE)))
+$(eval $(call cluster_views,$(CLUSTER_EARLY_VIEWS),$(CLUSTER_EARLY_SOURCE)))

@@ -1,15 +1,27 @@
 # TOP LEVEL
 # The partitions are hard macros here: synthesis reads their RTL for the ports
-# only, and every stage reads the views that the partition flow wrote.
+# only, and every stage reads the views that the partition flow wrote. The
+# stages through detailed routing read views written from the partition's
+# tree stage, so that the top is built while the partition is routed and
+# repaired. The ECO rounds, the final report and sign-off read the views of
+# the final partition. The top runs at six threads beside the partition's
+# eight.
 TOP_DIR := $(BUILD)/roseslug_trk
 TOP_SDC ?= $(CURDIR)/constraints/roseslug_trk_func.sdc
+TOP_CORES := 6
 CLUSTER_VIEWS ?= $(CLUSTER_DIR)/views
+CLUSTER_EARLY_SOURCE ?= $(CLUSTER_DIR)/4_cts.odb
+CLUSTER_EARLY_VIEWS := $(CLUSTER_DIR)/views_early
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/cluster/*.sv))
-CLUSTER_VIEW_FILES := $(CLUSTER_VIEWS)/trk_cluster.lef $(CLUSTER_VIEWS)/trk_cluster_latency.txt \
-  $(foreach corner,slow typ fast,$(CLUSTER_VIEWS)/trk_cluster_$(corner).lib)
-TOP_FLOW = $(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS)
-TOP_INPUTS := flow/top/config.mk flow/common/stage.tcl $(TOP_SDC) $(CLUSTER_VIEW_FILES)
+view_files = $(1)/trk_cluster.lef $(1)/trk_cluster_latency.txt $(foreach corner,slow typ fast,$(1)/trk_cluster_$(corner).lib)
+CLUSTER_VIEW_FILES := $(call view_files,$(CLUSTER_VIEWS))
+CLUSTER_EARLY_FILES := $(call view_files,$(CLUSTER_EARLY_VIEWS))
+top_level = $(call orfs_level,top,$(TOP_DIR)) NUM_CORES=$(TOP_CORES) CLUSTER_VIEWS=$(1)
+TOP_FLOW = $(call top_level,$(CLUSTER_EARLY_VIEWS)) SDC_FILE=$(TOP_SDC)
+TOP_FINAL_FLOW = $(call top_level,$(CLUSTER_VIEWS)) SDC_FILE=$(TOP_SDC)
+TOP_INPUTS := flow/top/config.mk flow/common/stage.tcl $(TOP_SDC) $(CLUSTER_EARLY_FILES)
 top_stage = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+top_final_stage = $(TOP_FINAL_FLOW) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth-top floorplan-top scan-top pdn-top place-top clean-top
 synth-top: $(TOP_DIR)/1_synth.odb
@@ -18,7 +30,7 @@ scan-top: $(TOP_DIR)/2_2_scan.odb
 pdn-top: $(TOP_DIR)/2_3_pdn.odb
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place.png
 
-$(TOP_DIR)/1_synth.odb: $(TOP_RTL) flow/top/config.mk flow/top/synth_canonicalize.tcl $(CLUSTER_VIEW_FILES)
+$(TOP_DIR)/1_synth.odb: $(TOP_RTL) flow/top/config.mk flow/top/synth_canonicalize.tcl $(CLUSTER_EARLY_FILES)
 	rm -f $(TOP_DIR)/1_1_yosys_canonicalize.rtlil $(TOP_DIR)/1_2_yosys.v
 	$(TOP_FLOW) synth
 	cp $(TOP_DIR)/1_2_yosys.v $(TOP_DIR)/synth.v
@@ -62,7 +74,7 @@ $(TOP_DIR)/4_1_cts.odb: flow/common/cts.tcl flow/common/clock_gates.tcl flow/top
 	$(call top_stage,$<,4_1_cts)
 
 $(TOP_DIR)/4_cts.odb: flow/top/shift_hold.tcl flow/top/pad_inputs.tcl flow/common/stage.tcl $(TOP_DIR)/4_1_cts.odb $(TOP_SHIFT_SDC)
-	$(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SHIFT_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	$(call top_level,$(CLUSTER_EARLY_VIEWS)) SDC_FILE=$(TOP_SHIFT_SDC) \
 	  run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=4_2_shift
 
 $(TOP_DIR)/5_1_grt.odb: flow/common/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_INPUTS)
@@ -84,7 +96,7 @@ $(TOP_DIR)/5_2_route.odb: flow/common/detail.tcl $(TOP_DIR)/5_2_droute.odb $(TOP
 # the round's own settings. A shift round reads the shift-mode constraints
 # and repairs hold alone.
 define top_parasitics
-$(BUILD)/signoff/$(2)/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/$(1).odb
+$(BUILD)/signoff/$(2)/parasitics/slow_1p08V_125C.spef: $(TOP_DIR)/$(1).odb $(CLUSTER_VIEW_FILES)
 	cp $(TOP_DIR)/$(1).odb $(TOP_DIR)/6_final.odb
 	-signoff run signoff/roseslug_trk.toml --only slack --out $(BUILD)/signoff/$(2)
 	test -s $(BUILD)/signoff/$(2)/parasitics/slow_1p08V_125C.spef
@@ -101,7 +113,7 @@ $(call top_parasitics,$(2),$(3))
 
 $(TOP_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics $(TOP_ECO_ANTENNAS) $(4) \
-	  $$(call top_stage,$$<,$(1))
+	  $$(call top_final_stage,$$<,$(1))
 endef
 
 define top_shift_round
@@ -109,7 +121,7 @@ $(call top_parasitics,$(2),$(3))
 
 $(TOP_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef $(TOP_SHIFT_SDC)
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics ECO_HOLD_ONLY=1 $(TOP_ECO_ANTENNAS) \
-	  $$(call orfs_level,top,$(TOP_DIR)) SDC_FILE=$(TOP_SHIFT_SDC) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+	  $$(call top_level,$(CLUSTER_VIEWS)) SDC_FILE=$(TOP_SHIFT_SDC) \
 	  run RUN_SCRIPT=$(CURDIR)/$$< RUN_LOG_NAME_STEM=$(1)
 endef
 
@@ -119,7 +131,7 @@ endef
 define top_window
 $(TOP_DIR)/reports/$(1)_port_window.txt: flow/common/port_window.tcl flow/common/stage.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics \
-	  ECO_CENTER_PORTS='meas_data[*] meas_frame' $(TOP_FLOW) CORNERS=slow \
+	  ECO_CENTER_PORTS='meas_data[*] meas_frame' $(TOP_FINAL_FLOW) CORNERS=slow \
 	  run RUN_SCRIPT=$(CURDIR)/$$< RUN_LOG_NAME_STEM=$(1)_window
 	test -s $$@
 
@@ -182,7 +194,7 @@ $(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco))
 TOP_LAST_ROUND := 5_4_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
-	$(TOP_FLOW) do-6_report do-gds
+	$(TOP_FINAL_FLOW) do-6_report do-gds
 
 $(TOP_DIR)/reports/6_final.png: flow/top/image.tcl $(TOP_DIR)/6_final.gds
 	IMAGE_STAGE=6_final RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports QT_QPA_PLATFORM=offscreen \

@@ -76,9 +76,10 @@ and OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog, K
 IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 The test command is `make ci` (run by `.ci/run`). It runs `signoff run --only lock,design,bench,mutants,coverage` on the
-top and `lock,design,bench,coverage` on the partition, the partition flow through scan stitching, `signoff run --early` on the
-stitched partition and on the top's synthesized netlist, and `scripts/check_floorplan.tcl` on the placed partition, which
-must also fail on flow settings that route above Metal5.
+top and `lock,design,bench,coverage` on the partition, the reference model's own checks (`tests/model_check.py`), the
+unit benches of both levels (`make unit-top unit-cluster`), the partition flow through scan stitching, `signoff run
+--early` on the stitched partition and on the top's synthesized netlist, and `scripts/check_floorplan.tcl` on the placed
+partition, which must also fail on flow settings that route above Metal5.
 
 | command | does |
 |---|---|
@@ -91,6 +92,7 @@ must also fail on flow settings that route above Metal5.
 | `make scan-sim-cluster`, `scan-sim-top` | scan shift simulation through every chain; the `-broken` twins must fail |
 | `make xsim-cluster`, `xsim-top` | Icarus four-state simulation of the netlist after reset; the `-bad` twins must fail |
 | `python3 scripts/gen_cases.py` | regenerates `tests/cases/` from the reference model |
+| `make unit-top`, `unit-cluster` | unit benches: the frame unit against the model with code phases across the code start, the top's ring node under core resets at every moment of a ring cycle, the partition's result port under every receiver pattern and a core reset in every cycle of a loop pass, its code loop pulling the replica in, and its code taps against the GLONASS ICD's register |
 
 `build/` is meant to be a link to a folder outside the checkout; the flow creates it otherwise.
 
@@ -144,6 +146,5 @@ must also fail on flow settings that route above Metal5.
   gates slowed the simulation.
 - A P_INIT write caught by a core reset before its acknowledge returns may be performed although it returns the error
   status; the interface note states it and the bench checks it.
-- The code loop is integral only (`G = GB + DI`), so group-delay estimates settle too slowly for a short bench run.
 - The flow's own stage reports load the slow and fast corners in one session, where the forwarded clock's latency mixes
   them, so they read about -5 ns at the measurement port; sign-off's one-corner figures are the ones that count.

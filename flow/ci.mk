@@ -35,7 +35,8 @@ ci-floorplan: place-cluster
 
 # PARTITION VIEWS
 # The final views come from the final partition, the early ones that the top's
-# stages through routing read from its tree stage (CI takes the placed one).
+# stages through routing read from its routed database before the ECO rounds
+# (CI takes the placed one).
 # Arguments: the views' folder and their source database.
 CLUSTER_VIEW_SOURCE ?= $(CLUSTER_DIR)/6_final.odb
 

@@ -1,16 +1,19 @@
 # TOP LEVEL
 # The partitions are hard macros here: synthesis reads their RTL for the ports
 # only, and every stage reads the views that the partition flow wrote. The
-# stages through detailed routing read views written from the partition's
-# tree stage, so that the top is built while the partition is routed and
-# repaired. The ECO rounds, the final report and sign-off read the views of
+# stages through detailed routing read views written from the routed
+# partition before its ECO rounds, so that the top is built while those run.
+# Views from the tree stage carry placement estimates, whose clock latency
+# (3.017 ns) stood 0.94 ns over the routed partition's (2.073 ns), and the
+# top's tree, balanced to it, put the top's registers 1.3 ns after the
+# partitions'. The ECO rounds, the final report and sign-off read the views of
 # the final partition. The top runs at six threads beside the partition's
 # eight.
 TOP_DIR := $(BUILD)/roseslug_trk
 TOP_SDC ?= $(CURDIR)/constraints/roseslug_trk_func.sdc
 TOP_CORES := 6
 CLUSTER_VIEWS ?= $(CLUSTER_DIR)/views
-CLUSTER_EARLY_SOURCE ?= $(CLUSTER_DIR)/4_cts.odb
+CLUSTER_EARLY_SOURCE ?= $(CLUSTER_DIR)/5_2_route.odb
 CLUSTER_EARLY_VIEWS := $(CLUSTER_DIR)/views_early
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/cluster/*.sv))
 view_files = $(1)/trk_cluster.lef $(1)/trk_cluster_latency.txt $(foreach corner,slow typ fast,$(1)/trk_cluster_$(corner).lib)

@@ -141,60 +141,11 @@ $(TOP_DIR)/reports/$(1)_port_window.txt: flow/common/port_window.tcl flow/common
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/reports/$(1)_port_window.txt
 endef
 
-# The rounds below were derived on the top rebuilt on the shared-datapath
-# partition (cluster-shared-1), from sign-off's slack check and the flat
-# checks (make flat-timing clock-tree lane-skew) on each round's source. The
-# rounds of the old RTL's top, which named instances of its netlist, are told
-# in runs/eleventh_pass.rst and runs/twelfth_pass.rst.
-#
-# The first round sizes for setup, buffers for hold, re-centres the
-# measurement port's window, splits the slow drivers on failing paths and
-# takes the weak buffers on the way into the partitions' inputs. The views
-# give an input pin 0.016 pF where the partition's wire to its input buffer
-# adds up to 0.17 pF, which flat timing once found 2.2 ns short behind two
-# sg13g2_buf_1 (top-eco-9).
-#
-# It also lines the clock trees up, as measured in flat timing on 5_2_route
-# (slow corner, from the core_clk pad):
-# - the partitions' registers stood at 4.58 to 4.85 ns in u_cluster0 and
-#   u_cluster3 and at 4.78 to 5.11 ns in u_cluster1 and u_cluster2, whose
-#   clock pins the top's tree reaches 0.27 and 0.33 ns later; the top's
-#   registers stood at 4.23 to 4.46 ns, the estimator's read registers at
-#   4.46 ns, the frame memory's read registers at 4.12 ns (behind the gate's
-#   clone) and 4.48 ns, and the SRAMs at 4.38 (frame) and 4.46 ns: 0.99 ns of
-#   skew against 0.7. u_cluster0 and u_cluster3 take 0.2 ns on their clock
-#   pins, the top's register tree 0.35 ns at its root, the SRAMs and read
-#   gates what brings them to about 4.75 ns.
-# - in shift mode every partition missed hold from its ring node's ring_clk
-#   registers into the slot table and the dump memory, by 0.080 to 0.129 ns
-#   (fast), at about 40 endpoints each: each ring_clk pin is delayed by what
-#   that needs with 0.05 ns to spare, over the core_clk delay above.
-# - the l1_rxclk lockup latch, clocked by its own inverter 0.74 ns ahead of
-#   the lane's flops (0.767 against 1.50 ns), gets a delay cell on its clock
-#   and on its data alike.
-# - l1_data[1] to l1_data[6] rising reached their flops 1.04 to 1.14 ns ahead
-#   of the lane clock against 1.0 ns, and l1_data[0] 0.944 ns (slow): each of
-#   the seven gets a delay cell after its pad. Their falling edges stood at
-#   -0.17 to -0.45 ns.
-TOP_GATE_DELAYS := $(foreach gate,u_cell u_cell_clone_1 u_cell_clone_2 u_cell_clone_3,\
-  u_core.u_frame_unit.u_gate_est_read.$(gate)/CLK 0.3) \
-  u_core.u_frame_unit.u_gate_frame_read.u_cell/CLK 0.3 u_core.u_frame_unit.u_gate_frame_read.u_cell_clone_1/CLK 0.65
-TOP_SRAM_DELAYS := u_core.u_frame_unit.u_frame_memory.u_macro/A_CLK 0.35 \
-  u_core.u_frame_unit.u_estimator_memory.u_macro/A_CLK 0.3
-TOP_PARTITION_DELAYS := u_core.u_cluster0/core_clk 0.2 u_core.u_cluster3/core_clk 0.2 \
-  u_core.u_cluster0/ring_clk 0.55 u_core.u_cluster1/ring_clk 0.4 u_core.u_cluster2/ring_clk 0.3 \
-  u_core.u_cluster3/ring_clk 0.55
-$(eval $(call top_window,5_3_eco,5_2_route,roseslug_trk_routed))
-$(eval $(call top_eco_round,5_3_eco,5_2_route,roseslug_trk_routed,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 \
-  ECO_SLOW_SLEW=1.0 ECO_PARTITION_INPUT_BUFFER=sg13g2_buf_8 ECO_PORT_WINDOW=$(TOP_DIR)/reports/5_3_eco_port_window.txt \
-  ECO_CLOCK_DELAY='clkbuf_regs_0_core_clk/A 0.35 $(TOP_SRAM_DELAYS) $(TOP_GATE_DELAYS) $(TOP_PARTITION_DELAYS)' \
-  ECO_PIN_DELAY='scan_lockup_1/GATE_N sg13g2_dlygate4sd3_1 scan_lockup_1/D sg13g2_dlygate4sd3_1' \
-  ECO_LANE_DELAY='$(foreach bit,0 1 2 3 4 5 6,l1_data[$(bit)])'))
-
-# The second round reads the shift-mode constraints and repairs hold alone.
-$(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco))
-
-TOP_LAST_ROUND := 5_4_eco
+# The mended RTL's top has no ECO round yet: its rounds are derived from
+# sign-off's slack check and the flat checks on its routed database against
+# the final partition, as the frozen RTL's were (flow/retired). Until then the
+# final report reads the routed database.
+TOP_LAST_ROUND := 5_2_route
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FINAL_FLOW) do-6_report do-gds

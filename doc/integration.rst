@@ -2,10 +2,12 @@ Roseslug-TRK integration notes
 ==============================
 
 We hand off the chip top ``roseslug_trk`` with its pad ring, and the hardened partition ``trk_cluster``, which the top
-places four times. Both levels are built by ``make signoff`` from the committed files, routed to GDS and have been
-through every sign-off check, the partition as run ``cluster-balance-1`` and the top as run ``top-balance-2``, which
-was placed, balanced and closed on the partition's views. The design is not signed off. Both sign-off runs end OPEN,
-and the README (Open items) and sign-off's pending list keep these items open:
+places four times. This note describes the hand-off of the balanced-tree layouts, the partition as run
+``cluster-balance-1`` and the top as run ``top-balance-2``, which was placed, balanced and closed on the partition's
+views. The shared-datapath layouts (``cluster-shared-1``, ``top-shared-2``) were signed after it and are in the
+README. The RTL has since been mended (``doc/plan.rst``, changes after the freeze), and its layouts are not finished,
+so no hand-off of the mended RTL exists yet. The design is not signed off, and the README (Open items) and sign-off's
+pending list keep these items open:
 
 - The figures in this note are those of ``cluster-balance-1`` and ``top-balance-2``, the pair that was signed and
   checked together, unless a line names another run.

@@ -190,3 +190,43 @@ What was not done
   either answer near the first ring edge after the reset.
 * The result port's select copies were checked against the port they replace by a bounded proof (40 cycles) and two
   million random cycles; an unbounded proof did not close.
+
+The last round and the fill followed, and the full sign-off (``signoff run signoff/trk_cluster.toml --record`` from a
+checkout of ``e52f9a9`` on this build, 23 minutes) gave **SIGNOFF FAIL** on slack alone, 27 checks passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cluster-mends-1
+     - cluster-shared-1 (frozen RTL)
+   * - setup, slow (ns)
+     - -0.084 (``result_valid`` output), -0.014 (``g_channel[0]`` lane into ``mix_i[12]``)
+     - +0.097
+   * - hold (ns)
+     - +0.015 (shift, fast)
+     - +0.051
+   * - cells by sign-off's count
+     - 47,637
+     - 47,414
+   * - utilization
+     - 52.87%
+     - 52.7%
+   * - power, workload (mW)
+     - 84.88
+     - 84.43
+   * - IR drop
+     - 0.062%
+     - 0.069%
+   * - mutants
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.9%, 98.6%
+     - 99.9%, 98.8%
+   * - DRC, LVS, routing, antennas
+     - pass
+     - pass
+
+The bench's runs took 57 s beside the sign-off's other tools, over the 40 s target, which sign-off notes and does not
+fail.

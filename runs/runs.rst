@@ -727,3 +727,53 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      - 395,670 (sign-off's cell area)
      - fourteenth_pass.rst
+   * - cluster-mends-place-1
+     - partition
+     - mended RTL (e52f9a9), placement, eight threads
+     - -0.292
+     - -10.440
+     - -0.270 (ideal clocks)
+     -
+     -
+     - 1,066,851
+     - fifteenth_pass.rst
+   * - cluster-mends-routed-1
+     - partition
+     - cluster-mends-place-1 routed; sign-off's slack check
+     - -0.117 (sign-off)
+     -
+     - -0.015 (sign-off, shift, fast)
+     - 0
+     - 0
+     -
+     - fifteenth_pass.rst
+   * - top-mends-place-1
+     - top
+     - mended RTL, placement on views of the partition's tree stage: DPL-0036 on wire4987 above the core, then legalized once repair buffers were moved out of the keep-outs; its tree, balanced to those views' 3.017 ns of latency, clocked the top's registers up to 1.3 ns after the partitions'
+     - -0.04 (core_clk)
+     -
+     - -1.850 (ideal clocks)
+     -
+     -
+     -
+     - fifteenth_pass.rst
+   * - top-mends-route-1
+     - top
+     - mended RTL (e52f9a9), synthesis to detailed route on views of the routed partition, six threads; sign-off's slack check with the partition's 5_7_eco views
+     - -1.424 (sign-off)
+     -
+     - -0.883 (sign-off, shift, slow)
+     - 0
+     - 0
+     - 883,064 (flow's standard cell area)
+     - fifteenth_pass.rst
+   * - cluster-mends-1
+     - partition
+     - cluster-mends-routed-1 through six ECO rounds (5_3_eco to 5_8_eco) and the fill; full sign-off (recorded): SIGNOFF FAIL on slack alone, 27 checks pass
+     - -0.084 (sign-off)
+     -
+     - +0.015 (sign-off)
+     - 0
+     - 0
+     - 1,254,774 (sign-off's cell area)
+     - fifteenth_pass.rst

@@ -6,40 +6,47 @@ in each of 28 channels, estimates each slot's group-delay and phase bias by recu
 from the loop outputs and sends an 800-byte frame each epoch from a DDR measurement port. The chip is a pad ring, a top
 level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels and a loop filter) placed four times.
 
-![The top with its pad ring, 19 core supply pairs and the four partitions, routed (run top-shared-2)](runs/pictures/roseslug_trk_shared.png)
+![The mended RTL's top with its pad ring, 19 core supply pairs and the four partitions, routed before its ECO rounds (run top-mends-route-1)](runs/pictures/roseslug_trk_mends_route.png)
 
-The design is **not signed off**: the partition gives SIGNOFF PASS, and the top ends OPEN on one item that is a
-`tool:` row. Both levels are built by `make signoff` from the committed files, routed to GDS and run through every
-`signoff` check, and the runs are recorded in `runs/signoff.csv`.
+The design is **not signed off**. Six faults were found in the frozen RTL after both levels had been laid out and
+signed: a result port that some legal receivers could never drain, code phases subtracted modulo 512 chips where the
+code repeats every 511, a code loop without a proportional term, a core reset reaching the top's ring node without a
+synchronizer, a satellite replica two chips off GLONASS code time, and a memory assertion that a core reset could fire.
+The RTL is mended (`doc/plan.rst` lists each change after the freeze), every mend has a unit test that fails on the
+frozen RTL, and both levels are being laid out again (`runs/fifteenth_pass.rst`):
 
-- **Partition** (run `cluster-shared-1`, `runs/thirteenth_pass.rst`): **SIGNOFF PASS**, all 28 checks, among them the
-  size check (47,414 cells against the locked 51,000). Every channel has one datapath that serves its satellite in a
-  sample's cycle and its tone in the next, the lanes are read only in odd cycles, and the dump writer's word select
-  became a shift chain; with two datapaths a channel the partition had 72,188 cells (`cluster-balance-1`).
-- **Top** (run `top-shared-2`, `runs/fourteenth_pass.rst`): rebuilt from synthesis on the partition's final views, five
-  ECO rounds, **SIGNOFF OPEN**: 29 checks pass, among them setup and hold in both modes at every corner, DRC with the
-  kit's density rules, LVS, IR drop, slew and load limits, clock slew and skew, equivalence, crossings, gate-level
-  simulation, bench, coverage and mutants. What stays open is sign-off's top-layer item, a `tool:` row: it counts the
-  bond pads' TopMetal2 as signal wiring, and `make signal-layers` stands in.
-- **Own checks** on both final databases: flat timing over both levels, the whole-chip and lane clock trees, the lane
-  pad-to-flop match, channel widths, signal layers, electromigration and the IR share (table below). The top's
-  utilization stays open.
+- **Mended RTL**: the bench's five runs, mutants and coverage, the reference model's checks and the unit benches of
+  both levels pass in CI.
+- **Partition** (run `cluster-mends-1`, at `e52f9a9`): routed and repaired in six ECO rounds, then signed with
+  `--record`: **SIGNOFF FAIL** on slack alone. 27 checks pass, among them size, DRC, LVS, IR drop (0.062%),
+  equivalence, crossings, gate-level simulation and mutants (30 of 30, 19 of 20). Two setup endpoints miss at the slow
+  corner: `result_valid` its output budget by 0.084 ns, behind the one register that selected all 34 outputs, and a
+  mixer register by 0.014 ns. The RTL now has a copy of that register for each byte of the port (`7576403`), which
+  this layout does not contain.
+- **Top** (run `top-mends-route-1`, at `e52f9a9`): synthesized, placed and routed on views of the routed partition
+  before its ECO rounds, with no routing or antenna violation. It has no ECO round and no sign-off run yet: sign-off's
+  slack check with the partition's views gave -1.424 ns of setup (the estimator into its memory, slow) and -0.883 ns
+  of shift-mode hold (the core reset pin into its synchronizer), and flat timing put the top's registers 0.3 to
+  0.95 ns ahead of the partitions'.
+- **The frozen RTL's layouts** (`70103af`, where `make signoff` rebuilds them): the partition gave SIGNOFF PASS
+  (`cluster-shared-1`) and the top SIGNOFF OPEN on one `tool:` row (`top-shared-2`). The table below gives their
+  figures. Their ECO rounds, which name cells of those netlists, are kept in `flow/retired/`.
 
-The RTL is frozen; `doc/plan.rst` lists each change made after the freeze with its reason, the shared datapath among
-them, which had its own review (`doc/design_review.rst`). The hand-off (`make handoff`, `doc/integration.rst`)
-carries sign-off's timing and IR reports with the views.
+The hand-off (`make handoff`, `doc/integration.rst`) carries sign-off's timing and IR reports with the views.
 
 ## Targets and measured results
+
+Figures of the frozen RTL's signed layouts (`70103af`), except where a row names a run of the mended RTL.
 
 | target | required | measured | run (commit) |
 |---|---|---|---|
 | sample latency, pads to accumulators | at most 11 core cycles, equal for all channels of a lane | 10 cycles worst to the tone's accumulators (10.92 at most with the clock trees and pointer bound in time), equal in every frame | bench workload and latency (cluster-shared-1 sign-off) |
 | frame out after the epoch strobe | at most 4,000 core cycles | 2,850 cycles | bench workload (9a09ac8) |
-| bench runs on the RTL | all pass, under 40 s together | five runs pass at both levels: 35.4 s at the top in the top-shared-2 sign-off beside another sign-off and a build, 26.2 s at the partition (cluster-shared-1), 24.7 s on a quiet machine | signoff bench check (top-shared-2, cluster-shared-1) |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 19 of 20 | top-shared-2 and cluster-shared-1 sign-off |
-| coverage, lines and branches | 90% each | top 99.9% and 98.7%, partition 99.9% and 98.8% | top-shared-2 and cluster-shared-1 sign-off |
+| bench runs on the RTL | all pass, under 40 s together | five runs pass at both levels: 35.4 s at the top in the top-shared-2 sign-off beside another sign-off and a build, 26.2 s at the partition (cluster-shared-1), 24.7 s on a quiet machine; mended RTL: pass, 45 s beside two layout runs (over the 40 s, a note in sign-off, not a miss) | signoff bench check (top-shared-2, cluster-shared-1; mends_bench at 6cad2cf) |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 19 of 20; mended RTL, top: 28 of 30 and 18 of 20 | top-shared-2 and cluster-shared-1 sign-off; CI at aa7955f |
+| coverage, lines and branches | 90% each | top 99.9% and 98.7%, partition 99.9% and 98.8%; mended RTL: top 99.9% and 98.6%, partition 99.9% and 98.6% | top-shared-2 and cluster-shared-1 sign-off; CI at aa7955f |
 | gate-level simulation | every run from four starts on both netlists | pass at both levels | top-shared-2 and cluster-shared-1 sign-off |
-| partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 47,414 cells by sign-off's count, buffers and ties aside: pass against the lock; 72,188 with two datapaths a channel (cluster-balance-1) | cluster-shared-1 sign-off |
+| partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 47,414 cells by sign-off's count, buffers and ties aside: pass against the lock; 72,188 with two datapaths a channel (cluster-balance-1); mended RTL: 47,685 synthesized cells without buffers (47,462 frozen) | cluster-shared-1 sign-off; cluster-mends-1 synthesis |
 | partition setup, slow corner, extracted | not negative | +0.097 ns after nine ECO rounds (-0.005 ns before any ECO) | cluster-shared-1 sign-off |
 | partition hold, fast corner | not negative | met in both modes (+0.051 ns) | cluster-shared-1 sign-off |
 | partition slew, capacitance | Liberty's limits | met | cluster-shared-1 sign-off |
@@ -107,6 +114,22 @@ partition, which must also fail on flow settings that route above Metal5.
 
 ## Open items
 
+- **The mended RTL's layouts are not finished.** The partition's run `cluster-mends-1` predates the result port's
+  select copies (`7576403`) and must be run again with them; the top needs its ECO rounds, derived against the final
+  partition as the frozen RTL's were, then its sign-off. In flat timing on the routed top (slow) the top's registers
+  stood at 3.871 to 4.288 ns, the partitions' at 4.561 to 4.825 ns and the SRAMs' clock pins at 4.159 and 4.345 ns,
+  so the top's register tree wants about 0.5 ns more (`runs/fifteenth_pass.rst`).
+- The four-state simulation's bad twin (`make xsim-cluster-bad`) builds its damaged netlist by tracing `result_valid`
+  back to a register with a reset, through buffers only. The mended port drives `result_valid` from a multiplexer,
+  and `tests/xsim/break_reset.py` stopped on the port's synthesized netlist ("not a register with a reset"). The whole
+  target was not run this pass; the tracing needs another output.
+- The interface note's ring spacing (a packet may start 104 `ring_clk` cycles after the previous one) rests on a dump
+  read finishing within 42 ring cycles. While the top holds `result_ready` low for partitions 2 and 3 a dump read
+  there can take longer (46 ring cycles measured with ready low for 500 cycles on the frozen port); whether the
+  spacing still holds was not proved.
+- The top's ring node now answers done only after the synchronized acknowledge has stood at two ring edges, one ring
+  cycle more on every hop-0 access (the node's own bench: 115 ring cycles worst, 114 before).
+
 - The partition's views give the registers' mean `core_clk` latency without a driving cell on the clock port
   (2.207 ns, slow, `cluster-shared-1`). The top's tree was balanced against that figure, and in flat timing the
   partitions' registers then stood 0.1 to 0.65 ns after the top's; round `5_3_eco` lined them up (0.627 ns of
@@ -114,8 +137,8 @@ partition, which must also fail on flow settings that route above Metal5.
   result skid registers exceed, so three result_valid paths into the intake passed in sign-off and missed in flat
   timing until rounds `5_5_eco` to `5_7_eco` (`runs/fourteenth_pass.rst`).
 - The top's ECO rounds name the pins they act on: registers, latches, synthesized cells, the tree's root buffer and
-  the partitions' pins. A change anywhere before the ECO rounds calls for the named pins to be read again, as the
-  rebuild on the shared datapath did (`flow/top.mk`).
+  the partitions' pins. A change anywhere before the ECO rounds calls for the named pins to be read again, so the
+  frozen RTL's rounds went to `flow/retired/` with the mended RTL.
 - The top delays each partition's `ring_clk` pin to its `core_clk` arrival at the tree stage, and by 0.3 to
   0.6 ns more in rounds `5_3_eco` and `5_6_eco`, for shift-mode hold inside the partitions that only flat timing
   showed (`runs/fourteenth_pass.rst`). The partition's own sign-off assumes both clocks at its ports at once and keeps little shift-mode

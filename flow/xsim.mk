@@ -19,14 +19,15 @@ xsim-top:
 
 # The same runs must fail on a netlist whose output register has its reset
 # tied inactive and its D unknown. The top's copy stops early, because the
-# unknown shows at the first check.
+# unknown shows at the first check. In the partition that is the ring node's
+# output register, since result_valid comes from a multiplexer of registers.
 xsim-cluster-bad:
 	rm -rf $(XSIM_DIR)/cluster_bad
 	mkdir -p $(XSIM_DIR)/cluster_bad
-	$(XSIM_BREAK) $(XSIM_CLUSTER_NETLIST) $(XSIM_DIR)/cluster_bad/trk_cluster.v --port result_valid
+	$(XSIM_BREAK) $(XSIM_CLUSTER_NETLIST) $(XSIM_DIR)/cluster_bad/trk_cluster.v --port ring_out
 	! $(XSIM) --level cluster --netlist $(XSIM_DIR)/cluster_bad/trk_cluster.v \
 	  --out $(XSIM_DIR)/cluster_bad > $(XSIM_DIR)/cluster_bad/run.log 2>&1
-	grep -q "XSIM ERROR at .* ns: result_valid is x" $(XSIM_DIR)/cluster_bad/xsim.log
+	grep -q "XSIM ERROR at .* ns: ring_out is x" $(XSIM_DIR)/cluster_bad/xsim.log
 
 xsim-top-bad:
 	rm -rf $(XSIM_DIR)/top_bad

@@ -60,7 +60,8 @@ module result_skid (
   // The entries are steered by waiting and not by the outputs, so that no output pin also drives logic inside. The
   // held entry selects its input by next_empty, a register of its own, because next_valid also feeds result_valid. A
   // word is offered while one waits or the next entry is valid. The next entry is kept while the held word waits,
-  // which is the only case in which both entries are taken.
+  // which is the only case in which both entries are taken. An entry takes data only with a valid word, since the
+  // stream's data are undefined between words and would otherwise reach the ports.
   logic offering;
   logic keep_next;
 
@@ -83,8 +84,10 @@ module result_skid (
       if (!waiting) begin
         if (next_empty) begin
           held_valid <= in_valid;
-          held_data <= in_data;
-          held_last <= in_last;
+          if (in_valid) begin
+            held_data <= in_data;
+            held_last <= in_last;
+          end
         end else begin
           held_valid <= 1'b1;
           held_data <= next_data;
@@ -93,9 +96,11 @@ module result_skid (
       end
       if (!keep_next) begin
         next_valid <= in_valid;
-        next_data <= in_data;
-        next_last <= in_last;
         next_empty <= !in_valid;
+        if (in_valid) begin
+          next_data <= in_data;
+          next_last <= in_last;
+        end
       end
     end
   end

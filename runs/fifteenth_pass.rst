@@ -176,10 +176,24 @@ top's registers early. ``l1_rxclk`` has 0.753 ns of skew against 0.5, from the l
 0.761 ns. The frozen RTL's first round met both with clock delays measured on its own layout; the mended top's
 rounds are still to be derived from these figures and run.
 
+Four-state simulation of the mended port
+----------------------------------------
+
+``make xsim-cluster`` on ``cluster-mends-1``'s final netlist failed: ``result_data[31:8]`` was unknown from
+421 ns after reset on. The mended port loaded both entries with the stream's data in every cycle, valid or not, and
+the stream's data are unknown in simulation between words, so the unknown reached the ports while ``result_valid``
+was low. Commit ``983913e`` loads an entry's data only with a valid word. Its synthesized netlist passes the same
+simulation (42,905 checks, no unknown), and the synthesized netlist of ``e52f9a9`` fails it as the routed one did. The
+partition's bad twin (``make xsim-cluster-bad``) traced ``result_valid`` back to a register, which the mended port no
+longer has, so it now breaks the ring node's output register behind ``ring_out``; on ``cluster-mends-1``'s netlist of
+``5_7_eco`` it fails as it must (``ring_out is x``).
+
 What was not done
 -----------------
 
-* The partition's run predates the result port's select copies and is to be repeated with them.
+* The partition's run predates the result port's select copies and its data load with valid words, and is to be
+  repeated with them; a run of both levels from ``983913e`` was started at the end of this pass and had not finished
+  when it was recorded.
 * The top has no ECO round, no final views of a finished partition and no sign-off run; no own check (flat timing,
   clock trees, lane skew, IR share, scan and four-state simulations) was run on a mended-RTL layout beyond the flat
   figures above.

@@ -21,8 +21,9 @@ frozen RTL, and both levels are being laid out again (`runs/fifteenth_pass.rst`)
   `--record`: **SIGNOFF FAIL** on slack alone. 27 checks pass, among them size, DRC, LVS, IR drop (0.062%),
   equivalence, crossings, gate-level simulation and mutants (30 of 30, 19 of 20). Two setup endpoints miss at the slow
   corner: `result_valid` its output budget by 0.084 ns, behind the one register that selected all 34 outputs, and a
-  mixer register by 0.014 ns. The RTL now has a copy of that register for each byte of the port (`7576403`), which
-  this layout does not contain.
+  mixer register by 0.014 ns. The four-state simulation of its netlist found `result_data` unknown between words.
+  The RTL now has a copy of that register for each byte of the port (`7576403`) and loads an entry's data only with
+  a valid word (`983913e`); this layout contains neither.
 - **Top** (run `top-mends-route-1`, at `e52f9a9`): synthesized, placed and routed on views of the routed partition
   before its ECO rounds, with no routing or antenna violation. It has no ECO round and no sign-off run yet: sign-off's
   slack check with the partition's views gave -1.424 ns of setup (the estimator into its memory, slow) and -0.883 ns
@@ -71,7 +72,7 @@ Figures of the frozen RTL's signed layouts (`70103af`), except where a row names
 | DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-shared-2 and cluster-shared-1 |
 | flat timing over both levels | not negative | pass in both modes at both corners: setup met; hold +0.113 ns (slow) and +0.051 ns (fast) in func, +0.113 ns and +0.040 ns in shift; -0.152 ns of setup on 5_6_eco before the last round | make flat-timing on top-shared-2 and cluster-shared-1 |
 | scan shift | every chain flushes | top 8 chains pass on the routed netlist of top-shared-2, partition 2 chains on that of cluster-shared-1; both broken twins fail | make scan-sim-top, scan-sim-cluster |
-| four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 366 s); the bad twins fail | make xsim-cluster (cluster-shared-1), xsim-top (top-shared-2) |
+| four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 366 s); the bad twins fail; mended RTL: cluster-mends-1's final netlist fails (`result_data` unknown between words), the synthesized partition of `983913e` passes | make xsim-cluster (cluster-shared-1), xsim-top (top-shared-2); fifteenth_pass.rst |
 
 Figures from the flow's own stage reports use placement estimates of the wires; sign-off's figures use its own
 extraction.
@@ -115,14 +116,10 @@ partition, which must also fail on flow settings that route above Metal5.
 ## Open items
 
 - **The mended RTL's layouts are not finished.** The partition's run `cluster-mends-1` predates the result port's
-  select copies (`7576403`) and must be run again with them; the top needs its ECO rounds, derived against the final
+  select copies and valid-only data load (`7576403`, `983913e`) and must be run again with them; the top needs its ECO rounds, derived against the final
   partition as the frozen RTL's were, then its sign-off. In flat timing on the routed top (slow) the top's registers
   stood at 3.871 to 4.288 ns, the partitions' at 4.561 to 4.825 ns and the SRAMs' clock pins at 4.159 and 4.345 ns,
   so the top's register tree wants about 0.5 ns more (`runs/fifteenth_pass.rst`).
-- The four-state simulation's bad twin (`make xsim-cluster-bad`) builds its damaged netlist by tracing `result_valid`
-  back to a register with a reset, through buffers only. The mended port drives `result_valid` from a multiplexer,
-  and `tests/xsim/break_reset.py` stopped on the port's synthesized netlist ("not a register with a reset"). The whole
-  target was not run this pass; the tracing needs another output.
 - The interface note's ring spacing (a packet may start 104 `ring_clk` cycles after the previous one) rests on a dump
   read finishing within 42 ring cycles. While the top holds `result_ready` low for partitions 2 and 3 a dump read
   there can take longer (46 ring cycles measured with ready low for 500 cycles on the frozen port); whether the

@@ -249,7 +249,7 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` passed in fresh clones with an empty ``HOME`` on ``aa7955f`` (24 min 37 s) and on ``8e94b9e`` (36 min
-9 s), both at a lowered priority beside layout and sign-off runs; on ``8e94b9e`` the mutants alone took 23 minutes
-against about ten on a quiet machine. The model check and the unit benches of both levels, new in CI, take about two
+9 s), both at a lowered priority beside layout and sign-off runs, and on ``469e22a`` (23 min 9 s) beside the run of
+both levels; on ``8e94b9e`` the mutants alone took 23 minutes against about ten on a quiet machine. The model check and the unit benches of both levels, new in CI, take about two
 minutes together. No CI run was timed on a quiet machine this pass, so whether it stays within its 20 minutes there is
 not measured.

@@ -145,13 +145,20 @@ $(eval $(call eco_round,5_7_eco,5_6_eco,trk_cluster_eco4,ECO_CLOCK_PORTS='core_c
 # 64 fF, which the slack runs do not report, and sizes to 0.05 ns of margin,
 # after the delay cells, since on the signed partition a delay cell at the
 # slot table's B_WEN took a ring node crossing 0.013 ns past its 7.299 ns
-# bound.
+# bound. On the partition of 983913e one mixer register, mix_q[10] of the
+# first channel, missed setup by 0.059 to 0.089 ns (slow) in every round:
+# its last gate, a sg13g2_xor2_1 with no stronger size, drove 45 fF at a
+# 0.5999 ns slew, just under the fourth round's 0.6 ns, and the slow slew
+# cost the register 0.5 ns of setup time. The gate gets a buffer beside it
+# that drives the net.
 CLUSTER_CAP_REPORTS := $(foreach mode,func shift,$(BUILD)/signoff/trk_cluster_eco5_drv/timing/$(mode)/slow_1p08V_125C/max_capacitance.rpt)
 $(CLUSTER_CAP_REPORTS) &: $(BUILD)/signoff/trk_cluster_eco5/parasitics/slow_1p08V_125C.spef
 	-signoff run signoff/trk_cluster.toml --only electrical --out $(BUILD)/signoff/trk_cluster_eco5_drv
 	for report in $(CLUSTER_CAP_REPORTS); do test -s $$report || exit 1; done
 $(eval $(call shift_hold_misses,5_7_eco,trk_cluster_eco5))
+CLUSTER_MIXER_DRIVER := g_channel[0].u_channel/u_mixer/_1747_/X sg13g2_buf_4
 $(eval $(call eco_round,5_8_eco,5_7_eco,trk_cluster_eco5,ECO_SETUP_MARGIN=0.05 ECO_DRV_REPORTS='$(CLUSTER_CAP_REPORTS)' \
+  ECO_DRIVER_BUFFER='$(CLUSTER_MIXER_DRIVER)' \
   ECO_SHIFT_HOLD=$(BUILD)/signoff/trk_cluster_eco5/shift_hold_misses.rpt ECO_SHIFT_HOLD_PATHS=100000, \
   $(BUILD)/signoff/trk_cluster_eco5/shift_hold_misses.rpt $(CLUSTER_CAP_REPORTS)))
 CLUSTER_LAST_ROUND := 5_8_eco

@@ -129,23 +129,92 @@ $(TOP_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1
 endef
 
 # Launch buffers of the measurement port are counted first, in a session with
-# the slow corner alone. Arguments: the round's stage, its source stage and
-# sign-off's out folder.
+# the slow corner alone. Arguments: the round's stage, its source stage,
+# sign-off's out folder and the edits that the round makes before them.
 define top_window
 $(TOP_DIR)/reports/$(1)_port_window.txt: flow/common/port_window.tcl flow/common/stage.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics \
-	  ECO_CENTER_PORTS='meas_data[*] meas_frame' $(TOP_FINAL_FLOW) CORNERS=slow \
+	  ECO_CENTER_PORTS='meas_data[*] meas_frame' $(4) $(TOP_FINAL_FLOW) CORNERS=slow \
 	  run RUN_SCRIPT=$(CURDIR)/$$< RUN_LOG_NAME_STEM=$(1)_window
 	test -s $$@
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/reports/$(1)_port_window.txt
 endef
 
-# The mended RTL's top has no ECO round yet: its rounds are derived from
-# sign-off's slack check and the flat checks on its routed database against
-# the final partition, as the frozen RTL's were (flow/retired). Until then the
-# final report reads the routed database.
-TOP_LAST_ROUND := 5_2_route
+# The rounds below are derived from sign-off's slack check and the flat checks
+# (make flat-timing clock-tree lane-skew) on the mended RTL's routed top
+# (top-mends-2) against the partition's fifth round (cluster-mends-2), whose
+# clock ports differ from the final one's by their port buffers alone. The
+# frozen RTL's rounds, which name gates of its netlist, are in flow/retired.
+#
+# The first round sizes for setup, buffers for hold, re-centres the
+# measurement port's window, splits the slow drivers on failing paths and
+# takes the weak buffers on the way into the partitions' inputs; in flat
+# timing (slow) the core reset reached a partition's registers through
+# sg13g2_buf_1 repeaters of 0.84 to 1.24 ns each and missed recovery by
+# 1.60 ns.
+#
+# It also lines the clock trees up, as measured in flat timing (slow corner,
+# from the core_clk pad):
+# - the partitions' registers stood at 4.47 to 4.92 ns (medians 4.82, 4.62,
+#   4.59 and 4.80 in u_cluster0 to u_cluster3), the top's at 4.01 to 4.39 ns
+#   (median 4.19), the registers behind the estimator's and the frame's read
+#   gates at 4.17 to 4.39 ns, the estimator memory's clock pin at 4.27 ns and
+#   the frame memory's at 4.22 ns: 0.91 ns of skew against 0.7. The top's
+#   register tree takes 0.6 ns at its root, the read gates 0.55 and 0.6 ns,
+#   the estimator memory 0.45 ns, a little less than the registers that read
+#   it, and the frame memory 0.55 ns.
+# - in shift mode every partition missed hold from its ring node's ring_clk
+#   registers into the slot table's port B, by 0.210, 0.105, 0.092 and
+#   0.196 ns (fast): each ring_clk pin is delayed by what that needs with
+#   0.05 ns to spare, at the slow corner's scale, where a buffer chain's
+#   delay is about three times the fast one's (0.405 ns slow moved such a
+#   miss by 0.12 to 0.14 ns fast on the frozen RTL's first mended top).
+# - the l1_rxclk lockup latch, clocked by its own inverter 0.76 ns ahead of
+#   the lane's flops (0.757 against 1.53 ns), gets a delay cell on its clock
+#   and on its data alike.
+# - in shift mode core_rst_n and l2_rst_n missed removal at their reset
+#   synchronizers by 0.437 and 0.790 ns (slow), before the register tree's
+#   0.6 ns: three delay cells go in after each one's pad. l1_rst_n and
+#   ring_rst_n, which met it or missed by less, are left to the shift
+#   round's hold repair, which mended such misses of up to 0.64 ns on the
+#   first mended top.
+# - the measurement port's meas_frame register also drives the next flop of a
+#   scan chain across the core (303 fF on the first mended top) and missed
+#   its window's setup by 0.654 ns (slow): that load goes behind a buffer
+#   beside the register. The data ports stood within -0.028 to +0.029 ns of
+#   setup and 0.17 to 0.24 ns of hold: the forwarded clock's divider
+#   register is clocked 0.1 ns later.
+# - l1_data[4] to l1_data[7] rising reached their flops 1.02 to 1.05 ns
+#   ahead of the lane clock against 1.0 ns (slow), while falling they stood
+#   0.27 to 0.36 ns ahead: each of the four gets a delay cell after its pad.
+TOP_GATE_DELAYS := $(foreach gate,u_cell u_cell_clone_1,u_core.u_frame_unit.u_gate_est_read.$(gate)/CLK 0.55 \
+  u_core.u_frame_unit.u_gate_frame_read.$(gate)/CLK 0.6)
+TOP_SRAM_DELAYS := u_core.u_frame_unit.u_frame_memory.u_macro/A_CLK 0.55 \
+  u_core.u_frame_unit.u_estimator_memory.u_macro/A_CLK 0.45
+TOP_RING_DELAYS := u_core.u_cluster0/ring_clk 0.8 u_core.u_cluster1/ring_clk 0.45 \
+  u_core.u_cluster2/ring_clk 0.45 u_core.u_cluster3/ring_clk 0.8
+TOP_RESET_DELAYS := $(foreach port,core_rst_n l2_rst_n,$(foreach cell,1 2 3,$(port) sg13g2_dlygate4sd3_1))
+TOP_SPLIT := ECO_SPLIT_PORTS=meas_frame
+TOP_MEAS_CLOCK := u_core.u_meas_port.divided_clock$$$$_DFF_PN0_/CLK
+$(eval $(call top_window,5_3_eco,5_2_route,roseslug_trk_routed,$(TOP_SPLIT)))
+$(eval $(call top_eco_round,5_3_eco,5_2_route,roseslug_trk_routed,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.05 $(TOP_SPLIT) \
+  ECO_SLOW_SLEW=1.0 ECO_PARTITION_INPUT_BUFFER=sg13g2_buf_8 ECO_PORT_WINDOW=$(TOP_DIR)/reports/5_3_eco_port_window.txt \
+  ECO_CLOCK_DELAY='clkbuf_regs_0_core_clk/A 0.6 $(TOP_GATE_DELAYS) $(TOP_SRAM_DELAYS) $(TOP_RING_DELAYS) $(TOP_MEAS_CLOCK) 0.1' \
+  ECO_PIN_DELAY='scan_lockup_1/GATE_N sg13g2_dlygate4sd3_1 scan_lockup_1/D sg13g2_dlygate4sd3_1' \
+  ECO_PAD_DELAY='$(TOP_RESET_DELAYS)' ECO_LANE_DELAY='$(foreach bit,4 5 6 7,l1_data[$(bit)])'))
+
+# The second round reads the shift-mode constraints and repairs hold alone.
+$(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco))
+
+# The third sizes for setup with more margin and takes the weak drivers and
+# slow stages on failing paths: after the shift round, setup missed by up to
+# 0.426 ns (slow) from the bias writer's est_request into the intake, behind
+# a hold delay cell, four sg13g2_buf_1 and a sg13g2_nor2_1 that drove 53 fF
+# at a 0.77 ns slew.
+$(eval $(call top_eco_round,5_5_eco,5_4_eco,roseslug_trk_eco2,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.15 \
+  ECO_SLOW_SLEW=0.5))
+TOP_LAST_ROUND := 5_5_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FINAL_FLOW) do-6_report do-gds

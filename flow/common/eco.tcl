@@ -392,6 +392,13 @@ if {[info exists ::env(ECO_DRIVER_BUFFER)]} {
 # (top-route-3, slow corner). Buffers on the launching flops' clock pins move
 # the launch, rise and fall alike, without slowing the data's edges. Their
 # counts come from port_window.tcl, which measures with one corner loaded.
+# ECO_SPLIT_PORTS names ports whose launch flops first lose their other
+# loads (stage.tcl), as in the window's measurement.
+if {[info exists ::env(ECO_SPLIT_PORTS)]} {
+  foreach port [get_ports $::env(ECO_SPLIT_PORTS)] {
+    puts "eco: [get_full_name $port]: [split_port_loads $port $prefix] other loads behind a buffer"
+  }
+}
 if {[info exists ::env(ECO_PORT_WINDOW)]} {
   set file [open $::env(ECO_PORT_WINDOW)]
   foreach line [split [string trim [read $file]] "\n"] {
@@ -425,6 +432,26 @@ if {[info exists ::env(ECO_LANE_DELAY)]} {
       -buffer_name ${prefix}_lane_$delayed -net_name ${prefix}_lane_net_$delayed \
       -location [pin_location $pad_pin]
     puts "eco: delay cell after the pad of $port"
+    incr delayed
+  }
+}
+
+# PAD INPUT DELAY
+# In shift mode a reset pin drives its synchronizers' resets directly, and
+# their removal check counts from the routed tree's arrival, which the
+# placement estimates of the tree stage put too early: on the mended RTL's
+# routed top core_rst_n missed removal at the core and P_INIT reset
+# synchronizers by 0.883 ns (slow, top-mends-route-1). ECO_PAD_DELAY pairs a
+# port with a delay cell, which goes in at the pad's core output and drives
+# its whole net; a port named twice gets two cells in a row.
+if {[info exists ::env(ECO_PAD_DELAY)]} {
+  set delayed 0
+  foreach {port cell} $::env(ECO_PAD_DELAY) {
+    set pad_pin [get_pins u_pad_${port}/p2c]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pad_pin] \
+      -buffer_name ${prefix}_pad_$delayed -net_name ${prefix}_pad_net_$delayed \
+      -location [pin_location $pad_pin]
+    puts "eco: $cell after the pad of $port"
     incr delayed
   }
 }

@@ -15,6 +15,11 @@ open_stage $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb
 reread_constraints_after_tree
 read_spef $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 
+if {[info exists ::env(ECO_SPLIT_PORTS)]} {
+  foreach port [get_ports $::env(ECO_SPLIT_PORTS)] {
+    puts "window: [get_full_name $port]: [split_port_loads $port measure] other loads behind a buffer"
+  }
+}
 set file [open $::env(REPORTS_DIR)/$::env(ECO_STAGE)_port_window.txt w]
 foreach port [get_ports $::env(ECO_CENTER_PORTS)] {
   set name [get_full_name $port]

@@ -269,6 +269,36 @@ proc window_pad_buffer {port prefix} {
   return $cell
 }
 
+# A port's launch flop may drive other loads besides the pad, such as the
+# next flop of a scan chain: meas_frame's register drove a scan input
+# 1.6 mm away (303 fF, 0.97 ns) and missed its window's setup by 0.736 ns
+# (slow, top-mends-route-1). Its other loads go behind a buffer beside it.
+# Returns the number of loads moved.
+proc split_port_loads {port prefix} {
+  set name [get_full_name $port]
+  set pad_input [get_pins -of_objects [get_cells "u_pad_$name"] -filter "lib_pin_name == c2p"]
+  set start [get_cells -of_objects [get_property [lindex [find_timing_paths -path_delay max -to $port] 0] startpoint]]
+  set q [get_pins -of_objects $start -filter "direction == output"]
+  if {[llength $q] != 1} {
+    error "port loads: $name's launch flop has [llength $q] outputs"
+  }
+  # The load on the way to the pad: the pad itself or the buffer that drives it.
+  set pad_net [get_nets -of_objects $pad_input]
+  set pad_driver [get_cells -of_objects [get_pins -of_objects $pad_net -filter "direction == output"]]
+  set others {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $q] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[get_full_name $load] eq [get_full_name $pad_input] || [get_full_name $cell] eq [get_full_name $pad_driver]} continue
+    lappend others $load
+  }
+  if {[llength $others] > 0} {
+    set tag [string map {[ _ ] _} $name]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $others -buffer_name ${prefix}_split_$tag \
+      -net_name ${prefix}_split_net_$tag -location [pin_location $q]
+  }
+  return [llength $others]
+}
+
 # A pin's location in microns, where a buffer beside it goes.
 proc pin_location {pin} {
   set point [[sta::sta_to_db_pin $pin] getAvgXY]

@@ -173,12 +173,15 @@ endef
 # - the l1_rxclk lockup latch, clocked by its own inverter 0.76 ns ahead of
 #   the lane's flops (0.757 against 1.53 ns), gets a delay cell on its clock
 #   and on its data alike.
-# - in shift mode core_rst_n and l2_rst_n missed removal at their reset
-#   synchronizers by 0.437 and 0.790 ns (slow), before the register tree's
-#   0.6 ns: three delay cells go in after each one's pad. l1_rst_n and
-#   ring_rst_n, which met it or missed by less, are left to the shift
-#   round's hold repair, which mended such misses of up to 0.64 ns on the
-#   first mended top.
+# - in shift mode l2_rst_n missed removal at its reset synchronizer by
+#   0.790 ns (slow), before the register tree's 0.6 ns: three delay cells go
+#   in after its pad. core_rst_n (0.437 ns) and the other reset pins are left
+#   to the shift round's hold repair, which puts its delay beside the
+#   synchronizers' reset pins: with three cells after its pad as well,
+#   core_rst_n's functional path, which already passes seven delay cells of
+#   the tree stage, missed its 7.299 ns bound by 0.364 ns (slow) after the
+#   shift round, where its removal had 0.143 ns to spare (first try of this
+#   run's rounds).
 # - the measurement port's meas_frame register also drives the next flop of a
 #   scan chain across the core (303 fF on the first mended top) and missed
 #   its window's setup by 0.654 ns (slow): that load goes behind a buffer
@@ -194,7 +197,7 @@ TOP_SRAM_DELAYS := u_core.u_frame_unit.u_frame_memory.u_macro/A_CLK 0.55 \
   u_core.u_frame_unit.u_estimator_memory.u_macro/A_CLK 0.45
 TOP_RING_DELAYS := u_core.u_cluster0/ring_clk 0.8 u_core.u_cluster1/ring_clk 0.45 \
   u_core.u_cluster2/ring_clk 0.45 u_core.u_cluster3/ring_clk 0.8
-TOP_RESET_DELAYS := $(foreach port,core_rst_n l2_rst_n,$(foreach cell,1 2 3,$(port) sg13g2_dlygate4sd3_1))
+TOP_RESET_DELAYS := $(foreach cell,1 2 3,l2_rst_n sg13g2_dlygate4sd3_1)
 TOP_SPLIT := ECO_SPLIT_PORTS=meas_frame
 TOP_MEAS_CLOCK := u_core.u_meas_port.divided_clock$$$$_DFF_PN0_/CLK
 $(eval $(call top_window,5_3_eco,5_2_route,roseslug_trk_routed,$(TOP_SPLIT)))

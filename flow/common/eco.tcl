@@ -440,8 +440,9 @@ if {[info exists ::env(ECO_LANE_DELAY)]} {
 # In shift mode a reset pin drives its synchronizers' resets directly, and
 # their removal check counts from the routed tree's arrival, which the
 # placement estimates of the tree stage put too early: on the mended RTL's
-# routed top core_rst_n missed removal at the core and P_INIT reset
-# synchronizers by 0.883 ns (slow, top-mends-route-1). ECO_PAD_DELAY pairs a
+# routed top l2_rst_n missed removal at its synchronizer by 0.790 ns (slow,
+# top-mends-2). The cells delay every load of the pin, its functional path
+# too, which has a bound of its own. ECO_PAD_DELAY pairs a
 # port with a delay cell, which goes in at the pad's core output and drives
 # its whole net; a port named twice gets two cells in a row.
 if {[info exists ::env(ECO_PAD_DELAY)]} {

@@ -122,10 +122,20 @@ endef
 define top_shift_round
 $(call top_parasitics,$(2),$(3))
 
-$(TOP_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef $(TOP_SHIFT_SDC)
-	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics ECO_HOLD_ONLY=1 $(TOP_ECO_ANTENNAS) \
+$(TOP_DIR)/$(1).odb: flow/common/eco.tcl $(BUILD)/signoff/$(3)/parasitics/slow_1p08V_125C.spef $(TOP_SHIFT_SDC) $(5)
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(3)/parasitics ECO_HOLD_ONLY=1 $(TOP_ECO_ANTENNAS) $(4) \
 	  $$(call top_level,$(CLUSTER_VIEWS)) SDC_FILE=$(TOP_SHIFT_SDC) \
 	  run RUN_SCRIPT=$(CURDIR)/$$< RUN_LOG_NAME_STEM=$(1)
+endef
+
+# Every shift-mode hold miss of a round's source, as for the partition.
+# Arguments: the source stage and sign-off's out folder.
+define top_shift_hold_misses
+$(BUILD)/signoff/$(2)/shift_hold_misses.rpt: flow/common/shift_hold_report.tcl \
+  $(BUILD)/signoff/$(2)/parasitics/slow_1p08V_125C.spef $(TOP_SHIFT_SDC)
+	ECO_SOURCE=$(1) ECO_SPEF_DIR=$(BUILD)/signoff/$(2)/parasitics SHIFT_HOLD_REPORT=$$@ \
+	  $$(call top_level,$(CLUSTER_VIEWS)) SDC_FILE=$(TOP_SHIFT_SDC) \
+	  run RUN_SCRIPT=$(CURDIR)/$$< RUN_LOG_NAME_STEM=$(1)_shift_hold
 endef
 
 # Launch buffers of the measurement port are counted first, in a session with
@@ -208,7 +218,16 @@ $(eval $(call top_eco_round,5_3_eco,5_2_route,roseslug_trk_routed,ECO_BUFFER_WEA
   ECO_PAD_DELAY='$(TOP_RESET_DELAYS)' ECO_LANE_DELAY='$(foreach bit,4 5 6 7,l1_data[$(bit)])'))
 
 # The second round reads the shift-mode constraints and repairs hold alone.
-$(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco))
+# The reset pins' removal misses at their synchronizers come first: each
+# failing pin gets its own delay cells, so that the hold repair does not put
+# its delay on a reset pin's shared net. With the repair alone, core_rst_n's
+# removal miss of 1.02 ns (slow) took three delay cells on that net, and its
+# functional path into the L2 capture's reset, which shares it, then missed
+# its 7.299 ns bound by 1.008 ns (first try of this run's rounds).
+$(eval $(call top_shift_hold_misses,5_3_eco,roseslug_trk_eco))
+$(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco, \
+  ECO_SHIFT_HOLD=$(BUILD)/signoff/roseslug_trk_eco/shift_hold_misses.rpt ECO_SHIFT_HOLD_PATHS=100000, \
+  $(BUILD)/signoff/roseslug_trk_eco/shift_hold_misses.rpt))
 
 # The third sizes for setup with more margin and takes the weak drivers and
 # slow stages on failing paths: after the shift round, setup missed by up to

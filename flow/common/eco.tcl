@@ -513,10 +513,15 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
 # misses come from a shift-mode report: sign-off's, which lists five paths a
 # clock group, or the flow's list of every miss (ECO_SHIFT_HOLD_PATHS gives
 # the paths a group lists). Each endpoint named there with a negative slack
-# gets a delay cell at its pin. The longest delay cell is used: with the
+# gets delay cells at its pin. The longest delay cell is used: with the
 # shortest, the SRAM's hold time rose with the sharper slew and took most of
-# its delay. A group whose listed paths all miss may hold more, so the round
-# stops then.
+# its delay. One cell took about 0.6 ns at the slow corner and 0.25 ns at
+# the fast one; a miss gets as many as its slack at its corner needs with
+# 0.05 ns to spare, one at least. At the top a reset pin's removal missed by
+# 1.02 ns (slow) at its synchronizer, and the hold repair put its delay on the
+# pin's shared net instead, which took the pin's functional path 1.008 ns
+# past its bound (top-mends-2). A group whose listed paths all miss may hold
+# more, so the round stops then.
 if {[info exists ::env(ECO_SHIFT_HOLD)]} {
   set listed_paths [expr {[info exists ::env(ECO_SHIFT_HOLD_PATHS)] ? $::env(ECO_SHIFT_HOLD_PATHS) : 5}]
   set file [open $::env(ECO_SHIFT_HOLD)]
@@ -526,8 +531,10 @@ if {[info exists ::env(ECO_SHIFT_HOLD)]} {
   set group_misses {}
   set last_pin ""
   set endpoint ""
+  set corner slow
   foreach line [split $text "\n"] {
     if {[regexp {^Path Group: (\S+)} $line -> group]} continue
+    if {[regexp {^Corner: (\S+)} $line -> corner]} continue
     if {[regexp {[v^] (\S+) \(\S+\)$} $line -> name]} {
       set last_pin $name
     } elseif {[regexp {data arrival time$} $line] && $endpoint eq ""} {
@@ -538,15 +545,20 @@ if {[info exists ::env(ECO_SHIFT_HOLD)]} {
         if {[dict get $group_misses $group] >= $listed_paths} {
           error "shift-mode hold: $listed_paths or more misses in group $group, the report may not hold them all"
         }
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $endpoint] \
-          -buffer_name ${prefix}_hold_$delayed -net_name ${prefix}_hold_net_$delayed
-        puts "eco: delay cell at $endpoint (shift-mode hold slack $slack ns)"
-        incr delayed
+        set per_cell [dict get {slow 0.6 fast 0.25} $corner]
+        set cells [expr {max(1, int(ceil((0.05 - $slack) / $per_cell)))}]
+        for {set cell 0} {$cell < $cells} {incr cell} {
+          insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $endpoint] \
+            -buffer_name ${prefix}_hold_$delayed -net_name ${prefix}_hold_net_$delayed
+          incr delayed
+        }
+        puts "eco: $cells delay cells at $endpoint (shift-mode hold slack $slack ns, $corner)"
+        set corner slow
       }
       set endpoint ""
     }
   }
-  puts "eco: $delayed shift-mode hold endpoints delayed"
+  puts "eco: $delayed delay cells at shift-mode hold endpoints"
 }
 
 # CLOCK PORTS

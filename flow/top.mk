@@ -229,14 +229,17 @@ $(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco, \
   ECO_SHIFT_HOLD=$(BUILD)/signoff/roseslug_trk_eco/shift_hold_misses.rpt ECO_SHIFT_HOLD_PATHS=100000, \
   $(BUILD)/signoff/roseslug_trk_eco/shift_hold_misses.rpt))
 
-# The third sizes for setup with more margin and takes the weak drivers and
-# slow stages on failing paths: after the shift round, setup missed by up to
-# 0.426 ns (slow) from the bias writer's est_request into the intake, behind
-# a hold delay cell, four sg13g2_buf_1 and a sg13g2_nor2_1 that drove 53 fF
-# at a 0.77 ns slew.
-$(eval $(call top_eco_round,5_5_eco,5_4_eco,roseslug_trk_eco2,ECO_BUFFER_WEAK=1 ECO_SETUP_MARGIN=0.15 \
-  ECO_SLOW_SLEW=0.5))
-TOP_LAST_ROUND := 5_5_eco
+# After the shift round sign-off's slack check fails only on the reset pins'
+# functional bound: core_rst_n's paths into the L1 and L2 captures' reset
+# synchronizers and the P_INIT reset miss their 7.299 ns by up to 1.417 ns
+# (slow), behind the tree stage's five delay cells after the pad, two hold
+# cells of this round on the same net and the delay cells at the
+# synchronizers' reset pins that their shift-mode removal needs. Setup and
+# hold are met everywhere else. No round here mends that yet: the bound
+# covers the release edge as well as the assertion, and the shift-mode
+# removal and the functional bound leave that path a window of about 0.3 ns
+# (runs/sixteenth_pass.rst).
+TOP_LAST_ROUND := 5_4_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FINAL_FLOW) do-6_report do-gds

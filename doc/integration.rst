@@ -5,8 +5,9 @@ We hand off the chip top ``roseslug_trk`` with its pad ring, and the hardened pa
 places four times. This note describes the hand-off of the balanced-tree layouts, the partition as run
 ``cluster-balance-1`` and the top as run ``top-balance-2``, which was placed, balanced and closed on the partition's
 views. The shared-datapath layouts (``cluster-shared-1``, ``top-shared-2``) were signed after it and are in the
-README. The RTL has since been mended (``doc/plan.rst``, changes after the freeze), and its layouts are not finished,
-so no hand-off of the mended RTL exists yet. The design is not signed off, and the README (Open items) and sign-off's
+README. The RTL has since been mended (``doc/plan.rst``, changes after the freeze). The mended partition is signed
+(``cluster-mends-2``, SIGNOFF PASS); the mended top (``top-mends-2``) still misses the reset pins' functional bound, so
+no hand-off of the mended RTL exists yet. The design is not signed off, and the README (Open items) and sign-off's
 pending list keep these items open:
 
 - The figures in this note are those of ``cluster-balance-1`` and ``top-balance-2``, the pair that was signed and

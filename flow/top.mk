@@ -235,10 +235,11 @@ $(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco, \
 # (slow), behind the tree stage's five delay cells after the pad, two hold
 # cells of this round on the same net and the delay cells at the
 # synchronizers' reset pins that their shift-mode removal needs. Setup and
-# hold are met everywhere else. No round here mends that yet: the bound
-# covers the release edge as well as the assertion, and the shift-mode
-# removal and the functional bound leave that path a window of about 0.3 ns
-# (runs/sixteenth_pass.rst).
+# hold are met everywhere else. No round here mends that yet: in shift mode
+# the pin drives the top's register resets through the test-mode bypass,
+# which need the delay cells on its shared net, and the synchronizers sit
+# behind them; on the L1 capture's synchronizer the shift-mode removal and
+# the functional bound left a window of 0.3 ns (runs/sixteenth_pass.rst).
 TOP_LAST_ROUND := 5_4_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds

@@ -777,3 +777,23 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      - 1,254,774 (sign-off's cell area)
      - fifteenth_pass.rst
+   * - cluster-mends-2
+     - partition
+     - mended RTL (983913e), synthesis to detailed route at eight threads, rounds 5_3_eco to 5_7_eco as at 983913e and 5_8_eco with the mixer gate's buffer (52216a1), fill; full sign-off (recorded): SIGNOFF PASS, 28 checks
+     - +0.124 (sign-off)
+     -
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 1,251,010 (sign-off's cell area)
+     - sixteenth_pass.rst
+   * - top-mends-2
+     - top
+     - mended RTL (983913e), synthesis to detailed route at six threads on views of cluster-mends-2's routed database; rounds 5_3_eco and 5_4_eco (824d25b) on its final views; sign-off's slack check after 5_4_eco fails on the reset pins' functional bound alone
+     - -1.417 (sign-off, recovery; -0.952 setup)
+     -
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     -
+     - sixteenth_pass.rst

@@ -18,17 +18,17 @@ roseslug_trk,timed_endpoints,12453
 roseslug_trk,wire_length_um,2.26649e+06
 trk_cluster,bench_frame_cycles,2850
 trk_cluster,bench_latency_cycles,10
-trk_cluster,cell_area_um2,1.25477e+06
-trk_cluster,core_area_um2,2.73159e+06
-trk_cluster,die_area_um2,2.78846e+06
-trk_cluster,excepted_endpoints,7164
+trk_cluster,cell_area_um2,1.25101e+06
+trk_cluster,core_area_um2,2.73542e+06
+trk_cluster,die_area_um2,2.79234e+06
+trk_cluster,excepted_endpoints,7138
 trk_cluster,exceptions,20
-trk_cluster,hold_slack_ns,0.015317
+trk_cluster,hold_slack_ns,0.053827
 trk_cluster,max_delays_ns,7.299
 trk_cluster,multicycles,3
 trk_cluster,period_ns,7.299
-trk_cluster,power_mw,84.8763
-trk_cluster,setup_slack_ns,-0.083518
-trk_cluster,synth_cells,51323
-trk_cluster,timed_endpoints,51043
-trk_cluster,wire_length_um,3.21142e+06
+trk_cluster,power_mw,84.6797
+trk_cluster,setup_slack_ns,0.123529
+trk_cluster,synth_cells,51275
+trk_cluster,timed_endpoints,51069
+trk_cluster,wire_length_um,3.20467e+06

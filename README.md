@@ -44,17 +44,17 @@ Figures of the frozen RTL's signed layouts (`70103af`), except where a row names
 | sample latency, pads to accumulators | at most 11 core cycles, equal for all channels of a lane | 10 cycles worst to the tone's accumulators (10.92 at most with the clock trees and pointer bound in time), equal in every frame | bench workload and latency (cluster-shared-1 sign-off) |
 | frame out after the epoch strobe | at most 4,000 core cycles | 2,850 cycles | bench workload (9a09ac8) |
 | bench runs on the RTL | all pass, under 40 s together | five runs pass at both levels: 35.4 s at the top in the top-shared-2 sign-off beside another sign-off and a build, 26.2 s at the partition (cluster-shared-1), 24.7 s on a quiet machine; mended RTL: pass, 45 s beside two layout runs (over the 40 s, a note in sign-off, not a miss) | signoff bench check (top-shared-2, cluster-shared-1; mends_bench at 6cad2cf) |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 19 of 20; mended RTL, top: 28 of 30 and 18 of 20 | top-shared-2 and cluster-shared-1 sign-off; CI at aa7955f |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 30 of 30 and 19 of 20; mended RTL: partition 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | top-shared-2 and cluster-shared-1 sign-off; cluster-mends-2 sign-off; CI at aa7955f |
 | coverage, lines and branches | 90% each | top 99.9% and 98.7%, partition 99.9% and 98.8%; mended RTL: top 99.9% and 98.6%, partition 99.9% and 98.6% | top-shared-2 and cluster-shared-1 sign-off; CI at aa7955f |
-| gate-level simulation | every run from four starts on both netlists | pass at both levels | top-shared-2 and cluster-shared-1 sign-off |
-| partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | 47,414 cells by sign-off's count, buffers and ties aside: pass against the lock; 72,188 with two datapaths a channel (cluster-balance-1); mended RTL: 47,685 synthesized cells without buffers (47,462 frozen) | cluster-shared-1 sign-off; cluster-mends-1 synthesis |
-| partition setup, slow corner, extracted | not negative | +0.097 ns after nine ECO rounds (-0.005 ns before any ECO) | cluster-shared-1 sign-off |
-| partition hold, fast corner | not negative | met in both modes (+0.051 ns) | cluster-shared-1 sign-off |
-| partition slew, capacitance | Liberty's limits | met | cluster-shared-1 sign-off |
-| partition DRC, LVS, IR drop, grid, antennas, crossings, equivalence | pass | pass (DRC on the kit's main deck; the extra rules passed on cluster-route-2 in 2 h 16 min) | cluster-shared-1 sign-off |
-| partition static IR drop | 1.5% share of 3% | 0.069%; sign-off fed the grid from every TopMetal1 pin, so the figure leaves out the top's share | cluster-shared-1 sign-off |
-| partition power, workload | | 84.43 mW | cluster-shared-1 sign-off |
-| partition utilization | 53% | 52.7% by the own check and by sign-off (outline 2,070.24 x 1,341.90 um) | make utilization on cluster-shared-1 |
+| gate-level simulation | every run from four starts on both netlists | pass at both levels; mended RTL: pass at the partition | top-shared-2, cluster-shared-1 and cluster-mends-2 sign-off |
+| partition size | about 17,000 cells (locked: at most 1.5 x 34,000) | mended RTL: 47,584 cells by sign-off's count, buffers and ties aside, pass against the lock; frozen RTL: 47,414; 72,188 with two datapaths a channel (cluster-balance-1) | cluster-mends-2 and cluster-shared-1 sign-off |
+| partition setup, slow corner, extracted | not negative | mended RTL: +0.124 ns after six ECO rounds (-0.068 ns on the routed database); frozen RTL: +0.097 ns | cluster-mends-2 sign-off; cluster-shared-1 |
+| partition hold, fast corner | not negative | mended RTL: met in both modes (+0.054 ns); frozen RTL: +0.051 ns | cluster-mends-2 sign-off; cluster-shared-1 |
+| partition slew, capacitance | Liberty's limits | met | cluster-mends-2 and cluster-shared-1 sign-off |
+| partition DRC, LVS, IR drop, grid, antennas, crossings, equivalence | pass | pass on both RTLs (DRC on the kit's main deck; the extra rules passed on cluster-route-2 in 2 h 16 min) | cluster-mends-2 and cluster-shared-1 sign-off |
+| partition static IR drop | 1.5% share of 3% | mended RTL: 0.072% (VSS), 0.057% (VDD); frozen RTL: 0.069%; sign-off fed the grid from every TopMetal1 pin, so the figure leaves out the top's share | cluster-mends-2 and cluster-shared-1 sign-off |
+| partition power, workload | | mended RTL: 84.68 mW; frozen RTL: 84.43 mW | cluster-mends-2 and cluster-shared-1 sign-off |
+| partition utilization | 53% | mended RTL: 52.66% by sign-off; frozen RTL: 52.7% by the own check and by sign-off (outline 2,070.24 x 1,341.90 um) | cluster-mends-2 sign-off; make utilization on cluster-shared-1 |
 | top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,236 synthesized cells; 18,497 by sign-off's count, buffers and ties aside; sign-off's size check passes | top-shared-2 sign-off |
 | die aspect | 1.4 to 1 | 5,070 x 3,633 um, 1.396 | top-shared-2 sign-off |
 | plain channels between partitions | at most 40 um | 39.84 um, pass by the own check | make channel-width on top-shared-2 |
@@ -71,8 +71,8 @@ Figures of the frozen RTL's signed layouts (`70103af`), except where a row names
 | IR share, both levels | 1.5% each, 3% in all | VDD 1.151% + 0.066% = 1.217%, VSS 1.051% + 0.069% = 1.120% | make ir-share on top-shared-2 and cluster-shared-1 |
 | DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-shared-2 and cluster-shared-1 |
 | flat timing over both levels | not negative | pass in both modes at both corners: setup met; hold +0.113 ns (slow) and +0.051 ns (fast) in func, +0.113 ns and +0.040 ns in shift; -0.152 ns of setup on 5_6_eco before the last round | make flat-timing on top-shared-2 and cluster-shared-1 |
-| scan shift | every chain flushes | top 8 chains pass on the routed netlist of top-shared-2, partition 2 chains on that of cluster-shared-1; both broken twins fail | make scan-sim-top, scan-sim-cluster |
-| four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 366 s); the bad twins fail; mended RTL: cluster-mends-1's final netlist fails (`result_data` unknown between words), the synthesized partition of `983913e` passes | make xsim-cluster (cluster-shared-1), xsim-top (top-shared-2); fifteenth_pass.rst |
+| scan shift | every chain flushes | top 8 chains pass on the routed netlist of top-shared-2, partition 2 chains on those of cluster-shared-1 and cluster-mends-2; the broken twins fail | make scan-sim-top, scan-sim-cluster |
+| four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 366 s); the bad twins fail; mended RTL: cluster-mends-2's final netlist passes (42,905 checks, no unknown) and its bad twin fails; cluster-mends-1's had failed (`result_data` unknown between words) | make xsim-cluster (cluster-shared-1, cluster-mends-2), xsim-top (top-shared-2); sixteenth_pass.rst |
 
 Figures from the flow's own stage reports use placement estimates of the wires; sign-off's figures use its own
 extraction.

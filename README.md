@@ -6,29 +6,27 @@ in each of 28 channels, estimates each slot's group-delay and phase bias by recu
 from the loop outputs and sends an 800-byte frame each epoch from a DDR measurement port. The chip is a pad ring, a top
 level `roseslug_trk` and one hardened partition `trk_cluster` (seven channels and a loop filter) placed four times.
 
-![The mended RTL's top with its pad ring, 19 core supply pairs and the four partitions, routed before its ECO rounds (run top-mends-route-1)](runs/pictures/roseslug_trk_mends_route.png)
+![The mended RTL's top with its pad ring, 19 core supply pairs and the four partitions, after its two ECO rounds (run top-mends-2)](runs/pictures/roseslug_trk_mends_2.png)
 
 The design is **not signed off**. Six faults were found in the frozen RTL after both levels had been laid out and
 signed: a result port that some legal receivers could never drain, code phases subtracted modulo 512 chips where the
 code repeats every 511, a code loop without a proportional term, a core reset reaching the top's ring node without a
 synchronizer, a satellite replica two chips off GLONASS code time, and a memory assertion that a core reset could fire.
 The RTL is mended (`doc/plan.rst` lists each change after the freeze), every mend has a unit test that fails on the
-frozen RTL, and both levels are being laid out again (`runs/fifteenth_pass.rst`):
+frozen RTL, and both levels were laid out again (`runs/fifteenth_pass.rst`, `runs/sixteenth_pass.rst`):
 
 - **Mended RTL**: the bench's five runs, mutants and coverage, the reference model's checks and the unit benches of
   both levels pass in CI.
-- **Partition** (run `cluster-mends-1`, at `e52f9a9`): routed and repaired in six ECO rounds, then signed with
-  `--record`: **SIGNOFF FAIL** on slack alone. 27 checks pass, among them size, DRC, LVS, IR drop (0.062%),
-  equivalence, crossings, gate-level simulation and mutants (30 of 30, 19 of 20). Two setup endpoints miss at the slow
-  corner: `result_valid` its output budget by 0.084 ns, behind the one register that selected all 34 outputs, and a
-  mixer register by 0.014 ns. The four-state simulation of its netlist found `result_data` unknown between words.
-  The RTL now has a copy of that register for each byte of the port (`7576403`) and loads an entry's data only with
-  a valid word (`983913e`); this layout contains neither.
-- **Top** (run `top-mends-route-1`, at `e52f9a9`): synthesized, placed and routed on views of the routed partition
-  before its ECO rounds, with no routing or antenna violation. It has no ECO round and no sign-off run yet: sign-off's
-  slack check with the partition's views gave -1.424 ns of setup (the estimator into its memory, slow) and -0.883 ns
-  of shift-mode hold (the core reset pin into its synchronizer), and flat timing put the top's registers 0.3 to
-  0.95 ns ahead of the partitions'.
+- **Partition** (run `cluster-mends-2`: RTL of `983913e`, last ECO round of `52216a1`): **SIGNOFF PASS** with
+  `--record`, 28 checks, setup +0.124 ns and hold +0.054 ns. Its scan shift and four-state simulations pass on the
+  final netlist, and their broken twins fail.
+- **Top** (run `top-mends-2`, `824d25b`): routed on the routed partition's views, then two ECO rounds on the final
+  partition's views, which line the clock trees up, delay the lockup latch, four lane pins and the reset
+  synchronizers' pins, and repair hold in shift mode. **SIGNOFF FAIL** on two checks. Slack: `core_rst_n` misses
+  its functional bound of 7.299 ns into the L1 and L2 captures' and P_INIT's reset synchronizers (recovery -1.417 ns,
+  setup -0.952 ns at an internal endpoint, slow). In shift mode the same net drives the top's register resets through
+  the test-mode bypass, and the delay cells those need sit ahead of the synchronizers. Electrical: one repair buffer
+  drives 321.6 fF against 300. Routing stays OPEN on the `tool:` row below. Hold and all other setup paths are met.
 - **The frozen RTL's layouts** (`70103af`, where `make signoff` rebuilds them): the partition gave SIGNOFF PASS
   (`cluster-shared-1`) and the top SIGNOFF OPEN on one `tool:` row (`top-shared-2`). The table below gives their
   figures. Their ECO rounds, which name cells of those netlists, are kept in `flow/retired/`.
@@ -115,11 +113,17 @@ partition, which must also fail on flow settings that route above Metal5.
 
 ## Open items
 
-- **The mended RTL's layouts are not finished.** The partition's run `cluster-mends-1` predates the result port's
-  select copies and valid-only data load (`7576403`, `983913e`) and must be run again with them; the top needs its ECO rounds, derived against the final
-  partition as the frozen RTL's were, then its sign-off. In flat timing on the routed top (slow) the top's registers
-  stood at 3.871 to 4.288 ns, the partitions' at 4.561 to 4.825 ns and the SRAMs' clock pins at 4.159 and 4.345 ns,
-  so the top's register tree wants about 0.5 ns more (`runs/fifteenth_pass.rst`).
+- **The mended RTL's top is not closed** (`top-mends-2`, `runs/sixteenth_pass.rst`). `core_rst_n`'s functional
+  bound fails at three synchronizers. The pin's shared net carries five delay cells from the tree stage and two from
+  the shift round's hold repair, which the bypassed register resets need in shift mode, and the synchronizers and
+  the captures' reset gates sit behind them. The release edge misses at 12 endpoints, the assertion at 3. On the L1
+  capture's synchronizer the shift-mode removal and the bound left a window of 0.3 ns. Not tried: a branch of the
+  pin of its own for the synchronizers and reset gates, ahead of those cells. One repair buffer (`fanout3874`) drives
+  321.6 fF against 300; the frozen RTL's last round read sign-off's electrical reports for such pins, which this
+  run's rounds do not.
+- The top's rounds were derived on the routed top against the partition's fifth round and run on its final views.
+  The first two tries at the reset pins are in the run record. The flat checks on the final top are in
+  `runs/sixteenth_pass.rst`.
 - The interface note's ring spacing (a packet may start 104 `ring_clk` cycles after the previous one) rests on a dump
   read finishing within 42 ring cycles. While the top holds `result_ready` low for partitions 2 and 3 a dump read
   there can take longer (46 ring cycles measured with ready low for 500 cycles on the frozen port); whether the

@@ -229,13 +229,15 @@ $(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco, \
   ECO_SHIFT_HOLD=$(BUILD)/signoff/roseslug_trk_eco/shift_hold_misses.rpt ECO_SHIFT_HOLD_PATHS=100000, \
   $(BUILD)/signoff/roseslug_trk_eco/shift_hold_misses.rpt))
 
-# After the shift round sign-off's slack check fails only on the reset pins'
+# After the shift round sign-off's slack check fails on the reset pins'
 # functional bound: core_rst_n's paths into the L1 and L2 captures' reset
 # synchronizers and the P_INIT reset miss their 7.299 ns by up to 1.417 ns
 # (slow), behind the tree stage's five delay cells after the pad, two hold
 # cells of this round on the same net and the delay cells at the
-# synchronizers' reset pins that their shift-mode removal needs. Setup and
-# hold are met everywhere else. No round here mends that yet: in shift mode
+# synchronizers' reset pins that their shift-mode removal needs. The
+# estimator memory's read registers miss setup into the estimator by up to
+# 0.148 ns, which a setup round with more margin, started and stopped for
+# time, was to size. No round here mends the reset yet: in shift mode
 # the pin drives the top's register resets through the test-mode bypass,
 # which need the delay cells on its shared net, and the synchronizers sit
 # behind them; on the L1 capture's synchronizer the shift-mode removal and

@@ -186,15 +186,18 @@ The reset pins took three tries, each on the same routed database:
      - 38 delay cells at the 35 pins that missed, as many as each one's slack needed, then the hold repair (6 more
        cells, two of them on ``core_rst_n``'s net again)
      - the functional bound: recovery -1.417 ns at the L1 capture's reset synchronizer, -0.952 ns at an internal
-       endpoint of the P_INIT reset; hold +0.048 ns; everything else met
+       endpoint of the P_INIT reset, 12 recovery and 3 setup endpoints in all; -0.148 ns from the estimator memory's
+       read registers into the estimator's ``x00`` and ``bias`` (nine endpoints) and -0.022 ns in the epoch timer's
+       counter; hold +0.048 ns
 
 The functional bound (``set_max_delay 7.299 -ignore_clock_latency -from`` the reset pins) counts the release edge as
 well as the assertion. ``core_rst_n`` reaches the L1 and L2 captures' reset synchronizers through the tree stage's five
 delay cells after its pad, a ``sg13g2_buf_16`` driving 952 fF across the core and a ``sg13g2_nand2_2`` that takes
 1.54 ns behind it. On the L1 capture's synchronizer, before any delay of the shift round, removal missed by 0.85 ns
 and the bound had 1.15 ns: a window of 0.30 ns for the delay that both want, which the two cells at the pin (1.30 ns)
-overshoot. A setup-margin round was written and started, and stopped: it could not mend delay cells, and setup was met
-elsewhere.
+overshoot. A setup-margin round (0.15 ns of margin, slow drivers from a 0.5 ns slew) was written and started, and
+stopped for time: it could have sized the estimator's paths, not the delay cells on the reset's paths. It is not in
+the flow, since it never finished.
 
 A session with the round's database and sign-off's parasitics (slow, the same constraints) split the misses by edge:
 ``core_rst_n`` rising, the release, misses at 12 endpoints (worst -1.417 ns), and falling, the assertion, at 3 (worst
@@ -204,3 +207,52 @@ through the test-mode bypass, and those need the delay cells on its shared net; 
 reset gates sit behind them. What would mend it, not done here: give the synchronizers and the captures' reset gates a
 branch of their own from the pad, ahead of those cells, with delay cells at the synchronizers' pins for their removal,
 and a faster driver on the 952 fF net.
+
+Final report, fill and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make finish-top`` wrote the final report, the GDS with the partition's filled GDS, the seal ring and the fill from
+``5_4_eco``. ``signoff run signoff/roseslug_trk.toml --record`` from the run's checkout (flow files as at ``824d25b``,
+RTL of ``983913e``) gave **SIGNOFF FAIL** on slack and electrical, with routing OPEN on its ``tool:`` row:
+
+* slack: the reset pins' functional bound as above (12 recovery and 3 setup endpoints, worst -1.417 ns), and ten
+  setup endpoints of up to -0.148 ns in the estimator and the epoch timer; hold met (+0.048 ns).
+* electrical: ``fanout3874/X`` drives 321.6 fF against 300 (slow, both modes).
+* routing: the top-layer item counts the 54 ports on the bond pads' TopMetal2, as on every top since ``top-eco-5``.
+
+Own checks on the final top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the netlists written from both final databases and sign-off's parasitics of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - FAIL: func slow setup -1.417 ns at the L1 capture's reset synchronizer and -0.15 ns at the estimator's
+       ``x00[28]``, as sign-off's; hold met in both modes at both corners (+0.089 ns slow, +0.050 ns fast); the shift
+       mode's misses into the partitions' slot tables, -0.210 ns before the rounds, are gone
+   * - clock trees
+     - pass: ``core_clk`` 4.967 ns of insertion and 0.540 ns of skew (slow), 2.150 and 0.166 ns (fast);
+       ``l1_rxclk`` skew 0.148 ns, ``l2_rxclk`` 0.031 ns (fast)
+   * - lane pad-to-flop match
+     - pass at both corners; worst ``l1_data[0]`` rising -0.931 ns (slow)
+   * - utilization
+     - top 31.4% against 53% (FAIL, issue 2), partition 52.7% (pass)
+   * - channel widths, signal layers
+     - pass (39.84 um)
+   * - scan shift
+     - pass, 8 chains; the broken twin fails on its chain alone
+   * - four-state simulation
+     - pass, the top with four final partitions (524 s of simulation); the bad twin fails
+   * - electromigration, both levels
+     - pass
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed in fresh clones with an empty ``HOME`` on ``ebfa3dd`` (25 min 58 s, beside the top's rounds) and on
+``4ee580b`` (25 min 39 s, beside the top's sign-off), both at a lowered priority. Neither was timed on a quiet machine,
+so whether CI stays within its 20 minutes there is not measured here.

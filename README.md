@@ -26,7 +26,9 @@ frozen RTL, and both levels were laid out again (`runs/fifteenth_pass.rst`, `run
   its functional bound of 7.299 ns into the L1 and L2 captures' and P_INIT's reset synchronizers (recovery -1.417 ns,
   setup -0.952 ns at an internal endpoint, slow). In shift mode the same net drives the top's register resets through
   the test-mode bypass, and the delay cells those need sit ahead of the synchronizers. Electrical: one repair buffer
-  drives 321.6 fF against 300. Routing stays OPEN on the `tool:` row below. Hold and all other setup paths are met.
+  drives 321.6 fF against 300. Routing stays OPEN on the `tool:` row below. Ten more setup endpoints miss by up to
+  0.148 ns, nine from the estimator memory's read registers into the estimator and one in the epoch timer's counter;
+  the setup round that would size them was stopped for time. Hold is met.
 - **The frozen RTL's layouts** (`70103af`, where `make signoff` rebuilds them): the partition gave SIGNOFF PASS
   (`cluster-shared-1`) and the top SIGNOFF OPEN on one `tool:` row (`top-shared-2`). The table below gives their
   figures. Their ECO rounds, which name cells of those netlists, are kept in `flow/retired/`.
@@ -63,14 +65,14 @@ Figures of the frozen RTL's signed layouts (`70103af`), except where a row names
 | top IR drop | 1.5% | 1.151% VDD, 1.051% VSS, fed at 19 core supply pads each | top-shared-2 sign-off |
 | top routing, LVS, DRC | clean | DRC passes with the kit's density rules (Metal4 49.26%, Metal5 51.94%, Activ 35.90%); LVS passes; routing passes but for the bond pads' TopMetal2, a `tool:` row (`make signal-layers` passes) | top-shared-2 sign-off |
 | top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-shared-2 sign-off |
-| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | pass: 5.146 ns and 0.617 ns (slow), 2.315 ns and 0.347 ns (fast), 39,459 sinks; 0.991 ns of skew on the routed database before round 5_3_eco lined the trees up | make clock-tree on top-shared-2 and cluster-shared-1 |
+| core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | pass: 5.146 ns and 0.617 ns (slow), 2.315 ns and 0.347 ns (fast), 39,459 sinks; 0.991 ns of skew on the routed database before round 5_3_eco lined the trees up; mended RTL: pass, 4.967 ns and 0.540 ns (slow), 0.911 ns of skew before its first round | make clock-tree on top-shared-2 and cluster-shared-1; on top-mends-2 and cluster-mends-2 |
 | lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | pass: l1_rxclk 1.529 ns and 0.151 ns, l2_rxclk 1.579 ns and 0.069 ns (slow) | make clock-tree on top-shared-2 |
-| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | pass at both corners; worst l2_data[5] rising -0.868 ns (slow); seven l1_data pins have a delay cell after the pad | make lane-skew on top-shared-2 |
+| lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | pass at both corners; worst l2_data[5] rising -0.868 ns (slow); seven l1_data pins have a delay cell after the pad; mended RTL: pass, worst l1_data[0] rising -0.931 ns (slow), four l1_data pins delayed | make lane-skew on top-shared-2, top-mends-2 |
 | IR share, both levels | 1.5% each, 3% in all | VDD 1.151% + 0.066% = 1.217%, VSS 1.051% + 0.069% = 1.120% | make ir-share on top-shared-2 and cluster-shared-1 |
 | DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-shared-2 and cluster-shared-1 |
-| flat timing over both levels | not negative | pass in both modes at both corners: setup met; hold +0.113 ns (slow) and +0.051 ns (fast) in func, +0.113 ns and +0.040 ns in shift; -0.152 ns of setup on 5_6_eco before the last round | make flat-timing on top-shared-2 and cluster-shared-1 |
-| scan shift | every chain flushes | top 8 chains pass on the routed netlist of top-shared-2, partition 2 chains on those of cluster-shared-1 and cluster-mends-2; the broken twins fail | make scan-sim-top, scan-sim-cluster |
-| four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 366 s); the bad twins fail; mended RTL: cluster-mends-2's final netlist passes (42,905 checks, no unknown) and its bad twin fails; cluster-mends-1's had failed (`result_data` unknown between words) | make xsim-cluster (cluster-shared-1, cluster-mends-2), xsim-top (top-shared-2); sixteenth_pass.rst |
+| flat timing over both levels | not negative | pass in both modes at both corners: setup met; hold +0.113 ns (slow) and +0.051 ns (fast) in func, +0.113 ns and +0.040 ns in shift; -0.152 ns of setup on 5_6_eco before the last round; mended RTL: FAIL, func setup -1.417 ns on the reset pin's bound and -0.15 ns in the estimator (slow), hold met in both modes (+0.050 ns fast) | make flat-timing on top-shared-2 and cluster-shared-1; on top-mends-2 and cluster-mends-2 |
+| scan shift | every chain flushes | top 8 chains pass on the routed netlists of top-shared-2 and top-mends-2, partition 2 chains on those of cluster-shared-1 and cluster-mends-2; the broken twins fail | make scan-sim-top, scan-sim-cluster |
+| four-state simulation | no unknown control output after reset | passes on the routed netlists of both levels (the top with four routed partitions, 366 s); the bad twins fail; mended RTL: cluster-mends-2's final netlist passes (42,905 checks, no unknown), and so does top-mends-2's with four of them; the bad twins fail; cluster-mends-1's had failed (`result_data` unknown between words) | make xsim-cluster (cluster-shared-1, cluster-mends-2), xsim-top (top-shared-2, top-mends-2); sixteenth_pass.rst |
 
 Figures from the flow's own stage reports use placement estimates of the wires; sign-off's figures use its own
 extraction.

@@ -789,7 +789,7 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - sixteenth_pass.rst
    * - top-mends-2
      - top
-     - mended RTL (983913e), synthesis to detailed route at six threads on views of cluster-mends-2's routed database; rounds 5_3_eco and 5_4_eco (824d25b) on its final views; sign-off's slack check after 5_4_eco fails on the reset pins' functional bound alone
+     - mended RTL (983913e), synthesis to detailed route at six threads on views of cluster-mends-2's routed database; rounds 5_3_eco and 5_4_eco (824d25b) on its final views, fill; full sign-off (recorded): SIGNOFF FAIL on slack (core_rst_n's functional bound, ten estimator and timer endpoints of up to -0.148 ns) and electrical (one pin at 321.6 fF), routing OPEN on its tool: row
      - -1.417 (sign-off, recovery; -0.952 setup)
      -
      - +0.048 (sign-off)

@@ -55,20 +55,20 @@ Figures of the frozen RTL's signed layouts (`70103af`), except where a row names
 | partition static IR drop | 1.5% share of 3% | mended RTL: 0.072% (VSS), 0.057% (VDD); frozen RTL: 0.069%; sign-off fed the grid from every TopMetal1 pin, so the figure leaves out the top's share | cluster-mends-2 and cluster-shared-1 sign-off |
 | partition power, workload | | mended RTL: 84.68 mW; frozen RTL: 84.43 mW | cluster-mends-2 and cluster-shared-1 sign-off |
 | partition utilization | 53% | mended RTL: 52.66% by sign-off; frozen RTL: 52.7% by the own check and by sign-off (outline 2,070.24 x 1,341.90 um) | cluster-mends-2 sign-off; make utilization on cluster-shared-1 |
-| top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,236 synthesized cells; 18,497 by sign-off's count, buffers and ties aside; sign-off's size check passes | top-shared-2 sign-off |
+| top size | about 14,000 cells (locked: at most 1.5 x 28,000) | 20,236 synthesized cells; 18,497 by sign-off's count, buffers and ties aside; sign-off's size check passes; mended RTL: 20,722 synthesized, 18,916 by sign-off's count | top-shared-2 sign-off; top-mends-2 sign-off |
 | die aspect | 1.4 to 1 | 5,070 x 3,633 um, 1.396 | top-shared-2 sign-off |
 | plain channels between partitions | at most 40 um | 39.84 um, pass by the own check | make channel-width on top-shared-2 |
-| top utilization | 53% | 31.5% by the own check; the spine is sized for routing | make utilization on top-shared-2 |
-| top setup, slow corner, extracted | not negative | met at every corner in both modes (worst 0.000 ns); timed against the partitions' Liberty views; -1.546 ns on the routed database before the five ECO rounds | top-shared-2 sign-off |
-| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in func and shift (+0.052 ns, fast), reset removal included; the measurement port's window met on both edges (output setup +0.035 ns, output hold +0.217 ns, slow) | top-shared-2 sign-off |
-| top power, workload | | 378.19 mW, the four partitions counted with 84.43 mW each | top-shared-2 sign-off |
-| top IR drop | 1.5% | 1.151% VDD, 1.051% VSS, fed at 19 core supply pads each | top-shared-2 sign-off |
-| top routing, LVS, DRC | clean | DRC passes with the kit's density rules (Metal4 49.26%, Metal5 51.94%, Activ 35.90%); LVS passes; routing passes but for the bond pads' TopMetal2, a `tool:` row (`make signal-layers` passes) | top-shared-2 sign-off |
+| top utilization | 53% | 31.5% by the own check; the spine is sized for routing; mended RTL: 31.4% | make utilization on top-shared-2; make utilization on top-mends-2 |
+| top setup, slow corner, extracted | not negative | met at every corner in both modes (worst 0.000 ns); timed against the partitions' Liberty views; -1.546 ns on the routed database before the five ECO rounds; mended RTL: FAIL, -1.417 ns on core_rst_n's functional bound and -0.148 ns in the estimator | top-shared-2 sign-off; top-mends-2 sign-off |
+| top hold and DDR window | not negative; data within 1.0 ns of meas_clk at the pads | hold met in func and shift (+0.052 ns, fast), reset removal included; the measurement port's window met on both edges (output setup +0.035 ns, output hold +0.217 ns, slow); mended RTL: hold met (+0.048 ns), the window met | top-shared-2 sign-off; top-mends-2 sign-off |
+| top power, workload | | 378.19 mW, the four partitions counted with 84.43 mW each; mended RTL: 379.85 mW with 84.68 mW a partition | top-shared-2 sign-off; top-mends-2 sign-off |
+| top IR drop | 1.5% | 1.151% VDD, 1.051% VSS, fed at 19 core supply pads each; mended RTL: 1.337% VDD, 0.862% VSS | top-shared-2 sign-off; top-mends-2 sign-off |
+| top routing, LVS, DRC | clean | DRC passes with the kit's density rules (Metal4 49.26%, Metal5 51.94%, Activ 35.90%); LVS passes; routing passes but for the bond pads' TopMetal2, a `tool:` row (`make signal-layers` passes); mended RTL: DRC and LVS pass, routing the same `tool:` row | top-shared-2 sign-off; top-mends-2 sign-off |
 | top equivalence, RTL to netlist | proved | pass (synthesized and final netlists, RTL to netlist) | top-shared-2 sign-off |
 | core_clk tree, flat over both levels | insertion at most 6.0 ns, skew at most 0.7 ns | pass: 5.146 ns and 0.617 ns (slow), 2.315 ns and 0.347 ns (fast), 39,459 sinks; 0.991 ns of skew on the routed database before round 5_3_eco lined the trees up; mended RTL: pass, 4.967 ns and 0.540 ns (slow), 0.911 ns of skew before its first round | make clock-tree on top-shared-2 and cluster-shared-1; on top-mends-2 and cluster-mends-2 |
 | lane clock trees, flat | insertion at most 3.5 ns, skew at most 0.5 ns | pass: l1_rxclk 1.529 ns and 0.151 ns, l2_rxclk 1.579 ns and 0.069 ns (slow) | make clock-tree on top-shared-2 |
 | lane pad-to-flop match (R8) | within 1.0 ns of the lane clock's, both transitions, both corners | pass at both corners; worst l2_data[5] rising -0.868 ns (slow); seven l1_data pins have a delay cell after the pad; mended RTL: pass, worst l1_data[0] rising -0.931 ns (slow), four l1_data pins delayed | make lane-skew on top-shared-2, top-mends-2 |
-| IR share, both levels | 1.5% each, 3% in all | VDD 1.151% + 0.066% = 1.217%, VSS 1.051% + 0.069% = 1.120% | make ir-share on top-shared-2 and cluster-shared-1 |
+| IR share, both levels | 1.5% each, 3% in all | VDD 1.151% + 0.066% = 1.217%, VSS 1.051% + 0.069% = 1.120%; mended RTL: VDD 1.337% + 0.057% = 1.395%, VSS 0.862% + 0.072% = 0.934%, pass | make ir-share on top-shared-2 and cluster-shared-1; make ir-share on top-mends-2 and cluster-mends-2 |
 | DC electromigration, both levels | the technology LEF's limits | pass | make electromigration on top-shared-2 and cluster-shared-1 |
 | flat timing over both levels | not negative | pass in both modes at both corners: setup met; hold +0.113 ns (slow) and +0.051 ns (fast) in func, +0.113 ns and +0.040 ns in shift; -0.152 ns of setup on 5_6_eco before the last round; mended RTL: FAIL, func setup -1.417 ns on the reset pin's bound and -0.15 ns in the estimator (slow), hold met in both modes (+0.050 ns fast) | make flat-timing on top-shared-2 and cluster-shared-1; on top-mends-2 and cluster-mends-2 |
 | scan shift | every chain flushes | top 8 chains pass on the routed netlists of top-shared-2 and top-mends-2, partition 2 chains on those of cluster-shared-1 and cluster-mends-2; the broken twins fail | make scan-sim-top, scan-sim-cluster |

@@ -220,7 +220,7 @@ RTL of ``983913e``) gave **SIGNOFF FAIL** on slack and electrical, with routing 
 * electrical: ``fanout3874/X`` drives 321.6 fF against 300 (slow, both modes).
 * routing: the top-layer item counts the 54 ports on the bond pads' TopMetal2, as on every top since ``top-eco-5``.
 
-The other 27 checks passed, DRC (75 minutes, the density deck most of it) and LVS among them: 18,916 cells by
+The other 27 checks passed, DRC (54 minutes, the density deck most of it) and LVS among them: 18,916 cells by
 sign-off's count (20,722 synthesized), IR drop 1.337% (VDD) and 0.862% (VSS) fed at the pads, 379.85 mW with each
 partition counted at 84.68 mW, mutants 28 of 30 and 18 of 20, and the measurement port's window. The bench's runs took
 52 s beside the own checks, over the 40 s that sign-off names, which it notes and does not fail. The whole run took

@@ -258,6 +258,16 @@ With the netlists written from both final databases and sign-off's parasitics of
    * - IR share, both levels
      - pass: VDD 1.337% + 0.057% = 1.395%, VSS 0.862% + 0.072% = 0.934%, against 1.5% each and 3% in all
 
+Which files each stage ran with
+-------------------------------
+
+``make`` judges stages by file dates, so stages were kept with ``make -o`` where a later commit changed a file that they
+depend on but not in a part that they use. The partition's rounds ``5_3_eco`` to ``5_8_eco`` ran with ``eco.tcl`` and
+``stage.tcl`` of ``983913e``; HEAD adds knobs that the partition's rounds do not set (pad delays, port load splitting)
+and counts shift-mode delay cells by slack, which gives one cell for any miss under 0.2 ns, as before; ``5_8_eco``'s
+shift-mode report listed no miss. The top's ``5_3_eco`` ran with the ``eco.tcl`` of the third try's commit but for its
+shift-mode cell count, which that round does not use. A fresh ``make`` runs every stage with HEAD's files.
+
 Continuous integration
 ----------------------
 

@@ -26,7 +26,7 @@ First review
      - serious
      - Clock and data leave on the same ``core_clk`` edge, so the uncertainty is 3% of ``core_clk``; one pad type, one leaf
        buffer and equal wires for all ten outputs.
-     - signoff timing of the port at both corners (issue of the first full pass)
+     - signoff timing of the port at both corners (first full pass)
    * - The chip's ``ring_out`` launched on a falling edge leaves 7 ns for pad, tree, flop and 10 pF.
      - serious
      - Rising-edge entry and exit registers at the ring pads; falling-edge launch only between nodes.

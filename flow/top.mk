@@ -242,7 +242,71 @@ $(eval $(call top_shift_round,5_4_eco,5_3_eco,roseslug_trk_eco, \
 # which need the delay cells on its shared net, and the synchronizers sit
 # behind them; on the L1 capture's synchronizer the shift-mode removal and
 # the functional bound left a window of 0.3 ns (runs/sixteenth_pass.rst).
-TOP_LAST_ROUND := 5_4_eco
+
+# The third round (5_5_eco) reads the functional constraints again. On
+# 5_4_eco, in sessions with one corner and sign-off's parasitics, core_rst_n
+# passed two delay cells of the shift round's hold repair after its pad
+# (1.27 ns, slow) and, into the L1 capture's read-reset synchronizer, two
+# more at each of its flops' reset pins; those served l1_rst_n's shift-mode
+# removal behind the nand2 that both pins share (+0.313 ns there, fast). Its
+# removal had 0.792 ns to spare at its worst endpoint (fast) and 1.499 ns
+# (slow), so the two cells after the pad (0.487 ns fast, 1.144 ns slow) come
+# out, one cell at each of the synchronizer's flops comes out, and two go
+# on the gate's l1_rst_n input instead, where they delay l1_rst_n alone. The
+# remaining misses of the functional bound, at the P_INIT, core and L2
+# synchronizers and at the bypass gates' inputs, were 1.27 ns or less. In
+# the same sessions with these edits (new nets without parasitics) the
+# functional bound had 0.340 ns to spare (slow) and shift-mode removal
+# 0.310 ns on core_rst_n (fast); with one cell on the gate's input l1_rst_n
+# missed removal by 0.018 ns (fast).
+# est_read_q[33] and est_read_q[37], sg13g2_sdfrbpq_2 with no stronger size,
+# each drove 307 fF at a 0.98 ns slew and took 0.97 ns of paths into the
+# estimator that missed by up to 0.148 ns: each gets a sg13g2_buf_8 beside
+# its output. The electrical misses come from sign-off's reports of
+# 5_4_eco (fanout3874 drove 321.6 fF against 300).
+# Sign-off's slew and load reports of a round's source, from the slack check
+# that wrote its parasitics. Argument: sign-off's out folder.
+top_drv_reports = $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C,\
+  $(foreach report,max_slew max_capacitance,$(BUILD)/signoff/$(1)/timing/$(mode)/$(corner)/$(report).rpt)))
+define top_drv_rule
+$(call top_drv_reports,$(1)): $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
+	test -s $$@
+endef
+$(eval $(call top_drv_rule,roseslug_trk_eco2))
+TOP_DRV_REPORTS := $(call top_drv_reports,roseslug_trk_eco2)
+TOP_REMOVED := hold6186 hold6187 eco_5_4_hold_46152 eco_5_4_hold_66154
+TOP_EST_READ := $(foreach bit,33 37,u_core.u_frame_unit.est_read_q[$(bit)]$$$$_DFF_P_/Q sg13g2_buf_8)
+$(eval $(call top_eco_round,5_5_eco,5_4_eco,roseslug_trk_eco2,ECO_SETUP_MARGIN=0.05 ECO_SLOW_SLEW=1.0 ECO_BUFFER_WEAK=1 \
+  ECO_DRV_REPORTS='$(TOP_DRV_REPORTS)' ECO_REMOVE_BUFFERS='$(TOP_REMOVED)' \
+  ECO_PIN_DELAY='$(foreach cell,1 2,_22800_/B sg13g2_dlygate4sd3_1)' ECO_DRIVER_BUFFER='$(TOP_EST_READ)'))
+$(TOP_DIR)/5_5_eco.odb: $(TOP_DRV_REPORTS)
+
+
+# After the third round sign-off's slack check (both modes, one corner a
+# session) left three misses. The nets that the round rerouted changed more
+# than its sessions foresaw: core_rst_n's shared net, rerouted because a gate
+# on it changed, now reaches the test-mode bypass mux of the synchronized core
+# reset (_22647_) 0.50 ns sooner (fast), and the registers behind the mux
+# missed shift-mode removal by up to 0.001 ns, with 40 more within 0.2 ns.
+# l1_rst_n's two new delay cells before the shared nand2 took 1.16 and
+# 0.63 ns (slow), the first with the 404 fF wire from the pad's drive
+# buffer, and its functional bound missed by 0.028 ns at the L1 capture's
+# read-reset synchronizer, where its shift-mode removal had 0.53 ns (fast).
+# est_read_q[48] drove 302 fF against 300. The fourth round (5_6_eco) puts
+# a delay cell at each of the three loads of the bypass mux's output, which
+# leaves the mux and core_rst_n's net as they are (the functional bound
+# through the mux's input had 2.27 ns to spare), and the second delay cell
+# before the nand2 takes sg13g2_dlygate4sd1_1, 0.23 ns instead of 0.63 ns
+# (slow); neither change reroutes a net of the nand2.
+$(eval $(call top_drv_rule,roseslug_trk_eco3))
+TOP_MUX_LOADS := load_slew3738/A fanout3669/A fanout3662/A
+$(eval $(call top_eco_round,5_6_eco,5_5_eco,roseslug_trk_eco3,ECO_SETUP_MARGIN=0.05 ECO_SLOW_SLEW=1.0 ECO_BUFFER_WEAK=1 \
+  ECO_DRV_REPORTS='$(call top_drv_reports,roseslug_trk_eco3)' \
+  ECO_PIN_DELAY='$(foreach pin,$(TOP_MUX_LOADS),$(pin) sg13g2_dlygate4sd3_1)' \
+  ECO_DELAY_RESIZE='eco_5_5_delay_06192/X sg13g2_dlygate4sd1_1'))
+$(TOP_DIR)/5_6_eco.odb: $(call top_drv_reports,roseslug_trk_eco3)
+
+TOP_LAST_ROUND := 5_6_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FINAL_FLOW) do-6_report do-gds

@@ -239,4 +239,4 @@ What is left
 - The ``core_clk`` skew, above.
 - The partition's shift-mode hold between its two clocks now rests on the top's ``ring_clk`` delay. A partition ECO
   that gives those 56 paths a delay cell each would make the partition stand alone.
-- The partition's size and both utilizations (issue 2), unchanged.
+- The partition's size and both utilizations (open rows in signoff/pending), unchanged.

@@ -1,7 +1,7 @@
 Sixteenth pass: the mended RTL's layouts
 ========================================
 
-The fifteenth pass mended the six RTL defects of issue 24 and started a run of both levels from ``983913e``. This
+The fifteenth pass mended the six RTL defects found after the freeze and started a run of both levels from ``983913e``. This
 pass finished that run: the partition through a changed last ECO round to a full sign-off, and the top through ECO
 rounds derived here.
 
@@ -246,7 +246,7 @@ With the netlists written from both final databases and sign-off's parasitics of
    * - lane pad-to-flop match
      - pass at both corners; worst ``l1_data[0]`` rising -0.931 ns (slow)
    * - utilization
-     - top 31.4% against 53% (FAIL, issue 2), partition 52.7% (pass)
+     - top 31.4% against 53% (FAIL, an open row in signoff/pending), partition 52.7% (pass)
    * - channel widths, signal layers
      - pass (39.84 um)
    * - scan shift

@@ -87,7 +87,7 @@ rising, -0.836 ns (slow).
 The routing row
 ---------------
 
-The issue asked for every ``tool:`` row to be tried again. ``signoff run --only routing`` on ``5_12_eco`` with
+Every ``tool:`` row was tried again. ``signoff run --only routing`` on ``5_12_eco`` with
 signoff 1.6d gave the same ``top_layer`` item as before: 54 nets above TopMetal1, each at a bond pad's TopMetal2. The
 row stays open with its reason; ``make signal-layers`` still stands in for it.
 

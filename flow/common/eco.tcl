@@ -258,6 +258,44 @@ if {[info exists ::env(ECO_UNSKEW)]} {
   puts "eco: $taken endpoint-skew buffers taken out at $unskewed flops"
 }
 
+# REMOVED DELAY
+# A buffer or delay cell named in ECO_REMOVE_BUFFERS is taken out, and its
+# loads go back onto the net that fed it. At the top the shift round's hold
+# repair put two delay cells after core_rst_n's pad, and the round's own cells
+# at the L1 capture's read-reset synchronizer served l1_rst_n's removal behind
+# the gate that both pins share; core_rst_n's functional path passed all of
+# them and missed its 7.299 ns bound by 1.417 ns (top-mends-2). Each cell is
+# taken out by name, as remove_rebuffer_chains does, since remove_buffers
+# with an unmatched name strips every buffer.
+if {[info exists ::env(ECO_REMOVE_BUFFERS)]} {
+  set removed 0
+  foreach name $::env(ECO_REMOVE_BUFFERS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO_REMOVE_BUFFERS: no cell $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      error "ECO_REMOVE_BUFFERS: $name is a $master, not a buffer or delay cell"
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {[llength [$output_net getBTerms]] > 0} {
+      error "ECO_REMOVE_BUFFERS: $name drives a port"
+    }
+    set loads [lsearch -all -inline -not -exact [$output_net getITerms] [$inst findITerm X]]
+    odb::dbInst_destroy $inst
+    foreach load $loads {
+      $load disconnect
+      $load connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+    lappend extra_nets $input_net
+    puts "eco: $name ($master) taken out, [llength $loads] loads onto [$input_net getName]"
+    incr removed
+  }
+}
+
 # PIN DELAY
 # ECO_PIN_DELAY pairs a cell's input pin with a buffer or delay cell, which
 # goes in beside the pin and delays it alone. In shift mode l1_rst_n reaches

@@ -306,7 +306,22 @@ $(eval $(call top_eco_round,5_6_eco,5_5_eco,roseslug_trk_eco3,ECO_SETUP_MARGIN=0
   ECO_DELAY_RESIZE='eco_5_5_delay_06192/X sg13g2_dlygate4sd1_1'))
 $(TOP_DIR)/5_6_eco.odb: $(call top_drv_reports,roseslug_trk_eco3)
 
-TOP_LAST_ROUND := 5_6_eco
+
+# After the fourth round sign-off's slack check passed in both modes at every
+# corner (setup +0.014 ns past the lockup latch's borrowed time, shift-mode
+# removal +0.010 ns, hold +0.051 ns), and its electrical check failed on two
+# register outputs whose nets the round had rerouted or loaded:
+# partial_rows[1][6] (sg13g2_sdfrbpq_1, 397 fF against 300, a scan link into
+# u_cluster2) and bias_data[14] (sg13g2_sdfrbpq_2, 646 fF against 600). Their
+# paths had 2.42 and 3.59 ns of setup to spare. The fifth round (5_7_eco)
+# reads those reports alone: the first takes the next size and the second a
+# buffer beside it, and no repair runs, so that no other cell changes.
+$(eval $(call top_drv_rule,roseslug_trk_eco4))
+$(eval $(call top_eco_round,5_7_eco,5_6_eco,roseslug_trk_eco4,ECO_NO_REPAIR=1 ECO_BUFFER_WEAK=1 \
+  ECO_DRV_REPORTS='$(call top_drv_reports,roseslug_trk_eco4)'))
+$(TOP_DIR)/5_7_eco.odb: $(call top_drv_reports,roseslug_trk_eco4)
+
+TOP_LAST_ROUND := 5_7_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FINAL_FLOW) do-6_report do-gds

@@ -321,7 +321,38 @@ $(eval $(call top_eco_round,5_7_eco,5_6_eco,roseslug_trk_eco4,ECO_NO_REPAIR=1 EC
   ECO_DRV_REPORTS='$(call top_drv_reports,roseslug_trk_eco4)'))
 $(TOP_DIR)/5_7_eco.odb: $(call top_drv_reports,roseslug_trk_eco4)
 
-TOP_LAST_ROUND := 5_7_eco
+
+# Flat timing on 5_7_eco (both levels with sign-off's parasitics, slow) missed
+# where sign-off, which times the partitions by their views, passed:
+# - the synchronized core reset's recovery into u_cluster2's registers and a
+#   clock gate's enable there, by up to 0.414 ns (271 endpoints within
+#   0.1 ns): the fourth round's delay cell at load_slew3738/A (0.745 ns) lies
+#   on that branch, whose shift-mode removal had needed none (+0.068 ns at
+#   its worst, fast);
+# - sample_l1_valid into the epoch timer's l1_count, by 0.133 ns: the register
+#   drove 0.73 pF at a 2.3 ns slew, since the views give the partitions' input
+#   pins their cell's capacitance alone. In the same session eleven more
+#   registers that drive partition inputs were over their slew or load limit
+#   (bias_data[1] 1.33 pF at a 4.16 ns slew), while their paths had 2.0 to
+#   4.7 ns of setup to spare in sign-off.
+# The sixth round (5_8_eco) takes that delay cell out and puts a buffer
+# beside each of the twelve registers, which drives the register's net; no
+# repair runs.
+TOP_FLAT_DRIVERS := \
+  u_core.u_frame_unit.u_bias_writer.bias_data[0]$$$$_DFFE_PN0P_/Q sg13g2_buf_16 \
+  u_core.u_frame_unit.u_bias_writer.bias_data[1]$$$$_DFFE_PN0P_/Q sg13g2_buf_16 \
+  u_core.u_frame_unit.u_bias_writer.bias_data[24]$$$$_DFFE_PN0P_/Q sg13g2_buf_8 \
+  u_core.u_frame_unit.u_bias_writer.bias_data[29]$$$$_DFFE_PN0P_/Q sg13g2_buf_8 \
+  $(foreach bit,0 1 2 3 4 7,u_core.sample_l2_data[$(bit)]$$$$_DFF_PN0_/Q sg13g2_buf_16) \
+  u_core.sample_l1_valid$$$$_DFF_PN0_/Q sg13g2_buf_8 \
+  u_core.u_frame_unit.u_intake.result_ready_1$$$$_DFF_PN0_/Q sg13g2_buf_8
+$(eval $(call top_drv_rule,roseslug_trk_eco5))
+$(eval $(call top_eco_round,5_8_eco,5_7_eco,roseslug_trk_eco5,ECO_NO_REPAIR=1 \
+  ECO_DRV_REPORTS='$(call top_drv_reports,roseslug_trk_eco5)' \
+  ECO_REMOVE_BUFFERS=eco_5_6_delay_06198 ECO_DRIVER_BUFFER='$(TOP_FLAT_DRIVERS)'))
+$(TOP_DIR)/5_8_eco.odb: $(call top_drv_reports,roseslug_trk_eco5)
+
+TOP_LAST_ROUND := 5_8_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FINAL_FLOW) do-6_report do-gds

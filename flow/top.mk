@@ -352,7 +352,27 @@ $(eval $(call top_eco_round,5_8_eco,5_7_eco,roseslug_trk_eco5,ECO_NO_REPAIR=1 \
   ECO_REMOVE_BUFFERS=eco_5_6_delay_06198 ECO_DRIVER_BUFFER='$(TOP_FLAT_DRIVERS)'))
 $(TOP_DIR)/5_8_eco.odb: $(call top_drv_reports,roseslug_trk_eco5)
 
-TOP_LAST_ROUND := 5_8_eco
+
+# Sign-off's slack and electrical checks passed on 5_8_eco. Flat timing
+# (func, slow) missed by up to 0.445 ns from u_cluster3's result_valid into
+# the result intake's high_data: the partition's output buffer drove 0.73 pF
+# to the intake's first gate, an sg13g2_inv_1 that took 1.49 ns at the far
+# end of the wire. A flat slew and load report listed five top drivers whose
+# nets reach a partition input or a top gate over the 2.51 ns slew limit
+# (worst 3.17 ns at u_cluster2's input buffer, behind max_cap4317) and
+# bias_data[30] at its 0.60 pF limit. The seventh round (5_9_eco) puts a
+# sg13g2_buf_16 beside u_cluster3's result_valid pin and a buffer beside
+# bias_data[30], takes the five drivers to their next size, and runs no
+# repair.
+TOP_FLAT_DRIVERS_2 := u_core.u_cluster3/result_valid sg13g2_buf_16 \
+  u_core.u_frame_unit.u_bias_writer.bias_data[30]$$$$_DFFE_PN0P_/Q sg13g2_buf_8
+$(eval $(call top_drv_rule,roseslug_trk_eco6))
+$(eval $(call top_eco_round,5_9_eco,5_8_eco,roseslug_trk_eco6,ECO_NO_REPAIR=1 \
+  ECO_DRV_REPORTS='$(call top_drv_reports,roseslug_trk_eco6)' ECO_DRIVER_BUFFER='$(TOP_FLAT_DRIVERS_2)' \
+  ECO_UPSIZE='_29914_ wire4248 eco_5_7_buffer_06203 wire4326 max_cap4317'))
+$(TOP_DIR)/5_9_eco.odb: $(call top_drv_reports,roseslug_trk_eco6)
+
+TOP_LAST_ROUND := 5_9_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FINAL_FLOW) do-6_report do-gds

@@ -171,3 +171,27 @@ utilization failed as before (31.4%).
 ``5_8_eco`` (from ``5_7_eco``) takes the delay cell at ``load_slew3738/A`` out again and puts a buffer beside each of
 the twelve registers (``sg13g2_buf_16`` where the net carried over 0.8 pF, ``sg13g2_buf_8`` elsewhere), which drives
 the register's whole net; no repair runs.
+It rerouted 171 nets (the twelve registers' nets all, clock leaves included) and routed with no violation. The
+full sign-off of ``5_7_eco`` was stopped during its DRC, once the sixth round had been written; every check before it
+had passed, LVS included, with routing OPEN on its ``tool:`` row.
+
+Sign-off's slack and electrical checks on ``5_8_eco`` passed (42 and 19 items): setup +0.025 ns (slow, the estimator
+memory's read register into the result intake; the lockup latch's borrowed time reads 0), the functional bound
++0.357 ns (slow), functional hold +0.046 ns and shift-mode removal +0.010 ns (``p_init[10]``), both fast.
+
+Flat timing on 5_8_eco
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the netlist written from ``5_8_eco`` and sign-off's parasitics of its slack check, flat timing passed in shift
+mode and at the fast corner, and failed in func at the slow corner: ``u_cluster3``'s ``result_valid`` into the result
+intake's ``high_data`` by up to 0.445 ns (six endpoints). The partition's output buffer drove 0.73 pF to the intake's
+first gate, a ``sg13g2_inv_1`` that took 1.49 ns at the far end of the wire; on ``5_7_eco`` the same paths had over
+0.1 ns to spare. The reset's recovery into the partitions and ``sample_l1_valid``'s paths passed. The flat slew and
+load report still listed five top drivers whose nets reached a partition's input buffer or a top gate over the
+2.51 ns slew limit (worst 3.17 ns at ``u_cluster2``'s input buffer behind ``max_cap4317``; ``wire4248``,
+``wire4326``, the fifth round's buffer beside ``bias_data[14]`` and the nand3 ``_29914_``) and ``bias_data[30]`` at
+its 0.60 pF limit.
+
+``5_9_eco`` (from ``5_8_eco``) puts a ``sg13g2_buf_16`` beside ``u_cluster3``'s ``result_valid`` pin, which drives
+the pin's net, and a ``sg13g2_buf_8`` beside ``bias_data[30]``, takes the five drivers to their next size, and runs
+no repair.

@@ -1,14 +1,15 @@
 Roseslug-TRK integration notes
 ==============================
 
-We hand off the chip top ``roseslug_trk`` with its pad ring, and the hardened partition ``trk_cluster``, which the top
-places four times. This note describes the hand-off of the balanced-tree layouts, the partition as run
+The hand-off holds the chip top ``roseslug_trk`` with its pad ring, and the hardened partition ``trk_cluster``, which
+the top places four times. This note describes the hand-off of the balanced-tree layouts, the partition as run
 ``cluster-balance-1`` and the top as run ``top-balance-2``, which was placed, balanced and closed on the partition's
 views. The shared-datapath layouts (``cluster-shared-1``, ``top-shared-2``) were signed after it and are in the
 README. The RTL has since been mended (``doc/plan.rst``, changes after the freeze). The mended partition is signed
-(``cluster-mends-2``, SIGNOFF PASS); the mended top (``top-mends-2``) still misses the reset pins' functional bound, so
-no hand-off of the mended RTL exists yet. The design is not signed off, and the README (Open items) and sign-off's
-pending list keep these items open:
+(``cluster-mends-2``, SIGNOFF PASS) and the mended top (``top-mends-3``) gives SIGNOFF OPEN on sign-off's routing
+``tool:`` row alone; ``make handoff`` in that run's checkout wrote their hand-off folders, whose files the section
+Hand-off files lists, and the README gives their figures. The design is not signed off, and the README (Open items)
+and sign-off's pending list keep these items open:
 
 - The figures in this note are those of ``cluster-balance-1`` and ``top-balance-2``, the pair that was signed and
   checked together, unless a line names another run.

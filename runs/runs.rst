@@ -797,3 +797,13 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      -
      - sixteenth_pass.rst
+   * - top-mends-3
+     - top
+     - top-mends-2's routed database with rounds 5_3_eco and 5_4_eco, then 5_5_eco to 5_9_eco (reset paths' delay cells, estimator read registers, drivers into partition inputs, flat timing's misses), fill; full sign-off (recorded): SIGNOFF OPEN, 29 checks pass and routing is OPEN on its tool: row alone
+     - +0.026 (sign-off, slow; the lockup latch's borrowed time reads 0)
+     -
+     - +0.009 (sign-off, shift-mode removal, fast)
+     - 0
+     - 0
+     - 396,619 (sign-off's cell area)
+     - seventeenth_pass.rst

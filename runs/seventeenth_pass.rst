@@ -195,3 +195,115 @@ its 0.60 pF limit.
 ``5_9_eco`` (from ``5_8_eco``) puts a ``sg13g2_buf_16`` beside ``u_cluster3``'s ``result_valid`` pin, which drives
 the pin's net, and a ``sg13g2_buf_8`` beside ``bias_data[30]``, takes the five drivers to their next size, and runs
 no repair.
+It rerouted 150 nets with no violation (the nand3 had no stronger size and got a buffer beside it instead).
+
+Sign-off's slack and electrical checks on ``5_9_eco`` passed: setup +0.026 ns (slow, the epoch timer's counter),
+the functional bound +0.357 ns, functional hold +0.039 ns and shift-mode removal +0.009 ns (``p_init[10]``), both
+fast. Flat timing on its netlist passed in both modes at both corners (hold +0.085 ns slow and +0.052 ns fast in func,
++0.009 ns fast in shift); the worst setup paths were ``result_ready_3`` into ``high_data[31]`` (+0.003 ns),
+``est_read_q[0]`` into ``low_data[20]`` (+0.023 ns) and the synchronized core reset into ``u_cluster2`` (+0.19 ns).
+The flat slew report listed three nets over the limit at the slow corner, by up to 0.26 ns and none at the fast one:
+``max_cap4317`` (now ``sg13g2_buf_16``) and ``max_cap4325`` at ``u_cluster1``'s and ``u_cluster2``'s input buffers,
+and the new buffer behind ``_29914_`` at ``_29911_/A2``. Their far-end slews come from the wire, and the round that
+could split those wires was not run (``signoff/pending``, ``flat_slew``).
+
+Final run top-mends-3
+---------------------
+
+``make finish-top`` from ``5_9_eco`` (final report, GDS with the partition's filled GDS, seal ring, fill), then
+``signoff run signoff/roseslug_trk.toml --record`` in the run's checkout with the flow files of this pass and the RTL
+of ``983913e``, at a fixed thread count, while the own checks ran on the netlist written from the final database with
+sign-off's parasitics of both levels (``cluster-mends-2``'s for the partitions).
+
+**SIGNOFF OPEN**: 29 checks passed, routing OPEN on its ``tool:`` row alone (the top-layer item counts the 54 ports
+on the bond pads' TopMetal2, tried again with signoff 1.6d on this run, unchanged), and nothing failed. The run took
+77 minutes, DRC (4,607 s) nearly all of it, beside the other checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-mends-3
+     - top-mends-2
+   * - setup (ns, slow)
+     - +0.026 (the epoch timer's counter; the lockup latch's borrowed time reads 0)
+     - -1.417 (``core_rst_n``'s functional bound)
+   * - functional bound of the reset pins (ns, slow)
+     - +0.357 (``l1_rst_n``)
+     - -1.417
+   * - hold and removal (ns, fast)
+     - +0.009 (shift-mode removal at ``p_init[10]``); functional hold +0.039
+     - +0.048
+   * - electrical
+     - pass
+     - 1 pin
+   * - cells by sign-off's count
+     - 18,916 (at most 42,000)
+     - 18,916
+   * - cell area (um2)
+     - 396,619
+     - 395,744
+   * - power, workload (mW)
+     - 379.85
+     - 379.85
+   * - IR drop
+     - 1.337% (VDD), 0.862% (VSS)
+     - 1.337%, 0.862%
+   * - mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - coverage, lines and branches
+     - 99.9%, 98.7%
+     - 99.9%, 98.6%
+   * - DRC, LVS, equivalence, crossings, gatesim, antennas, grid
+     - pass
+     - pass
+
+``make handoff`` in the run's checkout then wrote both levels' hand-off folders from ``cluster-mends-2`` and this
+run.
+
+.. list-table:: Own checks on top-mends-3 and cluster-mends-2
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - pass in both modes at both corners; hold +0.085 ns (slow) and +0.052 ns (fast) in func, +0.085 ns and
+       +0.009 ns in shift
+   * - clock trees
+     - pass: ``core_clk`` 4.972 ns of insertion and 0.565 ns of skew (slow), 2.151 and 0.164 ns (fast), 39,640
+       sinks; ``l1_rxclk`` 1.532 and 0.148 ns, ``l2_rxclk`` 1.817 and 0.086 ns (slow)
+   * - lane pad-to-flop match
+     - pass at both corners; worst ``l1_data[0]`` rising -0.931 ns (slow)
+   * - utilization
+     - top 31.4% against 53% (FAIL, ``signoff/pending``), partition 52.7% (pass)
+   * - channel widths, signal layers
+     - pass
+   * - scan shift
+     - pass, 8 chains; the broken twin fails
+   * - four-state simulation
+     - pass with four final partitions: 5,000 core cycles after reset, 268,025 checks, no unknown (596 s of
+       simulation); the bad twin fails with ``meas_frame`` unknown
+   * - electromigration, IR share
+     - pass: electromigration on both levels; IR share VDD 1.337% + 0.057% = 1.394%, VSS 0.862% + 0.072% = 0.934%,
+       against 1.5% each and 3% in all
+
+.. image:: pictures/roseslug_trk_mends_3.png
+   :alt: The mended RTL's top top-mends-3 with its pad ring and the four partitions
+
+Which files each stage ran with
+-------------------------------
+
+The run's checkout was laid anew at the start of this pass, so every file in it was newer than the databases in its
+build folder. ``make`` was told to keep the stages through ``5_4_eco``, each round's source and the partition's
+views and final databases (``make -o``), and each round ran with the ``flow/common/eco.tcl`` of ``40bb715`` and the
+settings that the commit adding it gives it in ``flow/top.mk``; the rounds before ``5_5_eco`` use no knob that this
+pass added. Sign-off's slack and
+electrical checks on each round's source ran with ``--only`` into folders of their own, which the next round reads.
+A fresh ``make`` runs every stage with the files of the commit.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed in a fresh clone with an empty ``HOME`` on ``a73af53`` (26 min 29 s, at a lowered priority beside
+the layout and sign-off runs), over the 20 minutes aimed at; it was not timed on a quiet machine.

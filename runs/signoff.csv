@@ -1,21 +1,21 @@
 name,figure,value
 roseslug_trk,bench_frame_cycles,2850
 roseslug_trk,bench_latency_cycles,10
-roseslug_trk,cell_area_um2,395744
+roseslug_trk,cell_area_um2,396619
 roseslug_trk,core_area_um2,1.30233e+07
 roseslug_trk,die_area_um2,1.84948e+07
 roseslug_trk,die_aspect,1.39588
 roseslug_trk,excepted_endpoints,3056
 roseslug_trk,exceptions,30
-roseslug_trk,hold_slack_ns,0.047773
+roseslug_trk,hold_slack_ns,0.008707
 roseslug_trk,max_delays_ns,8.799
 roseslug_trk,multicycles,-1
 roseslug_trk,period_ns,7.299
-roseslug_trk,power_mw,379.85
-roseslug_trk,setup_slack_ns,-1.41738
+roseslug_trk,power_mw,379.848
+roseslug_trk,setup_slack_ns,0
 roseslug_trk,synth_cells,20722
 roseslug_trk,timed_endpoints,12479
-roseslug_trk,wire_length_um,2.22216e+06
+roseslug_trk,wire_length_um,2.22234e+06
 trk_cluster,bench_frame_cycles,2850
 trk_cluster,bench_latency_cycles,10
 trk_cluster,cell_area_um2,1.25101e+06

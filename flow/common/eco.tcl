@@ -265,8 +265,8 @@ if {[info exists ::env(ECO_UNSKEW)]} {
 # at the L1 capture's read-reset synchronizer served l1_rst_n's removal behind
 # the gate that both pins share; core_rst_n's functional path passed all of
 # them and missed its 7.299 ns bound by 1.417 ns (top-mends-2). Each cell is
-# taken out by name, as remove_rebuffer_chains does, since remove_buffers
-# with an unmatched name strips every buffer.
+# taken out by name (take_out_buffer in stage.tcl), since remove_buffers with
+# an unmatched name strips every buffer.
 if {[info exists ::env(ECO_REMOVE_BUFFERS)]} {
   set removed 0
   foreach name $::env(ECO_REMOVE_BUFFERS) {
@@ -279,19 +279,12 @@ if {[info exists ::env(ECO_REMOVE_BUFFERS)]} {
       error "ECO_REMOVE_BUFFERS: $name is a $master, not a buffer or delay cell"
     }
     set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm X] getNet]
-    if {[llength [$output_net getBTerms]] > 0} {
+    if {[llength [[[$inst findITerm X] getNet] getBTerms]] > 0} {
       error "ECO_REMOVE_BUFFERS: $name drives a port"
     }
-    set loads [lsearch -all -inline -not -exact [$output_net getITerms] [$inst findITerm X]]
-    odb::dbInst_destroy $inst
-    foreach load $loads {
-      $load disconnect
-      $load connect $input_net
-    }
-    odb::dbNet_destroy $output_net
+    set moved [take_out_buffer $inst]
     lappend extra_nets $input_net
-    puts "eco: $name ($master) taken out, [llength $loads] loads onto [$input_net getName]"
+    puts "eco: $name ($master) taken out, $moved loads onto [$input_net getName]"
     incr removed
   }
 }

@@ -130,17 +130,25 @@ proc remove_rebuffer_chains {} {
     }
   }
   foreach inst $chain {
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm X] getNet]
-    set loads [lsearch -all -inline -not -exact [$output_net getITerms] [$inst findITerm X]]
-    odb::dbInst_destroy $inst
-    foreach load $loads {
-      $load disconnect
-      $load connect $input_net
-    }
-    odb::dbNet_destroy $output_net
+    take_out_buffer $inst
   }
   puts "removed [llength $chain] rebuffer cells in chains"
+}
+
+# Takes one buffer (pins A and X) out of the database: its loads go back onto
+# the net that fed it, and its output net is destroyed. Returns the number of
+# loads moved.
+proc take_out_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  set loads [lsearch -all -inline -not -exact [$output_net getITerms] [$inst findITerm X]]
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    $load disconnect
+    $load connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+  return [llength $loads]
 }
 
 # FILLER CELLS

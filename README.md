@@ -150,10 +150,11 @@ partition, which must also fail on flow settings that route above Metal5.
   `ring_clk` at or after `core_clk` there (`runs/seventh_pass.rst`).
 - The partition's views give input pins their cell's capacitance only, while the partition's wire to its input
   buffer adds up to 0.17 pF; the top's drivers into the partitions were made `sg13g2_buf_8` for that reason
-  (`runs/sixth_pass.rst`).
+  (`runs/sixth_pass.rst`), and on the mended top fourteen registers that drive partition inputs got a buffer beside
+  them after sign-off or flat sessions showed them over their slew or load limit (`runs/seventeenth_pass.rst`).
 - Sign-off's top-layer item counts the 54 ports on the bond pads' TopMetal2 as signal wiring above TopMetal1. This is
   a `tool:` row in `signoff/pending`, tried again with signoff 1.6d on every top since `top-eco-6`, `top-balance-2`,
-  `top-shared-1` and `top-shared-2` included, with the same result; `make signal-layers` checks instead that no router wire lies above TopMetal1 and
+  `top-shared-1`, `top-shared-2`, `top-mends-2` and `top-mends-3` included, with the same result; `make signal-layers` checks instead that no router wire lies above TopMetal1 and
   that every port shape lies inside a bond pad, and `make signal-layers-bad` shows it failing.
 - Partition size: with one datapath a channel, 47,414 cells against at most 51,000 locked (pass) and
   17,000 planned; the locked planned sizes (34,000 and 28,000) are twice the requirements' figures. `CHANNELS` stays
@@ -162,8 +163,8 @@ partition, which must also fail on flow settings that route above Metal5.
   guides-tiles pass (over 20 minutes at 41 to 66 shorts) until the repair's reroutes got the full schedule and the
   ECO rounds gave their nets diodes before routing and ripped up the nets that still needed one
   (`runs/fourteenth_pass.rst`). The spine stays the most crowded part of the top.
-- Utilization: the own check reads 52.7% in `cluster-shared-1`'s partition (pass) and 31.5% at the top
-  (`top-shared-2`) against 53% within 2 points. The spine is sized for the nets that cross it and the west column
+- Utilization: the own check reads 52.7% in `cluster-shared-1`'s and `cluster-mends-2`'s partition (pass) and 31.5%
+  and 31.4% at the top (`top-shared-2`, `top-mends-3`) against 53% within 2 points. The spine is sized for the nets that cross it and the west column
   takes the die's 1.4 to 1 aspect.
 - Global density: the top's fill leaves Metal4 and Metal5 out since `top-shared-1` read 60.41% and 61.70% against
   60% on the smaller die; `top-shared-2` reads 49.26% and 51.94%, and Activ 35.90% against its 35% floor.

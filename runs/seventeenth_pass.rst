@@ -200,7 +200,8 @@ It rerouted 150 nets with no violation (the nand3 had no stronger size and got a
 Sign-off's slack and electrical checks on ``5_9_eco`` passed: setup +0.026 ns (slow, the epoch timer's counter),
 the functional bound +0.357 ns, functional hold +0.039 ns and shift-mode removal +0.009 ns (``p_init[10]``), both
 fast. Flat timing on its netlist passed in both modes at both corners (hold +0.085 ns slow and +0.052 ns fast in func,
-+0.009 ns fast in shift); the worst setup paths were ``result_ready_3`` into ``high_data[31]`` (+0.003 ns),
++0.009 ns fast in shift); on the final database's netlist with the final sign-off's parasitics the worst setup paths
+were ``result_ready_3`` into ``high_data[31]`` (+0.003 ns),
 ``est_read_q[0]`` into ``low_data[20]`` (+0.023 ns) and the synchronized core reset into ``u_cluster2`` (+0.19 ns).
 The flat slew report listed three nets over the limit at the slow corner, by up to 0.26 ns and none at the fast one:
 ``max_cap4317`` (now ``sg13g2_buf_16``) and ``max_cap4325`` at ``u_cluster1``'s and ``u_cluster2``'s input buffers,

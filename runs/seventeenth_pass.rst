@@ -307,4 +307,5 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` passed in a fresh clone with an empty ``HOME`` on ``a73af53`` (26 min 29 s, at a lowered priority beside
-the layout and sign-off runs), over the 20 minutes aimed at; it was not timed on a quiet machine.
+the layout and sign-off runs), and on ``4c28e64`` (23 min 43 s, alone on the machine, whose 15 cores were otherwise
+idle). Both are over the 20 minutes aimed at.

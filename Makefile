@@ -179,5 +179,6 @@ clean-cluster:
 -include flow/scan.mk
 -include flow/xsim.mk
 -include flow/checks.mk
+-include flow/antenna.mk
 -include flow/finish.mk
 -include flow/signoff.mk

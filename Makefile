@@ -180,5 +180,6 @@ clean-cluster:
 -include flow/xsim.mk
 -include flow/checks.mk
 -include flow/antenna.mk
+-include flow/drc.mk
 -include flow/finish.mk
 -include flow/signoff.mk

@@ -6,7 +6,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 FINAL_VIEW_SOURCE := CLUSTER_VIEW_SOURCE=$(CLUSTER_DIR)/6_final.odb
 OWN_CHECKS := checks antenna-cluster antenna-top scan-sim-cluster scan-sim-top xsim-cluster xsim-top
-OWN_BAD_CHECKS := checks-bad antenna-bad scan-sim-cluster-broken scan-sim-top-broken xsim-cluster-bad xsim-top-bad
+OWN_BAD_CHECKS := checks-bad antenna-bad fill-rules-bad scan-sim-cluster-broken scan-sim-top-broken xsim-cluster-bad xsim-top-bad
 
 .PHONY: signoff layouts signoff-runs handoff own-checks
 signoff:

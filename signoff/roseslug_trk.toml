@@ -11,6 +11,9 @@ gds = "build/roseslug_trk/final.gds"
 # extra rules, the first routed partition passed them in 2 h 16 min.
 [decks]
 extra_rules = false
+# The extra deck's fill rules and fill over drawn shapes, which the main deck
+# passes since its fill rules are separation checks.
+own = ["scripts/fill_rules.drc"]
 
 [[mode]]
 name = "func"

@@ -93,6 +93,25 @@ if seal and edge_seal.is_empty() or frame.is_empty():
     raise RuntimeError("no seal ring or no room inside it")
 log(f"fill frame {frame.bbox().to_dtype(layout.dbu)}")
 
+# A block's abstract obstructs only the extent of its cells, pins and wiring
+# (write_abstract_lef -bloat_occupied_layers), and the top routes Metal1 to
+# Metal5 in the margin between that extent and the boundary, unseen by the
+# block's fill. So that fill stays 1 um inside the extent, as the top's fill
+# stays 1 um outside a macro.
+metal_frame = frame
+if edge_seal.is_empty():
+    extent = db.Box()
+    for inst in top.each_inst():
+        outline = inst.bbox(boundary_layer)
+        extent += inst.bbox() if outline.empty() else outline
+    for number in (8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134):
+        for datatype in (0, 2):
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                extent += db.Region(top.shapes(index)).bbox()
+    metal_frame = frame & db.Region(extent).sized(-um(1.0))
+    log(f"metal fill frame {metal_frame.bbox().to_dtype(layout.dbu)}")
+
 
 def keep_out(*parts):
     region = db.Region()
@@ -218,15 +237,34 @@ def fill_free(name, number, free):
     figures.append((f"fill_{name}", count))
 
 
+# A macro's own fill cannot see the top's wires that enter its outline, and
+# the top's fill does not go there, so a wire within MFil.c's 0.42 um of that
+# fill, or over it, stops the run.
+def check_macro_fill(name, number, wiring):
+    entering = wiring & macro_boxes
+    if entering.is_empty():
+        return
+    search = db.RecursiveShapeIterator(layout, top, layer(number, 22), entering.extents(um(0.5)), False)
+    macro_fill = db.Region(search)
+    places = [pair.bbox().center() for pair in entering.separation_check(macro_fill, um(0.42)).each()]
+    places += [polygon.bbox().center() for polygon in (entering & macro_fill).each()]
+    if places:
+        listed = ", ".join(str(place.to_dtype(layout.dbu)) for place in places[:5])
+        raise RuntimeError(f"top wiring on {name} comes within 0.42 um of a macro's own fill "
+                           f"at {len(places)} places, first at {listed}")
+
+
 for number, name in ((8, "metal1"), (10, "metal2"), (30, "metal3"), (50, "metal4"), (67, "metal5")):
     if name not in layers:
         continue
+    wiring = drawn(number, skip=(macro_names,))
+    check_macro_fill(name, number, wiring)
     metal_out = keep_out(
         (macro_boxes, 1.0),
-        (drawn(number, skip=(macro_names,)), metal_clearance), (drawn(number, 22, skip=(macro_names,)), fill_space),
+        (wiring, metal_clearance), (drawn(number, 22, skip=(macro_names,)), fill_space),
         (drawn(number, 23, skip=(macro_names,)), 0),
         (drawn(160, skip=(macro_names,)), 0), (drawn(26, skip=cells), 1.0))
-    fill_free(name, number, frame - metal_out)
+    fill_free(name, number, metal_frame - metal_out)
 
 # TOPMETAL1 AND TOPMETAL2
 # These go over the macros too, clear of their drawn metal and of every pad

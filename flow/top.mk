@@ -372,7 +372,20 @@ $(eval $(call top_eco_round,5_9_eco,5_8_eco,roseslug_trk_eco6,ECO_NO_REPAIR=1 \
   ECO_UPSIZE='_29914_ wire4248 eco_5_7_buffer_06203 wire4326 max_cap4317'))
 $(TOP_DIR)/5_9_eco.odb: $(call top_drv_reports,roseslug_trk_eco6)
 
-TOP_LAST_ROUND := 5_9_eco
+# A stricter form of the kit's antenna deck, which counts the metal inside the
+# partitions and a diode only from the metal that joins it, reported 18 nets
+# over the limit of 200 in top-mends-3's GDS, up to 1279 on Metal4 on the
+# partitions' result outputs into the frame unit. check_antennas passed them,
+# since the partitions' abstract has no antenna values. The eighth round
+# (5_10_eco) puts a diode beside every input pin of the partitions and the
+# SRAMs and beside every gate that a partition output drives, and runs no
+# repair.
+$(eval $(call top_drv_rule,roseslug_trk_eco7))
+$(eval $(call top_eco_round,5_10_eco,5_9_eco,roseslug_trk_eco7,ECO_NO_REPAIR=1 \
+  ECO_DRV_REPORTS='$(call top_drv_reports,roseslug_trk_eco7)' ECO_DIODES='trk_cluster RM_IHPSG13_*'))
+$(TOP_DIR)/5_10_eco.odb: $(call top_drv_reports,roseslug_trk_eco7)
+
+TOP_LAST_ROUND := 5_10_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FINAL_FLOW) do-6_report do-gds

@@ -707,6 +707,60 @@ if {[info exists ::env(ECO_CLOCK_PORTS)] || [info exists ::env(ECO_CLOCK_DELAY)]
   reread_constraints_after_tree
 }
 
+# ANTENNA DIODES
+# The partitions' abstract and the SRAMs' LEF carry no antenna values, so
+# check_antennas passed nets whose metal inside the macro took the ratio far
+# over the limit in the GDS: up to 1279 against 200 on Metal4 from the
+# partitions' result outputs into the frame unit (top-mends-3). ECO_DIODES
+# names macro masters. Each of their input pins gets a sg13g2_antennanp
+# beside it, and each gate that a partition output drives gets one beside
+# its pin, since any new route moves such faults to other nets. The
+# legalizer below moves them out of the macros' keep-outs.
+if {[info exists ::env(ECO_DIODES)]} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diode_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {![$master isBlock]} continue
+    set matched 0
+    foreach pattern $::env(ECO_DIODES) {
+      if {[string match $pattern $master_name]} { set matched 1 }
+    }
+    if {!$matched} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        lappend diode_pins $iterm
+      } elseif {$master_name eq "trk_cluster" && [$iterm isOutputSignal]} {
+        foreach sink [$net getITerms] {
+          set sink_master [[$sink getInst] getMaster]
+          if {[$sink isInputSignal] && [$sink_master isCore] && ![string match sg13g2_antenna* [$sink_master getName]]} {
+            lappend diode_pins $sink
+          }
+        }
+      }
+    }
+  }
+  if {[llength $diode_pins] == 0} {
+    error "ECO_DIODES: no input pin of a macro matching $::env(ECO_DIODES)"
+  }
+  set diodes 0
+  foreach iterm $diode_pins {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "ECO_DIODES: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    set diode [odb::dbInst_create $block $diode_master ${prefix}_diode_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr diodes
+  }
+  puts "eco: $diodes antenna diodes beside macro inputs and the gates that partitions drive"
+}
+
 # KEPT NETS
 # The forwarded clock's divider net is kept, and the window was measured on
 # its routed wire. In top-eco-3 legalization moved one of its loads, the net

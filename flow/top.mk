@@ -385,7 +385,34 @@ $(eval $(call top_eco_round,5_10_eco,5_9_eco,roseslug_trk_eco7,ECO_NO_REPAIR=1 \
   ECO_DRV_REPORTS='$(call top_drv_reports,roseslug_trk_eco7)' ECO_DIODES='trk_cluster RM_IHPSG13_*'))
 $(TOP_DIR)/5_10_eco.odb: $(call top_drv_reports,roseslug_trk_eco7)
 
-TOP_LAST_ROUND := 5_10_eco
+# Sign-off's checks on 5_10_eco missed where the rerouted nets changed:
+# shift-mode removal from core_rst_n at the P_INIT and core reset
+# synchronizers and the P_INIT registers, by up to 0.077 ns (fast), where the
+# functional bound at those synchronizers had 1.30 ns or more (slow); setup
+# from est_read_q[27] into the intake's low_data[23] by 0.017 ns behind
+# fanout3333, a sg13g2_buf_2 driving 159 fF at a 0.51 ns slew; three gates
+# over the 2.51 ns slew limit and two fanout buffers over 300 fF. The ninth
+# round (5_11_eco) delays each shift-mode miss at its pin, takes fanout3333
+# and the electrical misses' drivers to their next size, and runs no repair.
+$(eval $(call top_drv_rule,roseslug_trk_eco8))
+$(eval $(call top_shift_hold_misses,5_10_eco,roseslug_trk_eco8))
+$(eval $(call top_eco_round,5_11_eco,5_10_eco,roseslug_trk_eco8,ECO_NO_REPAIR=1 ECO_BUFFER_WEAK=1 \
+  ECO_DRV_REPORTS='$(call top_drv_reports,roseslug_trk_eco8)' ECO_UPSIZE=fanout3333 \
+  ECO_SHIFT_HOLD=$(BUILD)/signoff/roseslug_trk_eco8/shift_hold_misses.rpt ECO_SHIFT_HOLD_PATHS=100000))
+$(TOP_DIR)/5_11_eco.odb: $(call top_drv_reports,roseslug_trk_eco8) $(BUILD)/signoff/roseslug_trk_eco8/shift_hold_misses.rpt
+
+# Sign-off's checks on 5_11_eco left one hold miss, 0.007 ns (fast) from
+# scan_in[7] at block_sum_one[3][8]'s scan input, 0.028 ns worse than on
+# 5_10_eco, and product[25] driving 301 fF against 300. The tenth round
+# (5_12_eco) puts a sg13g2_dlygate4sd1_1 at that scan input, takes the
+# register to its next size, and runs no repair.
+TOP_SCAN_DELAY := u_core.u_frame_unit.u_estimator.u_multiplier.block_sum_one[3][8]$$$$_DFFE_PP_/SCD sg13g2_dlygate4sd1_1
+$(eval $(call top_drv_rule,roseslug_trk_eco9))
+$(eval $(call top_eco_round,5_12_eco,5_11_eco,roseslug_trk_eco9,ECO_NO_REPAIR=1 ECO_BUFFER_WEAK=1 \
+  ECO_DRV_REPORTS='$(call top_drv_reports,roseslug_trk_eco9)' ECO_PIN_DELAY='$(TOP_SCAN_DELAY)'))
+$(TOP_DIR)/5_12_eco.odb: $(call top_drv_reports,roseslug_trk_eco9)
+
+TOP_LAST_ROUND := 5_12_eco
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/$(TOP_LAST_ROUND).odb $(CLUSTER_DIR)/final.gds
 	$(TOP_FINAL_FLOW) do-6_report do-gds

@@ -55,4 +55,9 @@ endef
 .PHONY: views-cluster
 views-cluster: $(CLUSTER_DIR)/views/trk_cluster.lef
 $(eval $(call cluster_views,$(CLUSTER_DIR)/views,$(CLUSTER_VIEW_SOURCE)))
+
+# The rounds' slack checks copy each round's source to 6_final.odb, and views
+# written before the final report read such a copy (5_7_eco's, in the
+# eighteenth pass). The final report writes it from the last round.
+$(CLUSTER_DIR)/views/trk_cluster.lef: $(CLUSTER_DIR)/6_final.gds
 $(eval $(call cluster_views,$(CLUSTER_EARLY_VIEWS),$(CLUSTER_EARLY_SOURCE)))

@@ -6,8 +6,9 @@ the top places four times. This note describes the hand-off of the balanced-tree
 ``cluster-balance-1`` and the top as run ``top-balance-2``, which was placed, balanced and closed on the partition's
 views. The shared-datapath layouts (``cluster-shared-1``, ``top-shared-2``) were signed after it and are in the
 README. The RTL has since been mended (``doc/plan.rst``, changes after the freeze). The mended partition is signed
-(``cluster-mends-2``, SIGNOFF PASS) and the mended top (``top-mends-3``) gives SIGNOFF OPEN on sign-off's routing
-``tool:`` row alone; ``make handoff`` in that run's checkout wrote their hand-off folders, whose files the section
+(``cluster-mends-3``, SIGNOFF PASS, ``cluster-mends-2``'s database with the fill kept off its edge strips) and the
+mended top (``top-mends-4``, with antenna diodes at the macros) gives SIGNOFF OPEN on sign-off's routing ``tool:`` row
+alone; ``make handoff`` wrote their hand-off folders, whose files the section
 Hand-off files lists, and the README gives their figures. The design is not signed off, and the README (Open items)
 and sign-off's pending list keep these items open:
 
@@ -21,6 +22,11 @@ and sign-off's pending list keep these items open:
   every top since ``top-eco-6``, ``top-balance-2`` included, and ``make signal-layers`` checks the layers instead.
 - Utilization is 53.0% in the partition and 29.3% at the top against 53%.
 - The placed-stage timing of both levels stays on the pending list.
+- The partition's abstract carries no antenna values, and it obstructs only the extent of its cells and wiring, which
+  leaves 9.6 um strips along its west and east edges open to the top's routing. A top that places it must put an
+  antenna diode beside each of its input pins and beside each gate that its outputs drive, and must check antennas
+  on the merged GDS (``make antenna-top``), since ``check_antennas`` sees neither the partition's wire nor its gates.
+  The partition's metal fill stays 1 um inside the obstructed extent, so the strips carry no fill of the partition.
 - Four mutants and three control mutants survive.
 - A ``P_INIT`` write caught by a core reset before its acknowledge returns may be performed although it returns the
   error status.

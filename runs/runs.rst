@@ -807,3 +807,23 @@ clocks and estimated wires. Overflow and DRC columns stay empty until global and
      - 0
      - 396,619 (sign-off's cell area)
      - seventeenth_pass.rst
+   * - cluster-mends-3
+     - partition
+     - cluster-mends-2's final database with its metal fill kept 1 um inside the abstract's obstruction; full sign-off (recorded): SIGNOFF PASS, 28 checks, the own fill deck among DRC's items; make antenna-cluster passes
+     - +0.124 (sign-off, slow)
+     -
+     - +0.054 (sign-off, fast)
+     - 0
+     - 0
+     - 1,251,010 (sign-off's cell area)
+     - eighteenth_pass.rst
+   * - top-mends-4
+     - top
+     - the rebuilt top-mends-3 rounds, then 5_10_eco (981 antenna diodes at the partitions' and SRAMs' inputs and at the gates that partitions drive), 5_11_eco and 5_12_eco (what the reroutes moved), fill with the new guard; full sign-off (recorded): SIGNOFF OPEN, 29 checks pass and routing is OPEN on its tool: row alone; make antenna-top passes
+     - +0.020 (sign-off, slow; the lockup latch's borrowed time reads 0)
+     -
+     - +0.039 (sign-off, fast)
+     - 0
+     - 0
+     - 402,153 (sign-off's cell area)
+     - eighteenth_pass.rst

@@ -104,6 +104,8 @@ partition, which must also fail on flow settings that route above Metal5.
 | `make finish-cluster`, `finish-top`, `density-top` | fill, seal ring and the kit's density check |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` on each, writes the hand-off views with sign-off's timing and IR reports (`make handoff`) and runs the own checks below |
 | `make checks` | flat timing, clock insertion and skew, lane pad-to-flop matching, utilization, channel widths, signal layers, electromigration, IR share; `make checks-bad` shows each failing on a damaged input |
+| `make antenna-top`, `antenna-cluster` | antenna ratios on each level's final GDS with a run-time copy of the kit's deck in which a diode counts only from the layer that joins it, the macros' metal included; `make antenna-bad` shows it failing on a generated inverter |
+| `make fill-rules-bad` | shows the own fill deck that sign-off runs (`scripts/fill_rules.drc`) failing on a generated case and passing on its good twin |
 | `make scan-sim-cluster`, `scan-sim-top` | scan shift simulation through every chain; the `-broken` twins must fail |
 | `make xsim-cluster`, `xsim-top` | Icarus four-state simulation of the netlist after reset; the `-bad` twins must fail |
 | `python3 scripts/gen_cases.py` | regenerates `tests/cases/` from the reference model |

@@ -211,3 +211,10 @@ Every stage ran from the files committed at the time. The partition's rounds and
 partition's fill and views with the ``fill.py`` of ``3bb5865``. Rounds ``5_11_eco`` and ``5_12_eco`` were written
 after ``5_10_eco``'s checks and ran as committed at ``4223638``. The view rule's new dependency (``5eaf73f``) came
 after the views had been written again from the final report's database.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed in fresh clones with an empty ``HOME`` on ``5eaf73f`` (14 min 26 s, beside the top's own checks
+and simulations) and on ``b88c0f6`` (14 min 31 s, with the machine otherwise idle), both within the 20 minutes aimed
+at. The clones lay outside the project's folder, so sign-off's lock check printed N/A there.
